@@ -1,0 +1,318 @@
+Greigite-PRD interface
+======================
+
+This page gives what is seen at the ports and registers of ``prd_top``, and
+what happens wherever two requests can meet on one address or resource. The
+arithmetic and the timing rules behind it are in the specification.
+
+Ports
+-----
+
+Every functional port is registered next to the pad side of the block. Inputs
+are sampled on the rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 125 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 40 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, low active
+   * - ``smpK_data``
+     - in
+     - 32
+     - ``clk``
+     - sample of antenna K (0 to 3), I in [31:16], Q in [15:0]
+   * - ``smpK_carrier``
+     - in
+     - 4
+     - ``clk``
+     - carrier tag of the sample
+   * - ``smpK_frame``
+     - in
+     - 1
+     - ``clk``
+     - set with the first sample of a frame
+   * - ``smpK_valid``
+     - in
+     - 1
+     - ``clk``
+     - a sample is offered
+   * - ``smpK_ready``
+     - out
+     - 1
+     - ``clk``
+     - the sample is taken in a cycle with valid and ready both high
+   * - ``frame_strobe``
+     - in
+     - 1
+     - ``clk``
+     - one-cycle pulse between the frames of the leading link
+   * - ``rpt_data``
+     - out
+     - 32
+     - ``clk``
+     - report word
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk``
+     - a report word is offered
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk``
+     - the word is taken in a cycle with valid and ready both high
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - the access was refused, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - scan mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - ``clk``, ``pclk``
+     - scan chains
+
+Samples
+~~~~~~~
+
+A link follows the usual valid and ready rules. Once ``smpK_valid`` is high it
+must stay high with the same sample until it is taken. ``smpK_ready`` may rise
+and fall whether or not a sample is offered. A link that is ready takes at most
+one sample a cycle. When it is not ready the sample simply waits. Samples are
+never dropped by the link after the first frame marker that it accepts.
+
+Reports
+~~~~~~~
+
+``rpt_valid`` stays high with the same word until it is taken. Words leave in
+FIFO order. The first word of a batch (the header) is offered for the first
+time exactly ``L`` cycles after its stamp, provided the earlier batches have
+left. A word that ``rpt_ready`` holds back delays every later word by the same
+number of cycles.
+
+APB
+~~~
+
+Accesses follow APB (AMBA 3): a setup phase with ``apb_psel`` high and
+``apb_penable`` low, then an access phase that lasts until ``apb_pready`` is
+high. An access takes about five ``pclk`` cycles, because it is carried out in
+the ``clk`` domain. ``apb_pslverr`` reports a refused access. A refused write
+changes nothing, and a refused read returns 0.
+
+Registers
+---------
+
+All registers live in the ``clk`` domain and are 32 bits wide. Bits not listed
+read 0 and are ignored on write. Any address not listed completes with
+``apb_pslverr``, and so does a write to a read-only register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50524431
+     - block identifier
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - [3:0] ``TAG_ERROR`` per antenna (sticky), [7:4] ``MARKER_ERROR`` per
+       antenna (sticky), [8] ``REPORT_DROP`` (sticky), [9] ``HOP_BUSY``, [13:10]
+       ``SYNCED`` per antenna
+   * - 0x008
+     - ``STATUS_CLEAR``
+     - WO
+     -
+     - write 1 to clear the sticky bit at the same position; bit 8 also
+       clears ``DROP_COUNT``
+   * - 0x00C
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - [15:0] dropped batches, saturating
+   * - 0x010
+     - ``CELL_ID``
+     - RW
+     - 0
+     - [8:0] physical cell identity, ``c_init`` of the hopping sequence
+   * - 0x014
+     - ``FRAME_LOAD``
+     - RW
+     - 0
+     - [9:0] frame number loaded at the next ``frame_strobe``; a write arms
+       the load
+   * - 0x018
+     - ``FRAME_NUMBER``
+     - RO
+     - 0
+     - [9:0] current frame number
+   * - 0x01C
+     - ``GAIN``
+     - RW
+     - 0x00000C03
+     - [2:0] ``FLUSH_SHIFT``, [11:8] ``PRODUCT_SHIFT``
+   * - 0x020
+     - ``CARRIER_FORMAT``
+     - RW
+     - 0
+     - bit c: carrier c uses format 1 (16 CP bursts)
+   * - 0x024
+     - ``LATENCY``
+     - RO
+     - 384
+     - [9:0] report release count ``L`` in cycles
+   * - 0x100 + 0x30 c + 0x10 s
+     - ``SLOT_ENABLE``
+     - RW
+     - 0
+     - [0] slot ``s`` of carrier ``c`` enabled
+   * - 0x104 + 0x30 c + 0x10 s
+     - ``SLOT_TIMING``
+     - RW
+     - 0
+     - [2:0] ``PERIOD`` code, [6:4] ``REPS`` code, [15:8] start frame, [25:16]
+       start burst
+   * - 0x108 + 0x30 c + 0x10 s
+     - ``SLOT_SET``
+     - RW
+     - 0
+     - [1:0] ``SET_OFFSET``, [5:4] ``SET_COUNT``
+   * - 0x10C + 0x30 c + 0x10 s
+     - ``SLOT_THRESHOLD``
+     - RW
+     - 0
+     - [15:0] detection threshold on the metric
+
+Slot ``s`` is 0 to 2 and carrier ``c`` 0 to 15, so the slot registers fill
+0x100 to 0x3FF without gaps.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a flush and a differencing read of one tone bank
+     - They never share a cycle: flush owns wheel slots 0 and 2 and
+       differencing slots 1 and 3. A flush and a differencing read of the same
+       word in one window are of different carriers or of different parities,
+       because differencing starts only after the flush of its group's last
+       burst has written.
+   * - readout and differencing on one accumulator bank
+     - Readout owns slots 1 and 3, differencing slots 0 and 2. The readout of
+       an occurrence starts only after its last differencing write, seen as
+       ``job_done`` from all four partitions, so it returns the final sums.
+       Words of other slots of the carrier may be read mid-occurrence and are
+       not used.
+   * - a new group's first flush and the older parity
+     - The link holds the next correlated burst of the carrier until the
+       differencing of the ended group has issued its last read (the hold of
+       the bank wheel). The flush therefore writes only after that read.
+   * - two slots of one carrier ending groups in one burst
+     - One differencing job serves both. Their sets are disjoint, so no word
+       is written twice.
+   * - two slots of one carrier ending occurrences in one burst
+     - One batch, one header with both slot bits set, detections of both in
+       preamble order, then one trailer for each slot in slot order.
+   * - an APB write to an enabled slot, or to a slot with a report pending
+     - ``apb_pslverr``, nothing changes.
+   * - enabling a slot whose set overlaps another enabled slot of the carrier
+     - ``apb_pslverr``, the slot stays disabled. Two slots can swap sets only by
+       disabling both first.
+   * - disabling a slot in mid-occurrence
+     - The occurrence is abandoned and gives no report. If its last burst's
+       action has already been issued, the report is still made from the
+       configuration, which stays locked until the batch is written.
+   * - writing ``CELL_ID``, ``GAIN`` or ``CARRIER_FORMAT`` while a slot is
+       enabled or has a report pending
+     - ``apb_pslverr``, nothing changes.
+   * - enabling a slot while ``HOP_BUSY`` is set
+     - ``apb_pslverr``.
+   * - ``FRAME_LOAD`` written twice before a strobe
+     - The second value is loaded.
+   * - ``STATUS_CLEAR`` in the cycle that an error sets a sticky bit
+     - The bit stays set.
+   * - a sample offered while the core is in reset
+     - Not taken (``smpK_ready`` low).
+   * - an APB access while the core is in reset, or in flight when it starts
+     - Completes with ``apb_pslverr``. A write is not performed.
+   * - an APB access when ``presetn`` is asserted
+     - ``apb_pready`` stays low while ``presetn`` is low. An access in flight
+       is performed at most once, and its result is lost.
+   * - the first cycle after either reset ends
+     - A sample offered then is taken (and discarded until the frame marker
+       rule is met). An APB setup phase then is served normally.
+   * - reports when ``rpt_ready`` is low
+     - Words wait. A batch that would find fewer than 52 free FIFO words is
+       dropped whole, with ``REPORT_DROP`` and ``DROP_COUNT``.
+   * - a link more than eight bursts ahead of another
+     - It is held not ready until the slowest link has started its burst.
+   * - a carrier tag that differs from the action's carrier
+     - ``TAG_ERROR`` for the antenna, the sample counts as zero.

@@ -1,0 +1,613 @@
+Greigite-PRD specification
+==========================
+
+Greigite-PRD is the NPRACH preamble detector of one sector. It takes CP-aligned
+baseband samples from four receive antennas for sixteen NB-IoT carriers at
+480 ksps each, correlates them against the 48 subcarriers of 3.75 kHz, forms
+the differential products of the frequency hops of every preamble, and reports
+each detected preamble with its timing advance to the L2 engine. Every carrier
+runs up to three resources (coverage levels), each with its own period, start,
+repetition count and subcarrier set. The block runs at 125 MHz on IHP SG13G2,
+and a sky130 build of the same RTL is kept as a synthesized reference.
+
+This page is the specification. The ports and registers are given in the
+interface description, the review results in the design review, and the layout
+in the description of the layout flow.
+
+Structure
+---------
+
+The design has two levels. ``prd_ant`` is one antenna partition, hardened once
+and placed four times (``u_ant0`` to ``u_ant3``). ``prd_top`` holds everything
+else. The partition has no parameter that the top overrides. The lane count
+``LANES`` is a constant of ``prd_pkg`` (planned 4, accepted 1 to 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``prd_link`` (one per antenna)
+     - top
+     - registers a sample link at the die edge, finds frames and bursts,
+       checks the carrier tag, paces the link and forwards samples with
+       their burst action to the partition
+   * - ``prd_sched``
+     - top
+     - per carrier and slot, tracks frame, repetition and symbol group,
+       runs the hopping sequence and issues one burst action per burst
+   * - ``prd_lane`` (``LANES`` of them)
+     - partition
+     - complex MACs of each sample against its tones
+   * - ``prd_flush``
+     - partition
+     - adds each burst's partial sums into the tone banks
+   * - ``prd_diff``
+     - partition
+     - forms the differential products at a group end and accumulates them
+   * - ``prd_bank_arb``
+     - partition
+     - the fixed four-cycle wheel that shares the six banks
+   * - ``prd_readout``
+     - partition
+     - returns all 48 preambles' sums of a carrier on the 64-bit read bus
+   * - ``prd_combine``
+     - top
+     - sums the antennas, estimates timing advance and thresholds
+   * - ``prd_report``
+     - top
+     - builds report batches in the 256x32 FIFO and releases them
+   * - ``prd_apb``, ``prd_regs``
+     - top
+     - APB slave on ``pclk`` and the registers in the ``clk`` domain
+
+Every SRAM and clock gate is instantiated through a wrapper with the same
+module name for both kits (``prd_sram_1p512x32``, ``prd_sram_2p256x32``,
+``prd_clkgate``), and the file list picks ``rtl/kit/ihp`` or
+``rtl/kit/sky130``. Synchronizers are ``prd_sync`` and ``prd_reset_sync``.
+
+Sample format and timing
+------------------------
+
+A sample is 32 bits, I in bits 31:16 and Q in bits 15:0, both signed. A carrier
+delivers 480 ksps, so a 10 ms frame has 4,800 samples, or 600 bursts of eight
+samples. The four links carry the same sequence of bursts, with the carriers
+interleaved in any order that the DFE chooses, and a frame marker
+(``smpK_frame``) comes with the first sample of each frame on each link.
+
+An NPRACH symbol group is a cyclic prefix followed by five symbols of 128
+samples. The cyclic prefix is 32 samples in format 0 and 128 in format 1, so a
+group is ``CP`` bursts (4 or 16) followed by 80 symbol bursts, 84 or 96 bursts
+in all (1.4 ms or 1.6 ms). Only symbol bursts are correlated. The format is set
+for each carrier.
+
+Tone correlation
+----------------
+
+Tone ``n`` (0 to 47) lies at (n - 23.5) x 3.75 kHz. At 480 ksps it turns by
+(2n - 47)/256 of a cycle per sample. For sample ``m`` (0 to 7) of symbol burst
+``k`` (0 to 79) of a group, the twiddle index is
+
+``idx = ((2n - 47) * (8k + m)) mod 256``
+
+The twiddle table is built from a quarter wave ``Q[j] = floor(127 sin(pi j /
+128) + 0.5)`` for j = 0 to 64. With ``q = idx >> 6`` and ``r = idx & 63``,
+``sin(idx)`` is ``Q[r]``, ``Q[64 - r]``, ``-Q[r]`` or ``-Q[64 - r]`` for q = 0
+to 3, and ``cos(idx) = sin((idx + 64) mod 256)``.
+
+Each sample ``x = xi + j xq`` is multiplied by the conjugate twiddle, and each
+product is shifted right arithmetically (floor) by 11:
+
+``term_re = (xi * cos + xq * sin) >>> 11``
+``term_im = (xq * cos - xi * sin) >>> 11``
+
+The partial sum ``P`` of a tone over the eight samples of a burst is the sum of
+its eight terms. It always fits 16 bits (at most 23,040 in magnitude).
+
+The lanes compute these products. Lane ``l`` owns the tones ``l * TPL`` to
+``l * TPL + TPL - 1`` (below 48), where ``TPL = ceil(48 / LANES)``, and does one
+MAC a cycle. A correlated sample therefore takes ``CPS = max(10, TPL)`` cycles
+(12 at four lanes). The lanes hold the partial sums of one burst while the
+previous burst's sums are flushed, so the partial sums are double buffered.
+Every lane correlates all its tones for every correlated burst, using for each
+tone the burst index ``k`` of the slot that owns the tone (0 for a tone that no
+slot owns). Only tones of slots whose burst is a symbol burst are flushed.
+
+Tone sums
+---------
+
+The tone banks hold, for every carrier, the running sum of each tone for the
+current and the previous symbol group. A word is ``{re[15:0], im[15:0]}``.
+Tone ``n`` of carrier ``c`` with group parity ``g`` lies in bank ``n mod 3`` at
+address ``{c[3:0], g, n div 3}``, so three banks of 512 words hold all 1,536.
+
+The flush of a burst updates each flushed tone as
+
+``T = sat16(T + (P >>> F))``, or ``T = sat16(P >>> F)`` when ``k = 0``
+
+where ``F`` is the flush shift (``GAIN.FLUSH_SHIFT``, reset value 3) and
+``sat16`` clamps to -32768 and 32767. The first burst of a group writes and so
+clears the sum of the group two back, which needs no other clearing.
+
+Hopping and preambles
+---------------------
+
+A slot's subcarrier set is ``SET_COUNT + 1`` blocks of 12 tones starting at
+block ``SET_OFFSET``. Preamble ``p`` (0 to 47) of a carrier is named by its
+first tone in the first group of an occurrence. Its tone in group ``g`` of
+repetition ``t`` follows the hopping rule of 3GPP TS 36.211, section
+10.1.6.1, inside its block of 12. With ``b = p div 12`` and ``q = p mod 12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group in repetition
+     - tone offset in the block
+   * - 0
+     - ``x0 = (q + h(t)) mod 12``
+   * - 1
+     - ``x1 = x0 xor 1``
+   * - 2
+     - ``x2 = (x1 + 6) mod 12``
+   * - 3
+     - ``x3 = x2 xor 1``
+
+and the tone is ``12 b + x``. The hop offset is ``h(0) = 0`` and ``h(t) =
+f(t)`` for t of 1 or more, with
+
+``f(t) = (f(t - 1) + (sum over i = 1..9 of c(10t + i) 2^(i-1)) mod 11 + 1) mod 12``, ``f(-1) = 0``
+
+and ``c(n)`` the length-31 Gold sequence of 3GPP TS 36.211, section 7.2, with
+``c_init`` equal to ``CELL_ID``, started afresh for every occurrence. Because
+``c`` does not depend on the slot, ``h(0)`` to ``h(127)`` are computed once into
+a table of 128 entries whenever ``CELL_ID`` is written (and after reset, for
+``CELL_ID = 0``). This takes about 3,000 cycles, during which ``STATUS.HOP_BUSY``
+is set and a slot cannot be enabled.
+
+Differencing and accumulation
+-----------------------------
+
+At the end of group ``g`` (``g mod 4`` = 1, 2 or 3) of a slot, every preamble of
+the slot gets one differential product. Let ``A`` be the sum of its tone in
+group ``g - 1`` (parity ``(g - 1) mod 2``) and ``B`` the sum of its tone in
+group ``g`` (parity ``g mod 2``). When the hop is upward the product is ``D =
+A conj(B)``, and when it is downward ``D = B conj(A)``. Both products then turn
+the same way with a delay, so every product of one hop class adds coherently.
+In integers, ``A conj(B)`` is
+
+``re = a_re b_re + a_im b_im``, ``im = a_im b_re - a_re b_im``
+
+The hop from group 0 to 1 and from 2 to 3 is the inner class (one subcarrier)
+and the hop from 1 to 2 the outer class (six subcarriers). The product is
+scaled and saturated before its read-modify-write,
+
+``E = sat16(D >>> (G + S))``
+
+with ``G`` the product shift (``GAIN.PRODUCT_SHIFT``, reset value 12) and ``S =
+log2(2R)`` for a slot of ``R`` repetitions. Each preamble has an inner and an
+outer accumulator word, ``{re[15:0], im[15:0]}``. The first update of each class
+in an occurrence writes ``E`` (the inner word at the end of group 1, the outer
+word at the end of group 2 of repetition 0), and every later one adds,
+``sat16(acc + E)``. The accumulators therefore need no clearing, and a previous
+occurrence or uninitialized memory never leaks into a report. With ``2R`` inner
+and ``R`` outer products each scaled by ``1/(2R)``, a word keeps one
+repetition's resolution and cannot wrap at 128 repetitions.
+
+The inner word of preamble ``p`` of carrier ``c`` lies in accumulator bank ``p
+mod 3`` at address ``{0, c, p div 3}``, and the outer word in bank ``(p + 1) mod
+3`` at address ``{1, c, p div 3}``.
+
+Residual frequency offset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A residual frequency offset ``f`` turns a group's sum by ``2 pi f T`` against
+the group before, with ``T`` the group length. Within a repetition the two
+inner hops go in opposite directions, so the conjugation makes their offset
+terms cancel in phase and scales the inner sum by ``cos(2 pi f T)``. The
+supported residual offset is 50 Hz in format 0 (loss of 1 dB at T = 1.4 ms,
+and 44 Hz in format 1). The sum vanishes at 179 Hz. Separate sums for each hop
+direction would need twice the accumulator words, which the banks do not have.
+
+The outer hop has no partner within a repetition, so the offset adds
+``2 pi f T`` to the phase of the outer product of a preamble whose hops do not
+balance over the occurrence. At 50 Hz and R = 1 that shifts the fine timing
+advance by 3.1 us. This bias is known and not corrected. The timing advance is
+exact only for offsets well below 5 Hz, and the inner (coarse) estimate is not
+affected.
+
+The bank wheel
+--------------
+
+Each bank serves one request a cycle. A read-modify-write reads in cycle 0
+(the macro captures the address at the start of the cycle), registers the read
+data at the macro's pins at the start of cycle 1, adds and selects in cycle 1
+and writes in cycle 2. Every bank follows a four-cycle wheel, counted by a
+two-bit counter that leaves reset at 0 in every partition, so all banks and
+partitions share one phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - tone bank
+     - accumulator bank
+   * - 0
+     - flush read
+     - differencing read
+   * - 1
+     - differencing read
+     - readout read
+   * - 2
+     - flush write
+     - differencing write
+   * - 3
+     - differencing read
+     - readout read
+
+A window is one turn of the wheel. In a window each tone bank gives one flush
+read-modify-write and two differencing reads, and each accumulator bank one
+differencing read-modify-write and two readout reads.
+
+* Flush of a burst: window ``w`` (0 to 15) updates tones ``3w``, ``3w + 1`` and
+  ``3w + 2`` in banks 0, 1 and 2. A flush takes 16 windows (64 cycles) plus its
+  pipeline, and starts at the first slot 0 after the burst's last MAC.
+* Differencing of a group end: the job visits the four blocks of the carrier
+  in order, four windows a block, 16 windows in all, whether or not a block
+  takes part. A block takes part when its slot ends a group with ``g mod 4`` of
+  1, 2 or 3 in this burst. A block is read in two units of six tones, each in
+  two windows: the first window reads the six tones of the previous group's
+  parity, the second those of the current parity. The units are chosen so that
+  every window reads two tones of each tone bank and the three products of a
+  half unit go to three different accumulator banks:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``g mod 4``
+       - units, as offsets of the previous group's tone
+     * - 1 and 3
+       - {0, 1, 2, 3, 4, 5} and {6, 7, 8, 9, 10, 11}
+     * - 2
+       - {0, 2, 4, 6, 8, 10} and {1, 3, 5, 7, 9, 11}
+
+  The products of a unit are written in the two windows after it, three a
+  window. The job starts at the first slot after the flush of the group's last
+  burst has written, and its last write lands about 74 cycles after its start.
+  Several slots of one carrier that end groups in the same burst share one job.
+* Readout of a carrier: window ``w`` reads preambles ``3w`` to ``3w + 2``,
+  inner words in slot 1 and outer words in slot 3. All 48 preambles are
+  returned, 16 windows in all.
+
+Each job, with its pipeline, is shorter than the shortest correlated burst (80
+cycles), so no job waits for an earlier job of its class and none waits for
+another class. A job can start 0 to 3 cycles after it is due, with the phase of
+the wheel.
+
+Job order and the hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a partition the jobs of one carrier keep this order: the flush of a
+group's last burst writes before the group's differencing reads, and a
+carrier's readout starts only after the top has seen the differencing done in
+all four partitions. One case needs a hold. The first burst of a new group
+writes the older parity, which the differencing of the group that just ended
+still reads. With one carrier offered faster than real time its CP bursts pass
+in a few cycles, so the flush could overtake those reads. The link front end
+therefore holds the last sample of the next correlated burst of a carrier until
+``HOLD_CYCLES`` cycles (``prd_pkg``) after the acceptance of the last sample of
+a burst that started a differencing job of that carrier. The value follows from
+the partition's pipeline and is checked both by the cycle model of the wheel
+(``make model``) and by an assertion in the partition, which fails if a flush
+writes a word that a running differencing job has still to read.
+
+Readout, combining and thresholds
+---------------------------------
+
+When a resource's occurrence ends, the top waits for the differencing job of
+that burst to be done in all four partitions (``job_done``), then requests the
+carrier's readout from all four at once (``rd_req``). The partitions answer on
+the same cycles, 48 beats of ``{inner[31:0], outer[31:0]}`` on ``rd_data``.
+
+For each preamble of a completing slot the combiner sums the four antennas'
+inner words into ``I`` and their outer words into ``O`` (18-bit real and
+imaginary parts) and runs a CORDIC in vectoring mode on each:
+
+.. code-block:: python
+
+   ATAN = [floor(atan(2 ** -i) / (2 * pi) * 65536 + 0.5) for i in range(14)]
+
+   def cordic(x, y):
+       phase = 0
+       if x < 0:
+           x, y, phase = -x, -y, 32768
+       for i in range(14):
+           if y >= 0:
+               x, y, phase = x + (y >> i), y - (x >> i), phase + ATAN[i]
+           else:
+               x, y, phase = x - (y >> i), y + (x >> i), phase - ATAN[i]
+       return x, phase % 65536
+
+Shifts are arithmetic (floor). The 12-bit phase is ``((phase + 8) >> 4) mod
+4096`` in units of 1/4096 turn. From the inner result ``(mag, pi)`` and the
+outer phase ``po``:
+
+* ``metric = min(65535, mag >> 2)``
+* a detection when ``metric >= THRESHOLD`` of the preamble's slot
+* ``n = (6 pi - po + 2048) >> 12`` and ``ta = (po + 4096 n) mod 24576``
+
+The timing advance ``ta`` is in units of 1/(24576 x 3.75 kHz), about 10.85 ns,
+and covers 266.7 us. The inner phase gives the coarse delay and the outer phase
+the fine one, and ``n`` picks the turn of the outer phase that the inner phase
+points to. The inner and outer products both turn by ``2 pi df tau`` for a delay
+``tau`` (df = 3.75 kHz and 22.5 kHz), which is why an upward hop uses ``A
+conj(B)``.
+
+Report batches
+--------------
+
+All the resources of one carrier that end in one burst form one batch. A batch
+is one header, the detections in increasing preamble order, and one trailer for
+each completing slot in increasing slot order, at most 1 + 48 + 3 = 52 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+   * - header
+     - [31:30] = 01, [29:26] carrier, [25:23] completing slots (bit s for slot
+       s), [22:13] frame number of the last burst, [12:3] burst index of the
+       last burst in its frame, [2:0] = 0
+   * - detection
+     - [31:30] = 10, [29:28] slot, [27:22] preamble, [21:7] timing advance,
+       [6:0] metric[15:9]
+   * - trailer
+     - [31:30] = 11, [29:28] slot, [27:24] carrier, [23:18] number of
+       detections of the slot, [17:0] = 0
+
+The report latency is counted from the acceptance of the batch's last sample,
+that is the last sample of the completing burst on the latest of the four
+links. The link front end time-stamps it, and the batch is released exactly
+``L = 384`` cycles after that stamp. Its words then leave back to back, so
+while ``rpt_ready`` stays high the header is taken in cycle ``stamp + L`` every
+time, whatever the other carriers are doing. ``L`` is the same for every
+``LANES`` from 1 to 6 and is readable in the ``LATENCY`` register. An assertion
+in the report unit fails if a batch is not complete in the FIFO when it is due.
+
+Batches come at least 80 cycles apart, because the completing bursts are
+correlated bursts and the latest link's acceptances of two such bursts are at
+least eight correlated samples apart. A batch of 52 words has therefore left
+before the next one is due, and at most four batches wait in the FIFO. When
+``rpt_ready`` is held low, words wait and later batches leave as soon as the
+earlier ones have gone. A batch whose header would be written while fewer than
+52 words of the FIFO are free is dropped whole, ``STATUS.REPORT_DROP`` is set
+and ``DROP_COUNT`` increments. The occurrence is then lost, and the slot's
+later occurrences report as usual.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (four lanes)
+     - cycles
+   * - port register, link, boundary registers, last sample's MACs
+     - 20
+   * - flush of the burst, with wheel wait
+     - 70
+   * - differencing of the group, with wheel wait
+     - 77
+   * - job done from all four partitions, readout request
+     - 6
+   * - readout, with wheel wait and boundary registers
+     - 72
+   * - antenna sum, CORDIC, threshold, timing advance
+     - 22
+   * - FIFO write of the last trailer
+     - 8
+   * - batch complete
+     - about 275
+   * - release ``L``
+     - 384
+   * - last word of a batch of 52
+     - 435
+
+With one lane the MACs of the last sample take 48 cycles instead of 12, and the
+batch is complete after about 311 cycles, still well before ``L``.
+
+Scheduling
+----------
+
+The scheduler follows every carrier's bursts in the order in which they first
+appear on any link. It counts each carrier's bursts since the frame marker
+(the burst index, 0 to 599) and keeps a 10-bit frame number, which increments
+at every ``frame_strobe`` or loads ``FRAME_LOAD`` at the first strobe after that
+register was written. The DFE raises the strobe after the last burst of a frame
+on the leading link and before that link's next frame marker, so the number at
+a strobe is that of the frame that follows.
+
+Each carrier has three slots (coverage levels 0 to 2). A slot has a period of
+``P`` frames (``PERIOD`` code 0 to 7 for 4, 8, 16, 24, 32, 64, 128 and 256
+frames, that is 40 ms to 2.56 s), a start frame (less than ``P``), a start
+burst (less than 600), a repetition count ``R = 2^REPS`` (1 to 128) and a
+subcarrier set. An enabled slot starts an occurrence at the first burst of its
+carrier whose burst index equals the start burst in a frame whose number
+modulo ``P`` equals the start frame. The NPRACH start times of 8 ms and more
+are thus a start frame of ``floor(ms / 10)`` and a start burst of ``60 (ms mod
+10)``.
+
+An occurrence is ``4R`` groups of the carrier's bursts. With ``R = 128`` a gap
+of 2,400 bursts (40 ms) follows the 256th group. It counts the carrier's bursts
+and does not depend on frame boundaries. When it ends, the slot waits for its
+next period start. An enable is refused when the occurrence (``4R`` groups and
+the gap) is longer than the period.
+
+Burst action
+~~~~~~~~~~~~
+
+For every burst the scheduler issues an action that goes with the burst's
+samples to the partitions. It holds the carrier in bits 81:78 and one field
+group of 26 bits for each slot ``s`` at bit ``26 s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``sym``
+     - the burst is a symbol burst of an occurrence of this slot
+   * - 7:1
+     - ``k``
+     - symbol burst index in the group, 0 to 79
+   * - 8
+     - ``parity``
+     - group index modulo 2
+   * - 9
+     - ``group_end``
+     - the burst is the last symbol burst of a group (``k = 79``)
+   * - 11:10
+     - ``group_mod``
+     - group index modulo 4
+   * - 15:12
+     - ``hop``
+     - ``h(t)`` of the current repetition
+   * - 16
+     - ``first_rep``
+     - the group is in repetition 0
+   * - 20:17
+     - ``shift``
+     - ``log2(2R)``, 1 to 8
+   * - 21
+     - ``occ_end``
+     - the burst ends the occurrence (``group_end`` of group ``4R - 1``)
+   * - 23:22
+     - ``set_offset``
+     - first block of the subcarrier set
+   * - 25:24
+     - ``set_count``
+     - number of blocks minus one
+
+All other fields of a slot are 0 when ``sym`` is 0. A burst with ``sym`` set in
+any slot is a correlated burst.
+
+Slot changes
+~~~~~~~~~~~~
+
+A slot's configuration can be written only while the slot is disabled and has
+no report pending. Disabling a slot abandons its running occurrence without a
+report. An occurrence whose ``occ_end`` action has been issued always reports,
+even when its slot is disabled afterwards, and its slot counts as having a
+report pending until the batch is written to the FIFO or dropped. Enabling arms
+the slot for its next period start. Enabling is refused, and nothing changes,
+when the set overlaps a block of another enabled slot of the carrier, when the
+set runs past block 3, when the occurrence is longer than the period, when the
+start frame or start burst is out of range, or while ``HOP_BUSY`` is set.
+``CELL_ID``, ``GAIN`` and ``CARRIER_FORMAT`` can be written only while no slot is
+enabled or has a report pending.
+
+Link front end
+--------------
+
+Each link registers its port signals at the die edge. ``smpK_ready`` comes from
+a register.
+
+While the core is in reset the link is not ready. After reset it accepts and
+discards samples until the first frame marker that follows the first
+``frame_strobe`` since the reset. That is the start of a frame whose number the
+scheduler knows, so all four links start in the same frame even when the reset
+fell between their markers. The link then counts samples in bursts of eight
+from each frame marker. A marker that does not fall on a burst boundary sets
+``STATUS.MARKER_ERROR`` for the antenna, and counting restarts at the marker.
+
+The leading link asks the scheduler for each new burst's action with the
+burst's carrier tag, and the other links take the same actions in the same
+order from a queue. A link may pause for up to four cycles at the start of a
+burst while the action is formed. A link whose tag differs from the action's
+carrier for any sample of the burst sets ``STATUS.TAG_ERROR`` for the antenna,
+and that sample is passed on as zero, so the partitions stay in step. A link
+that would get more than eight bursts ahead of the slowest link is held not
+ready.
+
+Within a correlated burst the link accepts a sample at most every ``CPS``
+cycles. Other bursts are accepted at one sample a cycle and are not
+correlated. The link also applies the hold of the bank wheel above. The
+lanes never stall, so there is no queue between a port and its lanes.
+
+At four lanes a correlated burst takes 96 cycles and at most four more at its
+start, so a link carries at least 8 samples in 100 cycles, 10.0 Msps, against
+the 7.68 Msps of sixteen carriers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional
+     - scan shift
+   * - core
+     - ``clk``
+     - 8.0 ns
+     - 40 ns
+   * - APB
+     - ``pclk``
+     - 25.0 ns, asynchronous to ``clk``
+     - 40 ns
+
+``rst_n`` resets the core with asynchronous assertion and release synchronized
+to ``clk``. The partitions get the synchronized reset, so their wheels leave
+reset on the same edge. ``presetn`` resets the APB bridge alone, in the same
+way on ``pclk``. In scan mode (``test_mode`` = 1) both reset synchronizers pass
+their port straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_n`` alone
+     - Links are not ready, ``rpt_valid`` is low, the FIFO is emptied, every
+       register returns to its reset value and the hop table is recomputed.
+       APB accesses complete with ``apb_pslverr`` until the reset has ended.
+       After the reset, links discard samples up to the first marker after the
+       first strobe.
+   * - ``presetn`` alone
+     - The APB bridge is reset and ``apb_pready`` is low. An access in
+       flight is abandoned and never performed twice. No core state is
+       lost, and traffic and reports carry on.
+
+The only clock crossings are the APB request and acknowledge (a four-phase
+handshake with held data) and the two resets.
+
+Modes are functional and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Clock
+gates take ``scan_en`` on their test enable. The scan chains are listed in the
+description of the layout flow.
+
+Verification plan
+-----------------
+
+A bit-exact Python model (``model/``) implements the arithmetic above, the
+scheduler and the report format. It writes the stimulus and the expected
+report words of each test case into ``tests/cases``. The self-checking
+testbench (``tb/``) is written from this specification and the model, and
+compares every report word. Its runs are listed with the testbench. One run is
+the full-load workload of sixteen carriers on four antennas whose occurrences
+end in consecutive bursts. It prints the sustained rate per antenna and the
+smallest and largest header latency:
+
+``FIGURE ksps_per_antenna N``
+``FIGURE report_latency_min N``
+``FIGURE report_latency_max N``
+
+The latencies include a run paced at 7.68 Msps with 16- and 17-cycle spacing,
+which shifts the acceptance phase against the wheel. A trace test of under
+50,000 cycles completes one carrier's three slots in the same burst, with input
+offered as fast as it is accepted, and prints every report word with its cycle.
+It runs on the sky130 reference netlist and on the IHP sign-off netlists, and
+the two traces must be identical.
