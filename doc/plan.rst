@@ -272,7 +272,10 @@ differencing read-modify-write and two readout reads.
        - {0, 2, 4, 6, 8, 10} and {1, 3, 5, 7, 9, 11}
 
   The products of a unit are written in the two windows after it, three a
-  window. The job starts at the first slot after the flush of the group's last
+  window, in preamble order: the three lowest preambles of the unit first.
+  Their accumulator banks then differ in every window and for every hop
+  offset, which the other natural order (by tone) does not give at ``g mod
+  4`` = 3. The job starts at the first slot after the flush of the group's last
   burst has written, and its last write lands about 74 cycles after its start.
   Several slots of one carrier that end groups in the same burst share one job.
 * Readout of a carrier: window ``w`` reads preambles ``3w`` to ``3w + 2``,

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. A second set of cases came from a
+later reading of the plan. Each row gives the failing case, its severity, the
+fix now in the specification (or why there is none) and the test or run that
+covers it. Rows marked open are listed in ``signoff/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sixteen carriers with one configuration complete 96 cycles apart, but
+       a batch takes about 130 cycles to build, so a header either waits
+       behind the previous batch (a spread of about 34 cycles) or cuts into
+       it.
+     - blocks the latency target
+     - Every batch is released a fixed ``L`` cycles after its stamp and leaves
+       back to back. Batches are at most 52 words and at least 80 cycles
+       apart.
+     - bench ``test=workload`` (sixteen completions in consecutive bursts,
+       every word against the model, latency min and max)
+   * - R2
+     - The 0 to 3 cycles of wheel wait follow the acceptance phase, so two
+       runs that differ by one cycle of input timing give different
+       latencies. Input offered as fast as accepted keeps one phase and hides
+       it.
+     - blocks the latency target
+     - The release counts from the time stamp of the acceptance.
+     - the paced phase of ``test=workload`` (16- and 17-cycle spacing)
+   * - R3
+     - The first differencing of an occurrence is the inner hop, so the outer
+       words add onto the previous occurrence or onto uninitialized memory.
+     - wrong function
+     - The first update of each hop class in an occurrence writes.
+     - bench ``test=r3`` (a preamble in one occurrence, none in the next);
+       the trace test from X-filled memories
+   * - R4
+     - One phase accumulator per tone cannot serve interleaved carriers or
+       slots with different start times.
+     - wrong function
+     - Each tone's phase is formed from its slot's burst index at every
+       burst.
+     - bench ``test=workload`` (sixteen interleaved carriers) and ``test=r4``
+       (two slots of one carrier, different starts)
+   * - R5
+     - A new group's first flush writes the older parity while the
+       differencing of the ended group still reads it, when one carrier's CP
+       bursts pass in a few cycles.
+     - wrong function
+     - The link holds the carrier's next correlated burst for ``HOLD_CYCLES``.
+     - the cycle model of the bank wheel (``make model``), the partition's
+       assertion, the trace test (one carrier alone)
+   * - R6
+     - After a core reset in mid-traffic the front end miscounts bursts and
+       the frame number is arbitrary.
+     - wrong function
+     - Frame markers on every link, discard up to the first marker after the
+       first strobe, frame number from ``FRAME_LOAD``.
+     - bench ``test=reset_core`` (skewed links, access in the first cycle
+       after reset)
+   * - R7
+     - APB writes act on a running slot, and two writes can make two slots
+       own the same tones.
+     - wrong function
+     - An enabled slot's configuration is read-only. Enabling refuses
+       overlapping sets and occurrences longer than the period.
+     - bench ``test=apb``
+   * - R8
+     - A 16-bit accumulator cannot serve 1 to 128 repetitions with one product
+       scale.
+     - wrong function
+     - Every product is shifted by ``log2(2R)`` before its read-modify-write,
+       and thresholds use the same scale.
+     - model tests at R = 1 and 128, bench ``test=r8``
+   * - R9
+     - Five lanes leave tones 45 to 47 uncorrelated, and six lanes give bursts
+       shorter than a flush.
+     - wrong function at an accepted size
+     - ``ceil(48/LANES)`` tones a lane and at least 10 cycles a correlated
+       sample.
+     - RTL against the model at ``LANES`` = 1, 5 and 6 (build variant of the
+       package constant)
+   * - R10
+     - The conjugated negative inner hop scales the inner sum by
+       ``cos(2 pi f T)``, which vanishes at 179 Hz.
+     - wrong function at large offsets
+     - None in the datapath, because separate sums per hop sign need twice
+       the accumulator words. The supported offset is 50 Hz (format 0).
+     - bench ``test=r10`` (50 Hz detected, 179 Hz not)
+   * - R11
+     - A 170 um spine holds neither the top's logic nor the report FIFO.
+     - blocks the top's utilization target
+     - Spine about 235 um, die about 3.20 x 2.04 mm, derived again from the
+       first synthesis.
+     - the first placed top (utilization of the top's own area, congestion at
+       the FIFO pins)
+   * - R12
+     - The strip at the partition's inner end cannot hold the lanes' 3,000
+       partial-sum flip-flops.
+     - costly rework
+     - The lanes sit at the inner end of the band between the bank rows.
+     - the first placed partition (utilization and congestion of the strip
+       and the band)
+   * - R13
+     - The 512x32 read access was given as 5.3 to 6.4 ns; the Liberty says
+       6.27 to 6.69 ns.
+     - minor
+     - The read-data register sits at the macro's pins.
+     - placed and routed timing of every macro read path at the slow corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset near a frame boundary starts the links in different
+       frames. A link that finds its marker after the reset discards a whole
+       frame while the others run, and the block hangs at the skew limit.
+     - wrong function
+     - Fixed: every link discards up to its first marker after the first
+       strobe since the reset.
+     - bench ``test=reset_core`` with the reset between the links' markers
+   * - S2
+     - With one header for each completing resource, three levels ending
+       together leave their headers at L, L + 1 and L + 2, so the latency of a
+       resource depends on the others.
+     - blocks the latency target
+     - Fixed: one header per batch with a mask of the completing slots.
+     - trace test (three slots ending together), latency figures
+   * - S3
+     - A residual frequency offset biases the outer phase, because the outer
+       hop has no partner within a repetition (3.1 us at 50 Hz and R = 1).
+     - wrong function (fine timing advance)
+     - Open. The bias is stated in the specification. A fix needs the
+       balance of up and down outer hops of each preamble.
+     - bench ``test=r10`` shows the bias against the model; listed in
+       ``signoff/pending``
+   * - S4
+     - A slot disabled and reconfigured after its last burst but before its
+       report is built gives a report from the new settings.
+     - wrong function
+     - Fixed: an occurrence whose last action was issued always reports, and
+       its slot stays locked until the batch is written.
+     - bench ``test=apb`` (disable and write right after the last burst)

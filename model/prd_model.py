@@ -1,0 +1,182 @@
+# Antenna partitions, combiner and report batches
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import arith
+from .hopping import tone, upward
+from .registers import SLOTS
+from .scheduler import Scheduler, decode_action
+
+ANTENNAS = 4
+
+COSINE_TABLE = np.array(arith.COSINE, dtype=np.int64)
+SINE_TABLE = np.array(arith.SINE, dtype=np.int64)
+SAMPLE_INDEX = np.arange(8, dtype=np.int64)
+
+
+class UninitializedRead(Exception):
+    pass
+
+
+def partial_sums(xi, xq, tones, burst):
+    """Partial sums of one burst for an array of tones, as arith.partial_sum."""
+    index = ((2 * tones - 47)[:, None] * (8 * burst + SAMPLE_INDEX)[None, :]) % 256
+    cos = COSINE_TABLE[index]
+    sin = SINE_TABLE[index]
+    re = ((xi * cos + xq * sin) >> 11).sum(axis=1)
+    im = ((xq * cos - xi * sin) >> 11).sum(axis=1)
+    return re, im
+
+
+def set_tones(fields):
+    first = 12 * fields["set_offset"]
+    return np.arange(first, first + 12 * (fields["set_count"] + 1), dtype=np.int64)
+
+
+def set_preambles(fields):
+    return range(12 * fields["set_offset"], 12 * (fields["set_offset"] + fields["set_count"] + 1))
+
+
+class Partition:
+    def __init__(self, registers, carriers=16):
+        self.registers = registers
+        self.tone_sums = np.zeros((carriers, 2, arith.TONES, 2), dtype=np.int64)
+        self.written = np.zeros((carriers, 2, arith.TONES), dtype=bool)
+        self.inner = [[None] * arith.PREAMBLES for _ in range(carriers)]
+        self.outer = [[None] * arith.PREAMBLES for _ in range(carriers)]
+
+    def burst(self, action, xi, xq):
+        carrier, slot_fields = decode_action(action)
+        for fields in slot_fields:
+            if fields["sym"]:
+                self.flush(carrier, fields, xi, xq)
+        for fields in slot_fields:
+            if fields["group_end"] and fields["group_mod"]:
+                self.difference(carrier, fields)
+
+    def flush(self, carrier, fields, xi, xq):
+        tones = set_tones(fields)
+        parity = fields["parity"]
+        re, im = partial_sums(xi, xq, tones, fields["k"])
+        shift = self.registers.flush_shift
+        update = np.stack([re >> shift, im >> shift], axis=1)
+        if fields["k"]:
+            if not self.written[carrier, parity, tones].all():
+                raise UninitializedRead(f"tone sum of carrier {carrier}")
+            update += self.tone_sums[carrier, parity, tones]
+        self.tone_sums[carrier, parity, tones] = np.clip(update, -32768, 32767)
+        self.written[carrier, parity, tones] = True
+
+    def tone_sum(self, carrier, parity, index):
+        if not self.written[carrier, parity, index]:
+            raise UninitializedRead(f"tone {index} of carrier {carrier}")
+        word = self.tone_sums[carrier, parity, index]
+        return int(word[0]), int(word[1])
+
+    def difference(self, carrier, fields):
+        group_mod = fields["group_mod"]
+        hop = fields["hop"]
+        shift = self.registers.product_shift + fields["shift"]
+        first = bool(fields["first_rep"]) and group_mod in (1, 2)
+        words = self.outer[carrier] if group_mod == 2 else self.inner[carrier]
+        for preamble in set_preambles(fields):
+            previous = self.tone_sum(carrier, 1 - fields["parity"], tone(preamble, group_mod - 1, hop))
+            current = self.tone_sum(carrier, fields["parity"], tone(preamble, group_mod, hop))
+            e = arith.product(previous, current, upward(preamble, group_mod, hop), shift)
+            if not first and words[preamble] is None:
+                raise UninitializedRead(f"accumulator of preamble {preamble}, carrier {carrier}")
+            words[preamble] = arith.accumulate(words[preamble], e, first)
+
+    def readout(self, carrier):
+        return list(zip(self.inner[carrier], self.outer[carrier]))
+
+
+@dataclass
+class Detection:
+    slot: int
+    preamble: int
+    metric: int
+    timing_advance: int
+    detected: bool
+
+
+@dataclass
+class Batch:
+    carrier: int
+    slots: list
+    frame: int
+    burst_index: int
+    words: list = field(default_factory=list)
+    results: list = field(default_factory=list)
+
+
+def header_word(carrier, slot_mask, frame, burst_index):
+    return 1 << 30 | carrier << 26 | slot_mask << 23 | frame << 13 | burst_index << 3
+
+
+def detection_word(slot, preamble, timing_advance, metric):
+    return 2 << 30 | slot << 28 | preamble << 22 | timing_advance << 7 | metric >> 9
+
+
+def trailer_word(slot, carrier, count):
+    return 3 << 30 | slot << 28 | carrier << 24 | count << 18
+
+
+def antenna_sum(words):
+    return sum(word[0] for word in words), sum(word[1] for word in words)
+
+
+class Detector:
+    def __init__(self, registers, carriers=16):
+        self.registers = registers
+        self.scheduler = Scheduler(registers)
+        self.partitions = [Partition(registers, carriers) for _ in range(ANTENNAS)]
+        self.correlated = False
+
+    def burst(self, carrier, marker, samples):
+        """One burst of all antennas; samples has shape (antennas, 8, 2). Returns a batch or None."""
+        if marker:
+            self.scheduler.strobe()
+            self.scheduler.marker()
+        action, frame, burst_index = self.scheduler.action(carrier)
+        for antenna, partition in enumerate(self.partitions):
+            xi = samples[antenna, :, 0].astype(np.int64)
+            xq = samples[antenna, :, 1].astype(np.int64)
+            partition.burst(action, xi, xq)
+        _, slot_fields = decode_action(action)
+        self.correlated = any(fields["sym"] for fields in slot_fields)
+        completing = [slot for slot in range(SLOTS) if slot_fields[slot]["occ_end"]]
+        if not completing:
+            return None
+        return self.batch(carrier, completing, frame, burst_index)
+
+    def batch(self, carrier, completing, frame, burst_index):
+        batch = Batch(carrier, completing, frame, burst_index)
+        slot_mask = sum(1 << slot for slot in completing)
+        batch.words.append(header_word(carrier, slot_mask, frame, burst_index))
+        readouts = [partition.readout(carrier) for partition in self.partitions]
+        owner = {}
+        for slot in completing:
+            for preamble in self.registers.slots[carrier][slot].preambles:
+                owner[preamble] = slot
+
+        counts = {slot: 0 for slot in completing}
+        for preamble in sorted(owner):
+            slot = owner[preamble]
+            antenna_words = [readout[preamble] for readout in readouts]
+            if any(inner is None or outer is None for inner, outer in antenna_words):
+                raise UninitializedRead(f"readout of preamble {preamble}, carrier {carrier}")
+            magnitude, inner_phase = arith.cordic(*antenna_sum([inner for inner, _ in antenna_words]))
+            _, outer_phase = arith.cordic(*antenna_sum([outer for _, outer in antenna_words]))
+            metric = arith.metric(magnitude)
+            advance = arith.timing_advance(arith.phase12(inner_phase), arith.phase12(outer_phase))
+            detected = metric >= self.registers.slots[carrier][slot].threshold
+            batch.results.append(Detection(slot, preamble, metric, advance, detected))
+            if detected:
+                counts[slot] += 1
+                batch.words.append(detection_word(slot, preamble, advance, metric))
+
+        for slot in completing:
+            batch.words.append(trailer_word(slot, carrier, counts[slot]))
+        return batch

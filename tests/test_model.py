@@ -1,0 +1,373 @@
+# Unit tests of the reference model, python3 -m pytest tests/test_model.py
+import math
+import pathlib
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+
+from model import arith, hopping  # noqa: E402
+from model.prd_model import Detector, Partition, UninitializedRead, partial_sums  # noqa: E402
+from model.registers import (CELL_ID, FRAME_LOAD, GAIN, ID, SLOT_ENABLE, SLOT_SET,  # noqa: E402
+                             SLOT_TIMING, Registers, SlotConfig, slot_address)
+from model.scheduler import (IDLE_FIELDS, Scheduler, decode_action, encode_action,  # noqa: E402
+                             occurrence_fields)
+from model.stimulus import Preamble, Stream  # noqa: E402
+
+
+# twiddle table
+
+def test_quarter_wave():
+    assert arith.QUARTER[0] == 0
+    assert arith.QUARTER[1] == 3
+    assert arith.QUARTER[16] == 49
+    assert arith.QUARTER[32] == 90
+    assert arith.QUARTER[48] == 117
+    assert arith.QUARTER[63] == 127
+    assert arith.QUARTER[64] == 127
+
+
+def test_sine_and_cosine_quadrants():
+    assert [arith.sine(index) for index in (0, 64, 96, 128, 160, 192)] == [0, 127, 90, 0, -90, -127]
+    assert [arith.cosine(index) for index in (0, 1, 64, 128, 255)] == [127, 127, 0, -127, 127]
+    assert arith.sine(1) == 3
+    assert arith.sine(255) == -3
+
+
+def test_twiddle_index():
+    assert arith.twiddle_index(0, 0, 1) == 209
+    assert arith.twiddle_index(47, 0, 1) == 47
+    assert arith.twiddle_index(23, 0, 1) == 255
+    assert arith.twiddle_index(24, 79, 7) == 639 % 256
+
+
+# correlation and flush
+
+def test_partial_sum_single_sample():
+    silent = [(0, 0)] * 7
+    assert arith.partial_sum([(2048, 0)] + silent, 24, 0) == (127, 0)
+    assert arith.partial_sum([(0, 2048)] + silent, 24, 0) == (0, 127)
+    assert arith.partial_sum([(-1, 0)] + silent, 24, 0) == (-1, 0)
+    # index 1: cos = Q[63] = 127, sin = Q[1] = 3
+    assert arith.partial_sum([(0, 0), (2048, 0)] + [(0, 0)] * 6, 24, 0) == (127, -3)
+
+
+def test_partial_sum_bound():
+    worst = [(-32768, -32768)] * 8
+    for tone in range(48):
+        for burst in (0, 17, 79):
+            re, im = arith.partial_sum(worst, tone, burst)
+            assert abs(re) <= 23040 and abs(im) <= 23040
+
+
+def test_vector_correlation_matches_plain():
+    rng = np.random.default_rng(7)
+    tones = np.arange(48, dtype=np.int64)
+    for trial in range(40):
+        samples = rng.integers(-32768, 32768, (8, 2))
+        if trial == 0:
+            samples[:] = -32768
+        burst = int(rng.integers(80))
+        re, im = partial_sums(samples[:, 0], samples[:, 1], tones, burst)
+        plain = [arith.partial_sum([tuple(int(v) for v in row) for row in samples], tone, burst)
+                 for tone in range(48)]
+        assert list(zip(re.tolist(), im.tolist())) == plain
+
+
+def test_flush():
+    assert arith.flush((100, 100), (80, -9), 3, False) == (110, 98)
+    assert arith.flush((100, 100), (80, -9), 3, True) == (10, -2)
+    assert arith.flush((32760, -32760), (800, -800), 3, False) == (32767, -32768)
+
+
+# differential product
+
+def test_product_directions():
+    assert arith.multiply_conjugate((3, 4), (1, 2)) == (11, -2)
+    assert arith.product((3, 4), (1, 2), True, 0) == (11, -2)
+    assert arith.product((3, 4), (1, 2), False, 0) == (11, 2)
+    assert arith.product((3, 4), (1, 2), True, 1) == (5, -1)
+    assert arith.product((32767, 0), (32767, 0), True, 13) == (32767, 0)
+
+
+def test_accumulate_saturates():
+    assert arith.accumulate(None, (5, -7), True) == (5, -7)
+    assert arith.accumulate((30000, -30000), (5000, -5000), False) == (32767, -32768)
+
+
+# CORDIC, metric and timing advance
+
+def test_atan_table():
+    assert arith.ATAN == [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
+
+
+@pytest.mark.parametrize("x, y, magnitude, phase", [
+    (1000, 0, 1649, 11),
+    (0, 1000, 1647, 16391),
+    (-1000, 0, 1649, 32779),
+    (0, -1000, 1649, 49163),
+    (1000, 1000, 2333, 8189),
+])
+def test_cordic(x, y, magnitude, phase):
+    assert arith.cordic(x, y) == (magnitude, phase)
+    gain = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(14))
+    assert abs(magnitude / (gain * math.hypot(x, y)) - 1) < 0.005
+    ideal = math.atan2(y, x) / (2 * math.pi) * 65536 % 65536
+    assert abs(phase - ideal) < 16
+
+
+def test_phase12():
+    phases = [arith.phase12(arith.cordic(x, y)[1])
+              for x, y in ((1000, 0), (0, 1000), (-1000, 0), (0, -1000), (1000, 1000))]
+    assert phases == [1, 1024, 2049, 3073, 512]
+    assert arith.phase12(65535) == 0
+
+
+def test_metric():
+    assert arith.metric(1000) == 250
+    assert arith.metric(1003) == 250
+    assert arith.metric(300000) == 65535
+
+
+def test_timing_advance():
+    assert arith.timing_advance(100, 700) == 700
+    assert arith.timing_advance(1000, 700) == 4796
+    assert arith.timing_advance(4000, 100) == 100
+    assert arith.timing_advance(0, 4000) == 24480
+
+
+# hopping
+
+def gold_by_registers(c_init, length):
+    """The TS 36.211 section 7.2 sequence with 31-bit shift registers, bit n at the bottom."""
+    x1 = 1
+    x2 = c_init
+    for _ in range(1600):
+        x1 = x1 >> 1 | ((x1 ^ x1 >> 3) & 1) << 30
+        x2 = x2 >> 1 | ((x2 ^ x2 >> 1 ^ x2 >> 2 ^ x2 >> 3) & 1) << 30
+    bits = []
+    for _ in range(length):
+        bits.append((x1 ^ x2) & 1)
+        x1 = x1 >> 1 | ((x1 ^ x1 >> 3) & 1) << 30
+        x2 = x2 >> 1 | ((x2 ^ x2 >> 1 ^ x2 >> 2 ^ x2 >> 3) & 1) << 30
+    return bits
+
+
+@pytest.mark.parametrize("c_init", [0, 1, 147, 291, 503, 511])
+def test_gold_sequence(c_init):
+    assert hopping.gold_sequence(c_init, 1280) == gold_by_registers(c_init, 1280)
+
+
+def test_hop_offsets_by_hand():
+    # all zeros: every step adds 1
+    assert hopping.hop_offsets([0] * 1280)[:5] == [0, 2, 3, 4, 5]
+    # all ones: 511 mod 11 = 5, so every step adds 6
+    assert hopping.hop_offsets([1] * 1280)[:5] == [0, 0, 6, 0, 6]
+    # c(1) alone in the first word gives f(0) = 2, then steps of 1
+    c = [0] * 1280
+    c[1] = 1
+    assert hopping.hop_offsets(c)[:3] == [0, 3, 4]
+
+
+def test_hop_table_known_cells():
+    assert hopping.hop_table(0)[:8] == [0, 3, 4, 2, 10, 2, 4, 6]
+    assert hopping.hop_table(291)[:8] == [0, 1, 10, 4, 5, 6, 9, 10]
+    for cell in (0, 291, 503):
+        table = hopping.hop_table(cell)
+        assert len(table) == 128 and all(0 <= h < 12 for h in table)
+
+
+def test_tone_hopping():
+    # preamble 13 (block 1, offset 1) with h = 5
+    assert [hopping.tone(13, g, 5) for g in range(4)] == [18, 19, 13, 12]
+    assert [hopping.upward(13, g, 5) for g in (1, 2, 3)] == [True, False, False]
+    for preamble in range(48):
+        for hop in range(12):
+            tones = [hopping.tone(preamble, g, hop) for g in range(4)]
+            assert all(tone // 12 == preamble // 12 for tone in tones)
+            assert abs(tones[1] - tones[0]) == 1 and abs(tones[3] - tones[2]) == 1
+            assert abs(tones[2] - tones[1]) == 6
+            assert hopping.upward(preamble, 1, hop) != hopping.upward(preamble, 3, hop)
+
+
+# differencing units
+
+UNITS = {
+    1: [[0, 1, 2, 3, 4, 5], [6, 7, 8, 9, 10, 11]],
+    2: [[0, 2, 4, 6, 8, 10], [1, 3, 5, 7, 9, 11]],
+    3: [[0, 1, 2, 3, 4, 5], [6, 7, 8, 9, 10, 11]],
+}
+
+
+@pytest.mark.parametrize("group_mod", [1, 2, 3])
+@pytest.mark.parametrize("hop", range(12))
+def test_differencing_units_conflict_free(group_mod, hop):
+    for block in range(4):
+        by_previous = {hopping.tone_offset(12 * block + q, group_mod - 1, hop): 12 * block + q
+                       for q in range(12)}
+        covered = []
+        for unit in UNITS[group_mod]:
+            preambles = [by_previous[offset] for offset in unit]
+            covered += preambles
+
+            # each window reads two tones of every tone bank
+            previous = [hopping.tone(p, group_mod - 1, hop) for p in preambles]
+            current = [hopping.tone(p, group_mod, hop) for p in preambles]
+            for window in (previous, current):
+                assert sorted(tone % 3 for tone in window) == [0, 0, 1, 1, 2, 2]
+
+            # Half units are taken in preamble order. The listed offset order
+            # would put two products of one half into one bank at g mod 4 = 3.
+            ordered = sorted(preambles)
+            for half in (ordered[:3], ordered[3:]):
+                banks = [(p + (group_mod == 2)) % 3 for p in half]
+                assert sorted(banks) == [0, 1, 2]
+        assert sorted(covered) == list(range(12 * block, 12 * block + 12))
+
+
+# scheduler and burst action
+
+def test_action_layout():
+    fields = dict(IDLE_FIELDS, sym=1, k=79, parity=1, group_end=1, group_mod=3, hop=11,
+                  first_rep=1, shift=8, occ_end=1, set_offset=2, set_count=1)
+    action = encode_action(9, [IDLE_FIELDS, fields, IDLE_FIELDS])
+    assert action >> 78 == 9
+    slot_one = action >> 26 & ((1 << 26) - 1)
+    assert slot_one == (1 | 79 << 1 | 1 << 8 | 1 << 9 | 3 << 10 | 11 << 12 | 1 << 16
+                        | 8 << 17 | 1 << 21 | 2 << 22 | 1 << 24)
+    assert decode_action(action) == (9, [IDLE_FIELDS, fields, IDLE_FIELDS])
+
+
+def test_occurrence_with_gap():
+    config = SlotConfig(enabled=True, period=6, reps=7)
+    hops = hopping.hop_table(3)
+    assert config.occurrence_bursts(False) == 512 * 84 + 2400
+    last_of_first_half = occurrence_fields(config, 256 * 84 - 1, False, hops)
+    assert last_of_first_half["group_end"] and last_of_first_half["group_mod"] == 3
+    assert occurrence_fields(config, 256 * 84, False, hops) == IDLE_FIELDS
+    assert occurrence_fields(config, 256 * 84 + 2403, False, hops) == IDLE_FIELDS
+    resumed = occurrence_fields(config, 256 * 84 + 2404, False, hops)
+    assert (resumed["k"], resumed["parity"], resumed["hop"], resumed["first_rep"]) == (0, 0, hops[64], 0)
+    final = occurrence_fields(config, config.occurrence_bursts(False) - 1, False, hops)
+    assert final["occ_end"] and final["shift"] == 8
+
+
+def test_occurrence_start_and_format_one():
+    registers = Registers()
+    registers.write(FRAME_LOAD, 5)
+    registers.write(0x020, 1 << 2)
+    timing = SlotConfig(period=1, start_frame=6, start_burst=42).timing_word()
+    registers.write(slot_address(2, 0, SLOT_TIMING), timing)
+    assert registers.write(slot_address(2, 0, SLOT_ENABLE), 1)
+    scheduler = Scheduler(registers)
+    started = []
+    for frame in range(4):
+        scheduler.strobe()
+        scheduler.marker()
+        for _ in range(600):
+            action, number, index = scheduler.action(2)
+            fields = decode_action(action)[1][0]
+            if fields["sym"] and fields["k"] == 0 and fields["group_mod"] == 0:
+                started.append((number, index))
+    # format 1 puts 16 CP bursts ahead of the symbols
+    assert started == [(6, 42 + 16)]
+
+
+def test_register_refusals():
+    registers = Registers()
+    assert not registers.write(ID, 0)
+    assert not registers.write(0x400, 0)
+    registers.write(slot_address(0, 0, SLOT_SET), 0x10)
+    assert registers.write(slot_address(0, 0, SLOT_ENABLE), 1)
+    assert not registers.write(slot_address(0, 0, SLOT_SET), 0)
+    assert not registers.write(CELL_ID, 1)
+    assert not registers.write(GAIN, 0)
+    registers.write(slot_address(0, 1, SLOT_SET), 0x01)
+    assert not registers.write(slot_address(0, 1, SLOT_ENABLE), 1)
+    registers.write(slot_address(0, 1, SLOT_TIMING), SlotConfig(reps=3).timing_word())
+    registers.write(slot_address(0, 1, SLOT_SET), 0x02)
+    assert not registers.write(slot_address(0, 1, SLOT_ENABLE), 1)
+
+
+# accumulator scale at R = 1 and R = 128
+
+def run_occurrence(reps, tone_sum):
+    registers = Registers()
+    config = SlotConfig(enabled=True, period=6, reps=reps, set_offset=0, set_count=0)
+    partition = Partition(registers)
+    partition.tone_sums[0, :, :, 0] = tone_sum
+    partition.written[0] = True
+    hops = hopping.hop_table(77)
+    group_bursts = 84
+    for group in range(4 * config.repetitions):
+        position = group * group_bursts + group_bursts - 1
+        if group >= 256:
+            position += 2400
+        fields = occurrence_fields(config, position, False, hops)
+        assert fields["group_end"]
+        if fields["group_mod"]:
+            partition.difference(0, fields)
+    return partition.inner[0][5], partition.outer[0][5]
+
+
+def test_no_wrap_at_r1_and_r128():
+    # D = 8000^2 = 64,000,000 for every hop
+    assert run_occurrence(0, 8000) == ((2 * (64000000 >> 13), 0), (64000000 >> 13, 0))
+    assert run_occurrence(7, 8000) == ((256 * (64000000 >> 20), 0), (128 * (64000000 >> 20), 0))
+    assert run_occurrence(0, 8000) == ((15624, 0), (7812, 0))
+    assert run_occurrence(7, 8000) == ((15616, 0), (7808, 0))
+
+
+def test_full_scale_saturates():
+    assert run_occurrence(0, 32767) == ((32767, 0), (32767, 0))
+    assert run_occurrence(7, 32767) == ((32767, 0), (32767, 0))
+
+
+def test_first_update_writes():
+    partition = Partition(Registers())
+    partition.inner[0][5] = (-20000, 12345)
+    partition.outer[0][5] = (999, 999)
+    partition.tone_sums[0, :, :, 0] = 8000
+    partition.written[0] = True
+    config = SlotConfig(enabled=True, set_count=0)
+    hops = [0] * 128
+    for group in (1, 2):
+        partition.difference(0, occurrence_fields(config, 84 * group + 83, False, hops))
+    assert partition.inner[0][5] == (7812, 0)
+    assert partition.outer[0][5] == (7812, 0)
+
+
+def test_unwritten_read_is_caught():
+    partition = Partition(Registers())
+    config = SlotConfig(enabled=True, set_count=0)
+    with pytest.raises(UninitializedRead):
+        partition.difference(0, occurrence_fields(config, 84 + 83, False, [0] * 128))
+
+
+# end to end
+
+def test_small_case():
+    registers = Registers()
+    registers.write(FRAME_LOAD, 0)
+    registers.write(slot_address(9, 1, SLOT_SET), 0x02)
+    registers.write(slot_address(9, 1, 0xC), 1000)
+    assert registers.write(slot_address(9, 1, SLOT_ENABLE), 1)
+
+    stream = Stream([9], 336)
+    delay = 20e-6
+    stream.signals[9].add_preamble(Preamble(9, 1, 0, 27, 1000.0, delay, 0.0, (0.3, 1.1, 2.0, 4.0)),
+                                   1, False, hopping.hop_table(0))
+    detector = Detector(registers)
+    batches = [batch for batch in (detector.burst(*burst) for burst in stream.bursts()) if batch]
+
+    assert len(batches) == 1
+    words = batches[0].words
+    assert len(words) == 3
+    assert words[0] == 1 << 30 | 9 << 26 | 2 << 23 | 0 << 13 | 335 << 3
+    assert words[1] >> 30 == 2 and words[1] >> 28 & 3 == 1 and words[1] >> 22 & 63 == 27
+    advance = words[1] >> 7 & 0x7FFF
+    assert abs(advance - delay * 24576 * 3750) < 20
+    assert words[2] == 3 << 30 | 1 << 28 | 9 << 24 | 1 << 18
+    assert all(not result.detected for result in batches[0].results if result.preamble != 27)
