@@ -1,0 +1,3 @@
+# Simulator command of the unit tests
+
+SIMULATE = poppy sim
