@@ -1,0 +1,328 @@
+Greigite-PRD layout flow
+========================
+
+The block is laid out in two levels. The antenna partition ``prd_ant`` is
+hardened once and placed four times in the top, ``prd_top``, as ``u_ant0`` to
+``u_ant3``. The top sees the partition as a hard macro through a LEF abstract
+and one Liberty view for each corner, written from the partition's own
+layout. Both levels use the IHP SG13G2 cells, repair timing at the slow and the
+fast corner together, and are timed at the end against the constraints in
+``constraints/``.
+
+Each stage is a Tcl script of plain layout commands, run by make. The
+per-level scripts live in ``flow/prd_ant/`` and ``flow/prd_top/``
+(``setup.tcl`` holds the settings by stage), the shared procs and stages in
+``flow/lib/``. Which tool runs each stage is listed in ``tools/README.rst``.
+
+Floorplan
+---------
+
+.. figure:: img/prd_top_place.png
+   :width: 100%
+
+   The placed top: four partitions in the quadrants, the spine across the
+   middle with the report FIFO at its east end, and the two channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - place
+   * - die
+     - 3365.28 x 2128.14
+     - 7.16 mm2, 1.58:1
+   * - partition
+     - 1662.72 x 835.38
+     - one per quadrant, on the die edges
+   * - spine
+     - 3365.28 x 457.38
+     - across the middle, all top logic
+   * - channels
+     - 39.84 x 835.38
+     - between the west and east partitions of each row
+   * - report FIFO
+     - 702.83 x 136.97
+     - east end of the spine, against the northern row
+
+All sizes are whole sites (0.48 um) and rows (3.78 um), so the partitions and
+the spine share the top's placement grid.
+
+The outline comes from the first synthesis of the full RTL at the
+utilizations of the specification. We count utilization as the standard-cell
+area of the netlist that enters placement (synthesis plus the scan swap) over
+the area of the rows that placement may use, that is the core less the
+macros, their keep-outs and the blocked share of the channels.
+``scripts/check_floorplan.py`` measures it from the floorplan DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - synthesized cell area
+     - with scan flops
+     - rows
+     - utilization
+     - target
+   * - ``prd_ant``
+     - 26,613
+     - 460,900 um2
+     - 536,300 um2
+     - 864,200 um2
+     - 62.1%
+     - 62%
+   * - ``prd_top``
+     - 44,043
+     - 773,400 um2
+     - 907,100 um2
+     - 1,424,000 um2
+     - 63.7%
+     - 64%
+
+For the partition, 62% asks for 865,100 um2 of rows, and the six banks with
+their keep-outs take another 504,300 um2 of the core. We keep the partition at
+221 rows, which leaves a band of about 430 um between the bank rows, and take
+the width that the core then needs (3464 sites). The top needs 1,417,400 um2
+of rows at 64%. The channels add about 12,900 um2 at their 20% density limit,
+and the spine makes up the rest at 121 rows. The partition's height was
+chosen so that the die comes out near 1.6:1.
+
+The die is 2.3% over the specification's 7 mm2, because the top synthesizes
+to 44,043 cells against the 18,000 that were planned. Its registers (9,189,
+of which 2,312 in the configuration registers and 2,692 in the combiner) take
+half of its area. The outline is fixed only at RTL freeze, and it shrinks by
+about 12,700 um2 of spine (one row) for every 8,100 um2 less top cell area.
+
+Partition
+~~~~~~~~~
+
+.. figure:: img/prd_ant_place.png
+   :width: 100%
+
+   The placed partition in its own view (R0): tone banks along the top,
+   accumulator banks along the bottom, the band between them and the strip
+   with the pin field at the right.
+
+In its own view the partition's long outer edge is north and its inner short
+edge east. The three tone banks stand in a row along the north edge in R0, so
+that their pins, which all lie on one edge, face down into the band. The three
+accumulator banks stand in a mirrored row (MX) along the south edge, their
+pins facing up. Both rows start at the west edge and leave a strip of about
+400 um at the east end. Every port sits in one pin field of 290 um at the east
+end of the south edge, on Metal4, with each bus in bit order.
+
+The banks are found by query on their master and on the names ``tone`` and
+``acc``. Each keeps 2.88 um of rows free at its sides and 7.56 um above and
+below, for access to its pins. We tried placement regions for the link input
+and the readout, but the placer treats a region as a fence for all other
+cells, which left most of the strip empty. Without regions, the pin field and
+the banks alone pull the input, the boundary registers and the readout into
+the strip and the lanes into the band, as the picture shows.
+
+The partition keeps one row at top and bottom and ten sites at each side free
+of rows, so that its rails never touch the top's rails where they abut.
+
+Top
+~~~
+
+The partitions are turned so that all four pin fields meet at the die
+centre, on the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - quadrant
+     - orientation
+     - pin field
+   * - ``u_ant0``
+     - north-west
+     - R0
+     - east end of its south edge
+   * - ``u_ant1``
+     - north-east
+     - MY
+     - west end of its south edge
+   * - ``u_ant2``
+     - south-west
+     - MX
+     - east end of its north edge
+   * - ``u_ant3``
+     - south-east
+     - R180
+     - west end of its north edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+   * - ``smp*``, ``frame_strobe``
+     - west
+     - the spine
+   * - ``rpt_*``
+     - east
+     - the spine below the FIFO
+   * - ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - south
+     - the south channel
+   * - ``scan_*``, ``test_mode``
+     - north
+     - the north channel
+
+The 85 ports at the south end and the 42 at the north end use Metal2 and
+Metal4 side by side. Their wires run the length of the channels, so placement
+keeps the channels at 20% density, which leaves room for port buffers and
+repeaters. With logic placed there freely, 397 nets had to cross the channel
+mouths through 184 tracks and global routing failed.
+
+The FIFO lies flush with the east edge. Set back from it, its rows east of the
+FIFO had no supply strap. It keeps a placement blockage of 7.56 um below its
+pins. The top's core equals the die, since the partitions sit on the die
+edges, but its rows stop one row and one site short of the partitions and one
+row and ten sites short of the die edge. The partition abstracts block Metal1
+over their whole outline, and the top's rails would otherwise touch them.
+
+Power grid
+----------
+
+The partition has Metal1 rails and TopMetal1 straps (2.2 um wide, 75.6 um
+pitch), which are also its supply pins. The banks bring ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` out as upright Metal4 bars, some of which end
+39 um above the pin edge, so a macro grid of Metal5 straps at a 10.08 um
+pitch crosses them and joins the TopMetal1 straps.
+
+The top has its own Metal1 rails and TopMetal1 straps in the spine and the
+channels, and TopMetal2 straps (4 um wide, 75.6 um pitch) over the whole die,
+which are the top's supply pins. The TopMetal2 straps cross the partitions'
+TopMetal1 pins and join them through a macro grid with vias only. The FIFO
+has its own Metal5 macro grid.
+
+The 3% static drop of the specification is shared as 2.0% in the partition
+and 1.0% in the top, since the drops add.
+
+Clocks and constraints
+----------------------
+
+``constraints/prd_ant.sdc`` and ``constraints/prd_top.sdc`` each hold all
+modes. Sign-off selects the mode by ``SIGNOFF_MODE``: ``func`` holds
+``scan_en`` and ``test_mode`` at 0 and ``shift`` at 1, with both clocks at
+40 ns. Without a mode the layout flow reads the functional clocks with the
+test inputs free, so that repair covers the shift paths too.
+
+Port budgets count from the mean clock arrival at the registers. The top's
+budgets are those of the specification. The partition's come from the
+boundary, which is registered on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - budget outside
+     - left inside
+     - reason
+   * - ``in_*``, ``rd_req``, ``rd_carrier``, ``cfg_*``, ``rst_n``
+     - 50% of the period (4.0 ns)
+     - 4.0 ns less uncertainty
+     - a top register drives each pin from the spine beside the pin field
+   * - ``job_*``, ``rd_valid``, ``rd_data``
+     - 50% (4.0 ns)
+     - 4.0 ns less uncertainty
+     - a top register takes each pin in the spine
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% (16 ns in shift)
+     - 24 ns
+     - the top's own scan budget of 25% plus 15% for the wire down the north
+       channel
+
+At the top, the scan ports have a quarter of their chain's clock period on the
+tester side, and ``rst_n`` and ``presetn`` are asynchronous, bounded to one
+core period by ``set_max_delay``. The APB crossings are bounded the same way.
+
+The partition's Liberty views are written from a copy of its constraints
+without ``set_driving_cell``, one corner a session, because the driving cell
+would otherwise be counted into every arc.
+
+Scan
+----
+
+The layout tool has no scan commands, so ``flow/lib/scan.tcl`` does the work
+on the database. After the floorplan, every flip-flop is replaced by its scan
+twin under the same name, with the scan enable on ``scan_en``. After the first
+global placement, the registers of each clock are ordered in a snake over
+15 um bands and cut into chains of equal length. A chain never ends on a
+synchronizer's first stage, and registers of ``clk`` and ``pclk`` never share
+a chain. The partitions' chains run straight from the top's scan ports, with
+no top register between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - registers a chain
+   * - ``prd_ant``
+     - ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 3
+     - ``clk``
+     - 1,296 to 1,297
+   * - ``prd_top``
+     - 0 to 2
+     - ``clk``
+     - 3,023
+   * - ``prd_top``
+     - 3
+     - ``pclk``
+     - 120
+   * - ``prd_top``
+     - 4k + 4 to 4k + 7 through ``u_ant<k>``, k = 0 to 3
+     - ``clk``
+     - those of the partition
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - stage
+     - writes
+   * - ``synth-LEVEL``
+     - synthesis
+     - ``build/LEVEL/synth.v``
+   * - ``floorplan-LEVEL``
+     - floorplan, pins, scan swap, power grid
+     - ``build/LEVEL/1_floorplan.odb``
+   * - ``place-LEVEL``
+     - global placement, scan stitch, repair, detailed placement
+     - ``build/LEVEL/2_place.odb``
+   * - ``clock-LEVEL``
+     - clock tree, setup and hold repair
+     - ``build/LEVEL/3_clock.odb``
+   * - ``route-LEVEL``
+     - global route, repair, antennas, fill, detailed route
+     - ``build/LEVEL/4_route.odb``
+   * - ``final-LEVEL``
+     - extraction, netlist, reports
+     - ``build/LEVEL/5_final.odb``, ``5_final.v``
+   * - ``gds-LEVEL``
+     - GDS with the cells' and macros' layouts
+     - ``build/LEVEL/5_final.gds``
+   * - ``abstract-prd_ant``
+     - the partition's LEF and Liberty views
+     - ``build/prd_ant/abstract/``
+   * - ``eco-LEVEL``
+     - timing ECO on the routed database
+     - ``build/LEVEL/6_eco.odb``
+   * - ``check-floorplan``
+     - floorplan and scan targets, with a planted-fault self-test
+     - report only
+
+Every stage also writes a DEF beside its database and a timing report under
+``build/LEVEL/reports/``. Each stage depends on a stamp of the sha256 of its
+inputs, so a stage runs again when the content of a script, a setting, the
+constraints or an earlier stage changes, and not when a file is only touched.
+The top takes the partition's abstract from its final stage.

@@ -1,0 +1,157 @@
+# Procs shared by every stage of the layout flow
+
+set level $::env(FLOW_LEVEL)
+set build_dir build/$level
+file mkdir $build_dir/reports
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set corner_names {
+  slow slow_1p08V_125C
+  fast fast_1p32V_m40C
+  typ  typ_1p20V_25C
+}
+# The SRAM views of the fast corner are characterized at -55 C.
+set sram_corner_names {
+  slow slow_1p08V_125C
+  fast fast_1p32V_m55C
+  typ  typ_1p20V_25C
+}
+set site CoreSite
+set site_width 0.48
+
+source flow/$level/setup.tcl
+
+proc cell_liberty {corner} {
+  return $::platform_dir/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib
+}
+
+proc sram_liberty {macro corner} {
+  return $::sram_dir/lib/${macro}_[dict get $::sram_corner_names $corner].lib
+}
+
+proc block_liberty {name corner} {
+  return build/$name/abstract/${name}_$corner.lib
+}
+
+proc read_views {{corners ""}} {
+  if {$corners eq ""} {
+    set corners $::corners
+  }
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach macro $::srams {
+    read_lef $::sram_dir/lef/$macro.lef
+  }
+  foreach {name lef} $::block_lefs {
+    read_lef $lef
+  }
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner [cell_liberty $corner]
+    foreach macro $::srams {
+      read_liberty -corner $corner [sram_liberty $macro $corner]
+    }
+    foreach {name lef} $::block_lefs {
+      read_liberty -corner $corner [block_liberty $name $corner]
+    }
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# Tracks on the cells' own pin grid, 0.48 um across and 0.42 um along the
+# rows, so the core origin must sit on that grid. TopMetal1 keeps to width
+# plus spacing (3.28 um), wider than the pitch that its LEF states.
+proc make_cell_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Behind the clock tree the constraints are read with clock_tree_built set,
+# so that port budgets count from the registers' mean clock arrival.
+proc open_stage {stage {clocked 0} {corners ""}} {
+  read_views $corners
+  read_db $::build_dir/$stage.odb
+  set ::clock_tree_built $clocked
+  read_constraints
+  if {$clocked} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
+
+proc report_stage {stage} {
+  set report $::build_dir/reports/$stage.rpt
+  report_worst_slack -max > $report
+  report_worst_slack -min >> $report
+  report_tns -max >> $report
+  report_tns -min >> $report
+  report_design_area >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $report
+  report_checks -path_delay min -group_path_count 5 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  puts "[file tail $report]: [exec head -4 $report]"
+}
+
+# Macro instances of one master.
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+# Shortens or removes the rows that leave a box, for a core that has to
+# equal the die so that macros can sit on its edges.
+proc trim_rows {box} {
+  set block [ord::get_db_block]
+  lassign [lmap value $box { database_units $value }] left bottom right top
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    set site [$row getSite]
+    set step [$site getWidth]
+    set first [expr {max([$bounds xMin], $left)}]
+    set first [expr {[$bounds xMin] + (($first - [$bounds xMin] + $step - 1) / $step) * $step}]
+    set last [expr {min([$bounds xMax], $right)}]
+    set count [expr {($last - $first) / $step}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set inside [expr {[$bounds yMin] >= $bottom && [$bounds yMax] <= $top && $count > 0}]
+    if {$inside && $first == [$bounds xMin] && $count == [$row getSiteCount]} continue
+    odb::dbRow_destroy $row
+    if {$inside} {
+      odb::dbRow_create $block $name $site $first [$bounds yMin] $orient HORIZONTAL $count $step
+    }
+  }
+}
+
+proc compare_names {first second} {
+  string compare [$first getName] [$second getName]
+}
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc database_units {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
