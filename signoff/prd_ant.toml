@@ -1,0 +1,61 @@
+include = "signoff/prd_ant.limits.toml"
+design = "designs/prd_ant.json"
+
+[files]
+synth = "build/prd_ant/synth.v"
+def = "build/prd_ant/5_final.def"
+gds = "build/prd_ant/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prd_ant.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prd_ant.sdc"]
+
+# partition boundary budgets, derived in the description of the layout flow
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["func"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps flops for scan flops and stitches the chains after placement"
+
+# the report queue is outside the partition, but the top's bench runs it
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

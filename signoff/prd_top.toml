@@ -1,0 +1,65 @@
+include = "signoff/prd_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/prd_top/synth.v"
+def = "build/prd_top/5_final.def"
+gds = "build/prd_top/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prd_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "prd_ant"
+lef = "build/prd_ant/abstract/prd_ant.lef"
+gds = "build/prd_ant/5_final.gds"
+lib = { slow = "build/prd_ant/abstract/prd_ant_slow.lib", typical = "build/prd_ant/abstract/prd_ant_typ.lib", fast = "build/prd_ant/abstract/prd_ant_fast.lib" }
+
+# scan and test ports in shift mode, a quarter of the period on the tester side
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["func"]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps flops for scan flops and stitches the chains after placement"

@@ -1,0 +1,58 @@
+#!/bin/bash
+# Testbench runs in the simulator and in Verilator
+set -u
+cd "$(dirname "$0")/.."
+
+usage="usage: tests/run_bench.sh sim|verilator|both [RUN...]"
+all_runs="workload trace reset_core reset_apb apb errors r3 r4 r8 r10"
+simulators=${1:-}
+shift || true
+runs=${*:-$all_runs}
+case $simulators in
+  sim) simulators="sim" ;;
+  verilator) simulators="verilator" ;;
+  both) simulators="sim verilator" ;;
+  *) echo "$usage" >&2; exit 2 ;;
+esac
+
+command_of() {
+  make -s -f tools/sim.mk "sim-command-$1"
+}
+
+logs=build/tb/logs
+mkdir -p "$logs"
+failed=0
+
+for simulator in $simulators; do
+  if [ "$simulator" = verilator ]; then
+    echo "building the Verilator model"
+    if ! $(command_of VERILATOR_BUILD) > "$logs/verilator-build.log" 2>&1; then
+      echo "Verilator build failed, see $logs/verilator-build.log"
+      failed=1
+      continue
+    fi
+    run_command=$(command_of VERILATOR_RUN)
+  else
+    run_command=$(command_of SIM_RUN)
+  fi
+
+  for run in $runs; do
+    log=$logs/$simulator-$run.log
+    start=$(date +%s.%N)
+    $run_command "+test=$run" +period_ns=8 > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+
+    # Verilator adds its own report lines, which start with a dash.
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    cycles=$(sed -n 's/^FIGURE cycles //p' "$log")
+    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' "$log"; then
+      result=pass
+    else
+      result=FAIL
+      failed=1
+    fi
+    printf '%-10s %-11s %-5s %9s cycles %7.1f s\n' "$simulator" "$run" "$result" "${cycles:--}" "$seconds"
+  done
+done
+exit $failed
