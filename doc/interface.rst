@@ -186,7 +186,7 @@ read 0 and are ignored on write. Any address not listed completes with
        ``SYNCED`` per antenna
    * - 0x008
      - ``STATUS_CLEAR``
-     - WO
+     - WO, reads 0
      -
      - write 1 to clear the sticky bit at the same position; bit 8 also
        clears ``DROP_COUNT``
@@ -249,7 +249,8 @@ read 0 and are ignored on write. Any address not listed completes with
      - [15:0] detection threshold on the metric
 
 Slot ``s`` is 0 to 2 and carrier ``c`` 0 to 15, so the slot registers fill
-0x100 to 0x3FF without gaps.
+0x100 to 0x3FF without gaps. Addresses 0x028 to 0x0FC and 0x400 to 0xFFF are
+unmapped.
 
 Where requests meet
 -------------------
@@ -297,6 +298,14 @@ Where requests meet
      - ``apb_pslverr``.
    * - ``FRAME_LOAD`` written twice before a strobe
      - The second value is loaded.
+   * - ``FRAME_LOAD`` written in the cycle of a strobe
+     - The strobe counts on as usual, and the value loads at the following
+       strobe.
+   * - writing 1 to an enabled slot's ``SLOT_ENABLE``, or 0 to any
+     - Accepted. Writing 1 to an enabled slot changes nothing.
+   * - enabling a slot that has a report pending
+     - Accepted. Only the timing, set and threshold stay locked until the
+       batch is written.
    * - ``STATUS_CLEAR`` in the cycle that an error sets a sticky bit
      - The bit stays set.
    * - a sample offered while the core is in reset

@@ -299,10 +299,39 @@ still reads. With one carrier offered faster than real time its CP bursts pass
 in a few cycles, so the flush could overtake those reads. The link front end
 therefore holds the last sample of the next correlated burst of a carrier until
 ``HOLD_CYCLES`` cycles (``prd_pkg``) after the acceptance of the last sample of
-a burst that started a differencing job of that carrier. The value follows from
-the partition's pipeline and is checked both by the cycle model of the wheel
-(``make model``) and by an assertion in the partition, which fails if a flush
-writes a word that a running differencing job has still to read.
+a burst that started a differencing job of that carrier (a group end with
+``group_mod`` of 1, 2 or 3). Each link keeps two such entries.
+
+The value is 128. The job's last tone read comes 127 cycles after the first
+wheel slot of its burst's flush, the next flush writes 2 cycles after its own
+first slot, and the wheel can start the earlier flush up to 3 cycles later than
+the next one, so 127 - 2 + 3 = 128. The pipeline ahead of the flush is the same
+for both bursts and cancels. The cycle model of the wheel (``make model``)
+checks the value, and an assertion in the partition fails if a flush writes a
+word whose differencing read is still pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition step (four lanes, cycle ``c`` = last sample at the partition port)
+     - cycles
+   * - last MAC written
+     - ``c + 16``
+   * - first flush read (``F0``)
+     - ``c + 19`` to ``c + 22``, with the wheel
+   * - last flush write
+     - ``F0 + 62``
+   * - first differencing window (``D0``)
+     - ``F0 + 64``
+   * - last differencing tone read
+     - ``D0 + 63``
+   * - last accumulator write, ``job_done``
+     - ``D0 + 74``
+   * - ``rd_req`` to first beat
+     - 8 to 11, first beat always in wheel slot 1
+   * - readout beats
+     - 48 beats in three of every four cycles, the last 62 cycles after the
+       first
 
 Readout, combining and thresholds
 ---------------------------------
@@ -384,7 +413,8 @@ least eight correlated samples apart. A batch of 52 words has therefore left
 before the next one is due, and at most four batches wait in the FIFO. When
 ``rpt_ready`` is held low, words wait and later batches leave as soon as the
 earlier ones have gone. A batch whose header would be written while fewer than
-52 words of the FIFO are free is dropped whole, ``STATUS.REPORT_DROP`` is set
+52 words of the FIFO are free is dropped whole (the words already taken into
+the output stage count as queued), ``STATUS.REPORT_DROP`` is set
 and ``DROP_COUNT`` increments. The occurrence is then lost, and the slot's
 later occurrences report as usual.
 
@@ -418,7 +448,11 @@ Latency budget
      - 435
 
 With one lane the MACs of the last sample take 48 cycles instead of 12, and the
-batch is complete after about 311 cycles, still well before ``L``.
+batch is complete after about 311 cycles, still well before ``L``. In the RTL
+at four lanes the trace test writes the header 185 cycles and the last trailer
+251 cycles after the stamp. Readout requests are at least 76 cycles apart,
+which covers the partition's 68 cycles of readout and up to 4 cycles of wheel
+wait.
 
 Scheduling
 ----------
@@ -524,19 +558,26 @@ discards samples until the first frame marker that follows the first
 scheduler knows, so all four links start in the same frame even when the reset
 fell between their markers. The link then counts samples in bursts of eight
 from each frame marker. A marker that does not fall on a burst boundary sets
-``STATUS.MARKER_ERROR`` for the antenna, and counting restarts at the marker.
+``STATUS.MARKER_ERROR`` for the antenna and is otherwise ignored, so bursts are
+still counted from the marker that the link first locked to. Restarting there
+would need a fresh burst action for a sample that may already be on its way
+into the lanes.
 
 The leading link asks the scheduler for each new burst's action with the
 burst's carrier tag, and the other links take the same actions in the same
-order from a queue. A link may pause for up to four cycles at the start of a
-burst while the action is formed. A link whose tag differs from the action's
+order from a queue. A link is not ready for two cycles at the start of every
+burst when the action is already queued, and for four when it has to ask the
+scheduler. A link whose tag differs from the action's
 carrier for any sample of the burst sets ``STATUS.TAG_ERROR`` for the antenna,
-and that sample is passed on as zero, so the partitions stay in step. A link
+and that sample is passed on as zero, so the partitions stay in step. Before
+the link is in step with the frames it takes one sample every three cycles,
+because it looks at each sample for the marker before taking it. A link
 that would get more than eight bursts ahead of the slowest link is held not
 ready.
 
 Within a correlated burst the link accepts a sample at most every ``CPS``
-cycles. Other bursts are accepted at one sample a cycle and are not
+cycles, and the first sample after a correlated burst also comes ``CPS`` cycles
+after its last one, whatever burst follows. Other bursts are accepted at one sample a cycle and are not
 correlated. The link also applies the hold of the bank wheel above. The
 lanes never stall, so there is no queue between a port and its lanes.
 

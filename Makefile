@@ -1,0 +1,58 @@
+# Greigite-PRD build, checks and hand-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 6
+
+.DEFAULT_GOAL := test
+
+include flow/flow.mk
+include tools/tools.mk
+include tests/unit/unit.mk
+-include model/model.mk
+-include flow/port.mk
+-include tools/equivalence.mk
+
+LEVEL_CONFIGS := signoff/prd_ant.toml signoff/prd_top.toml
+
+# model and cases
+.PHONY: cases model-test
+cases:
+	$(PYTHON) -m model.gen_cases
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# testbench, coverage and mutants through the sign-off command
+.PHONY: function function-prd_ant function-prd_top
+function: function-prd_top function-prd_ant
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/$*-function
+
+# constraints and taps on the placed layout
+.PHONY: early early-prd_ant early-prd_top
+early: early-prd_ant early-prd_top
+
+early-%: build/%/2_place.def
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/2_place.def -j $(SIGNOFF_CORES) --out build/ci/$*-early
+
+# the checks that run on every landing
+.PHONY: test
+test: model-test function flow check-floorplan early layout-check equivalence
+
+# router results of the last flow, against the pending list
+build/%/reports/summary.txt: build/%/5_final.odb flow/lib/summary.tcl
+	FLOW_LEVEL=$* $(LAYOUT) -log build/$*/logs/summary.log flow/lib/summary.tcl > /dev/null
+
+.PHONY: layout-check
+layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.txt
+	$(PYTHON) scripts/check_layout.py --selftest > build/ci/layout-selftest.log
+	$(PYTHON) scripts/check_layout.py prd_ant prd_top
+
+# whole sign-off at both levels, partition first
+.PHONY: signoff
+signoff: flow
+	$(SIGNOFF) run signoff/prd_ant.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/prd_top.toml -j $(SIGNOFF_CORES)
