@@ -1,0 +1,193 @@
+Own sign-off scripts
+====================
+
+The sign-off command leaves three checks to us: a shift through every scan
+chain, a four-state simulation of reset, and timing of the top flat across
+the partitions. Each has a make target in ``scripts/own.mk`` and a self-test
+target that plants a fault in a copy of its input. The simulator and layout
+tool commands behind them are set in ``tools/own.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - passes when
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py`` with ``tests/scan/``, on the routed netlists
+     - every chain gives back its input bits after exactly its length
+   * - ``reset-x``
+     - ``scripts/reset_x.py`` with ``tests/reset/``, on the RTL and the routed
+       netlists
+     - no control output is unknown from the end of reset on
+   * - ``flat-timing``
+     - ``scripts/flat_timing.py`` with ``flow/lib/flat_timing.tcl``, after
+       ``flow/lib/spef.tcl``
+     - setup and hold slack are positive in both modes at both corners, with
+       every loaded net annotated
+   * - ``own-checks``
+     - the three above
+     - all three pass
+
+A script that cannot run fails, with the reason on its line: a missing tool,
+netlist, SPEF or stitch report, a crash, a time-out, or a log that lacks one
+of the result lines that the script expects.
+
+Scan shift
+----------
+
+The chain lengths come from the lines that the flow's scan stitch writes into
+``build/LEVEL/logs/2_place.log``. At the top, each chain through a partition
+takes the length of the partition's chain behind it, and the number of chains
+must equal the width of ``scan_in`` in the netlist. The bench holds
+``scan_en`` at 1 (and ``test_mode`` at 1 at the top), runs ``clk`` and
+``pclk`` on one 40 ns waveform, pulses reset and then shifts a pseudo-random
+stream into every ``scan_in``, a different one per chain, for the longest
+chain plus 256 cycles. From the cycle in which a chain is full, each bit at
+its ``scan_out`` must equal the bit that went in exactly its length earlier,
+so a chain that is one register short or long fails as surely as a cut one.
+The netlists run from X on the kit's cell models without their specify
+blocks. A run prints one line for each chain and fails on any wrong or
+unknown bit.
+
+Four-state reset
+----------------
+
+Registers and memories start unknown. The resets go from unknown to asserted
+before the first clock edge, stay asserted for 32 core cycles and are released
+on their own clocks. From four cycles before the release to 64 cycles after
+it, the control outputs are sampled at every falling edge of ``clk`` (and of
+``pclk`` at the top), with all inputs idle, and none may be unknown. The same
+bench runs on the RTL and on the routed netlists. A failing assertion of the
+RTL fails the run too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control outputs
+   * - ``prd_ant``
+     - ``job_done``, ``rd_valid``
+   * - ``prd_top``
+     - ``smp0_ready`` to ``smp3_ready``, ``rpt_valid``, ``apb_pready``,
+       ``apb_pslverr``
+
+Flat timing
+-----------
+
+The final stage of the flow extracts parasitics for its own report but writes
+no SPEF. ``flow/lib/spef.tcl`` does that from ``build/LEVEL/5_final.odb``
+with the flow's extraction rules and writes ``5_final_slow.spef`` and
+``5_final_fast.spef`` beside it. The rules are nominal, and the kit's maximum
+and minimum sets lie 11% above and below them on capacitance, so the slow
+SPEF states its capacitance unit as 1.11 pF and the fast one as 0.89 pF.
+Resistance stays nominal, and the vias keep the technology LEF's values.
+
+Each mode and corner is timed in a session of its own. The session links the
+top's netlist with the partition's from Liberty alone, so ``prd_ant`` is its
+routed netlist and not its abstract. It reads ``constraints/prd_top.sdc`` with
+``SIGNOFF_MODE`` set and the clocks propagated, then the top's SPEF and the
+partition's once for each of ``u_ant0`` to ``u_ant3`` with ``read_spef
+-path``. The run fails on a SPEF older than its netlist, on any warning that
+a SPEF names a net or pin the netlist lacks, on a net with loads but without
+parasitics, and on negative slack. Drivers whose net has no other pin are
+counted but pass: the 32 outputs of the report FIFO's write port and one
+unloaded buffer in each partition. ``build/flat/summary.txt`` holds the table
+below, and ``build/flat/MODE_CORNER.log`` the worst path of each group.
+
+Self-tests
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - planted fault
+     - result
+   * - ``scan-shift-selftest``
+     - the scan input of the 1001st scan register of each level's own netlist
+       tied low in a copy
+     - chain 0 fails at both levels, all other chains pass
+   * - ``reset-x-selftest``
+     - the reset of ``rd_valid`` (partition) and of ``rpt_valid`` (top) taken
+       out of a copy of its RTL file
+     - the port is unknown in 5 of 68 samples (partition) and in 93 of 93
+       (top)
+   * - ``flat-timing-selftest``
+     - the partition's slow SPEF cut after half of its nets, func mode at the
+       slow corner
+     - 67,320 loaded nets without parasitics
+
+Last results
+------------
+
+On the final layouts built from commit ``89d6513`` with the partition outline
+of 1648.80 by 842.94 um, on 22 December 2026.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+     - time
+   * - scan shift
+     - ``prd_ant``
+     - 4 chains of 1,296 to 1,297 registers, pass
+     - 0.6 s
+   * - scan shift
+     - ``prd_top``
+     - 20 chains: 3 of 2,651 on ``clk``, 1 of 120 on ``pclk``, 16 through the
+       partitions; pass
+     - 2.2 s
+   * - four-state reset
+     - ``prd_ant``
+     - RTL and netlist pass
+     - 0.1 s, 0.2 s
+   * - four-state reset
+     - ``prd_top``
+     - RTL and netlist pass
+     - 0.1 s, 0.4 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack (ns)
+     - worst setup path
+     - hold slack (ns)
+     - worst hold path
+   * - func
+     - slow
+     - 0.107
+     - ``u_combine`` into a clock gate of ``u_regs``
+     - 0.204
+     - ``u_combine`` into the report FIFO
+   * - func
+     - fast
+     - 2.585
+     - ``rpt_ready`` into the report skid buffer
+     - 0.077
+     - ``smp2_frame`` into ``u_link[2]``
+   * - shift
+     - slow
+     - 0.388
+     - ``pclk`` to ``clk`` bound into ``u_regs``
+     - 0.204
+     - ``u_combine`` into the report FIFO
+   * - shift
+     - fast
+     - 4.954
+     - ``pclk`` to ``clk`` bound into ``u_sched``
+     - 0.077
+     - ``smp2_frame`` into ``u_link[2]``
+
+The four flat sessions take 11 to 15 s each and run side by side. The SPEF
+writer takes 5 s for the partition and 7 s for the top.
+
+Some things are not covered. The scan run checks shift only, not capture.
+The reset run holds every input idle, so a control output that goes unknown
+only under traffic after reset is not seen. Flat timing uses one extraction
+for setup and hold at each corner and grounds the couplings, so it sees no
+crosstalk.

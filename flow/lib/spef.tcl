@@ -1,0 +1,28 @@
+# Parasitics of the final database, one SPEF a corner
+
+source flow/lib/common.tcl
+
+# The platform's setRC.tcl is not sourced, so the vias keep the technology
+# LEF's resistance, as in sign-off's extraction.
+read_views
+read_db $build_dir/5_final.odb
+
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set nominal $build_dir/5_final_nominal.spef
+write_spef $nominal
+
+# The flow's rules are nominal. The kit's minimum and maximum rule sets lie
+# 11% either side of them on capacitance, so the corners scale the SPEF's
+# capacitance unit by that much. Resistance stays nominal.
+set source [open $nominal]
+set text [read $source]
+close $source
+foreach {corner unit} {slow 1.11 fast 0.89} {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled]} {
+    error "spef: no capacitance unit in $nominal"
+  }
+  set target [open $build_dir/5_final_$corner.spef w]
+  puts -nonewline $target $scaled
+  close $target
+}
+file delete $nominal
