@@ -2,25 +2,38 @@
 
 const
   LANES: 4;
-  HOLD_CYCLES: 131;
+  HOLD_CYCLES: 128;
   TONES_PER_LANE: (48 + LANES - 1) / LANES;
   CPS: TONES_PER_LANE > 10 ? TONES_PER_LANE : 10;
-  MAC_START: 3;
-  FLUSH_READY: MAC_START + TONES_PER_LANE;
-  REQ_DELAY: 4;
+
+  -- partition pipeline, in cycles after the acceptance of a burst's last sample
+  BURST_DONE: 3 + TONES_PER_LANE + 3;
+  FLUSH_READY: BURST_DONE + 3;
+
+  -- job_done to the first readout window, through the top
+  REQUEST_DELAY: 6;
+  READOUT_SPACING: 76;
+
   HOP: 0;
-  MAX_GAP: 4;
+  SLOT_BLOCK: 3;
+  MAX_GAP: 3;
+  STALL_LIMIT: 1000;
 
   -- two symbol bursts stand for the 80 of a group
   SYM_BURSTS: 2;
   LAST_GROUP: 4;
+
+  FLUSH_LAST: 63;
   FLUSH_LAST_WRITE: 62;
+  FLUSH_LAST_COPY_READ: 60;
   DIFF_LAST_READ: 63;
-  DIFF_LAST_WRITE: 70;
+  DIFF_LAST_WRITE: 74;
+  READOUT_LAST: 66;
 
 type
-  carrier_t: 0..1;
+  carrier_t: scalarset(2);
   group_t: 0..LAST_GROUP;
+  burst_index_t: 0..SYM_BURSTS - 1;
   offset_t: 0..11;
   bank_t: 0..2;
   parity_t: 0..1;
@@ -28,7 +41,7 @@ type
   hop_class_t: 1..3;
   count_t: 0..SYM_BURSTS;
   mask_t: 0..15;
-  owner_t: enum { FREE, LANES_OWN, FLUSH_OWN };
+  bank_count_t: 0..2;
 
   tone_word: record
     group: group_t;
@@ -39,20 +52,17 @@ type
   burst: record
     carrier: carrier_t;
     group: group_t;
-    k: 0..SYM_BURSTS - 1;
-    buffer: 0..1;
+    k: burst_index_t;
   end;
 
 var
   phase: 0..3;
 
-  -- per carrier stream of bursts
   stream: array[carrier_t] of record
     cp: 0..16;
     group: 0..LAST_GROUP + 1;
     pos: 0..16 + SYM_BURSTS;
   end;
-  block: array[carrier_t] of block_t;
 
   -- link front end
   link: record
@@ -60,31 +70,26 @@ var
     carrier: carrier_t;
     correlated: boolean;
     group: group_t;
-    k: 0..SYM_BURSTS - 1;
+    k: burst_index_t;
     sample: 0..7;
-    gap: 0..MAX_GAP;
   end;
   cps_left: 0..CPS - 1;
   hold_left: array[carrier_t] of 0..HOLD_CYCLES;
 
-  -- lanes
-  take_left: 0..MAC_START;
-  next_buffer: 0..1;
-  buffer_owner: array[0..1] of owner_t;
+  -- lanes and their copy of a finished burst's sums
   flush_due: record
     left: 0..FLUSH_READY;
     job: burst;
   end;
+  copy_busy: boolean;
 
-  -- flush
   flush: record
     busy: boolean;
-    t: 0..63;
+    t: 0..FLUSH_LAST;
     job: burst;
     read: array[bank_t] of tone_word;
   end;
 
-  -- differencing
   diff_due: record
     pending: boolean;
     carrier: carrier_t;
@@ -92,7 +97,7 @@ var
   end;
   diff: record
     busy: boolean;
-    t: 0..DIFF_LAST_WRITE + 1;
+    t: 0..DIFF_LAST_WRITE;
     carrier: carrier_t;
     group: hop_class_t;
     a_read: array[offset_t] of boolean;
@@ -100,34 +105,39 @@ var
     acc_read: array[bank_t] of mask_t;
   end;
 
-  -- readout request from the top and readout
+  -- top
   request: record
-    left: 0..REQ_DELAY;
+    left: 0..REQUEST_DELAY;
     carrier: carrier_t;
   end;
+  spacing_left: 0..READOUT_SPACING;
+
   readout: record
     busy: boolean;
-    t: 0..63;
+    t: 0..READOUT_LAST;
     carrier: carrier_t;
   end;
   readout_done: array[carrier_t] of boolean;
 
-  -- tracked words of each carrier's block
+  -- words of the slot's block
   tone: array[carrier_t] of array[parity_t] of array[offset_t] of tone_word;
   acc: array[carrier_t] of array[0..1] of array[offset_t] of mask_t;
 
 -- tables
 
-function unit_tone(hop: hop_class_t; unit: 0..1; entry: 0..5): offset_t;
+-- Tone j of a half unit, as an offset of the earlier group's tone. Inner units
+-- split into even and odd tones, outer units below and above 6, so that each
+-- half reads one tone of every bank and writes one word of every bank.
+function set_tone(hop: hop_class_t; unit: 0..1; half: 0..1; j: 0..2): offset_t;
 begin
   if hop = 2 then
-    return 2 * entry + unit;
+    return unit + 6 * half + 2 * j;
   else
-    return 6 * unit + entry;
+    return 6 * unit + half + 2 * j;
   endif;
 end;
 
-function prev_tone(hop: hop_class_t; x: offset_t): offset_t;
+function partner(hop: hop_class_t; x: offset_t): offset_t;
 begin
   if hop = 2 then
     return (x + 6) % 12;
@@ -161,7 +171,7 @@ begin
   if hop = 2 then return 1; else return 0; endif;
 end;
 
--- reads owed to differencing by a complete tone sum of group g
+-- differencing reads still owed to a complete tone sum of group g
 function owed_reads(g: group_t): 0..2;
 var n: 0..2;
 begin
@@ -171,14 +181,9 @@ begin
   return n;
 end;
 
-function group_end(g: group_t; k: 0..SYM_BURSTS - 1): boolean;
+function starts_diff(g: group_t; k: burst_index_t): boolean;
 begin
-  return k = SYM_BURSTS - 1 & g < LAST_GROUP;
-end;
-
-function starts_diff(g: group_t; k: 0..SYM_BURSTS - 1): boolean;
-begin
-  return group_end(g, k) & g % 4 != 0;
+  return k = SYM_BURSTS - 1 & g < LAST_GROUP & g % 4 != 0;
 end;
 
 function can_start(c: carrier_t): boolean;
@@ -188,24 +193,35 @@ begin
   return cps_left = 0;
 end;
 
+function next_correlated(c: carrier_t): boolean;
+begin
+  return stream[c].pos >= stream[c].cp;
+end;
+
+function sample_ready(): boolean;
+begin
+  if !link.correlated then return true; endif;
+  if cps_left != 0 then return false; endif;
+  return link.sample != 7 | hold_left[link.carrier] = 0;
+end;
+
 function all_done(): boolean;
 begin
   for c: carrier_t do
     if stream[c].group <= LAST_GROUP | !readout_done[c] then return false; endif;
   endfor;
-  return !link.busy & isundefined(take_left) & isundefined(flush_due.left)
-       & !flush.busy & !diff_due.pending & !diff.busy
-       & isundefined(request.left) & !readout.busy;
+  return !link.busy & isundefined(flush_due.left) & !flush.busy
+       & !diff_due.pending & !diff.busy & isundefined(request.left) & !readout.busy;
 end;
 
--- one clock cycle
+-- jobs, one cycle each
 
-procedure flush_cycle(var tone_req: array[bank_t] of 0..2);
+procedure flush_cycle(var tone_req: array[bank_t] of bank_count_t);
 var w: 0..15;
 var n: 0..47;
 var c: carrier_t;
 var g: group_t;
-var k: 0..SYM_BURSTS - 1;
+var k: burst_index_t;
 var p: parity_t;
 begin
   w := flush.t / 4;
@@ -219,7 +235,7 @@ begin
     for i: bank_t do
       n := 3 * w + i;
       tone_req[i] := tone_req[i] + 1;
-      if n / 12 = block[c] then
+      if n / 12 = SLOT_BLOCK then
         if isundefined(tone[c][p][n % 12].group) then
           undefine flush.read[i];
         else
@@ -227,23 +243,23 @@ begin
         endif;
       endif;
     endfor;
-
-  case 1:
-    assert buffer_owner[flush.job.buffer] = FLUSH_OWN "flush reads partial sums it does not own";
-    if flush.t = FLUSH_LAST_WRITE - 1 then
-      buffer_owner[flush.job.buffer] := FREE;
+    assert copy_busy "flush reads partial sums the lanes have not copied";
+    if flush.t = FLUSH_LAST_COPY_READ then
+      copy_busy := false;
     endif;
 
   case 2:
+    assert !(diff.busy & diff.carrier = c & diff.t <= DIFF_LAST_READ)
+      "flush writes before differencing has issued its last read";
+    assert !(diff.busy & diff.carrier = c & diff.t <= 16 * (w / 4) + 15)
+      "flush writes a block whose differencing reads are pending";
     for i: bank_t do
       n := 3 * w + i;
       tone_req[i] := tone_req[i] + 1;
-      if n / 12 = block[c] then
+      if n / 12 = SLOT_BLOCK then
         alias word: tone[c][p][n % 12] do
           assert isundefined(word.owed) | word.owed = 0
             "flush overwrites a tone sum that differencing has still to read";
-          assert !(diff.busy & diff.carrier = c & diff.t <= DIFF_LAST_READ)
-            "flush writes before differencing has issued its last read";
           if k = 0 then
             word.group := g;
             word.count := 1;
@@ -269,10 +285,10 @@ begin
       diff_due.group := g % 4;
     endif;
 
-  case 3:
+  else
   endswitch;
 
-  if flush.t = 63 then
+  if flush.t = FLUSH_LAST then
     flush.busy := false;
     undefine flush.t;
     undefine flush.job;
@@ -282,37 +298,42 @@ begin
   endif;
 end;
 
-procedure diff_cycle(var tone_req: array[bank_t] of 0..2; var acc_req: array[bank_t] of 0..2);
-var w: 0..17;
+procedure diff_cycle(var tone_req: array[bank_t] of bank_count_t;
+                     var acc_req: array[bank_t] of bank_count_t);
+var w: 0..18;
 var s: 0..3;
 var blk: block_t;
 var unit: 0..1;
 var half: 0..1;
+var x_prev: offset_t;
 var x: offset_t;
 var q: offset_t;
-var pre: 0..47;
 var b: bank_t;
 var c: carrier_t;
 var g: hop_class_t;
 var cls: 0..1;
-var fresh: boolean;
 begin
   w := diff.t / 4;
   s := diff.t % 4;
   c := diff.carrier;
   g := diff.group;
   cls := acc_class(g);
-  fresh := g = 1 | g = 2;
 
-  -- tone reads: earlier group in the first window of a unit, this group in the second
+  -- tone reads, the earlier group in a unit's first window and the partners in its second
   if w <= 15 & (s = 1 | s = 3) then
     blk := w / 4;
     unit := (w % 4) / 2;
+    half := s = 3 ? 1 : 0;
     for j: 0..2 do
-      x := unit_tone(g, unit, 2 * j + (s = 3 ? 1 : 0));
+      x_prev := set_tone(g, unit, half, j);
+      if w % 2 = 0 then
+        x := x_prev;
+      else
+        x := partner(g, x_prev);
+      endif;
       b := x % 3;
       tone_req[b] := tone_req[b] + 1;
-      if blk = block[c] then
+      if blk = SLOT_BLOCK then
         if w % 2 = 0 then
           alias word: tone[c][(g + 1) % 2][x] do
             assert !isundefined(word.group) & word.group = g - 1 & word.count = SYM_BURSTS
@@ -328,25 +349,26 @@ begin
             assert word.owed > 0 "differencing reads a tone sum twice";
             word.owed := word.owed - 1;
           endalias;
-          assert diff.a_read[prev_tone(g, x)] "product formed before its earlier tone sum was read";
-          diff.formed[preamble(g, prev_tone(g, x))] := true;
+          assert diff.a_read[x_prev] "product formed before its earlier tone sum was read";
+          diff.formed[preamble(g, x_prev)] := true;
         endif;
       endif;
     endfor;
   endif;
 
-  -- accumulator read-modify-writes, three products a window
-  if w >= 2 & (s = 0 | s = 2) then
-    blk := ((w - 2) / 2) / 2;
-    unit := ((w - 2) / 2) % 2;
-    half := (w - 2) % 2;
+  -- A half unit's products are read, added and written in the second window after
+  -- the unit when it is the first half and in the third when it is the second,
+  -- which leaves the multiplier four stages.
+  if w >= 3 & (s = 0 | s = 2) then
+    blk := (w - 3) / 4;
+    unit := ((w - 3) / 2) % 2;
+    half := (w - 3) % 2;
     for j: 0..2 do
-      x := unit_tone(g, unit, 2 * j + half);
-      q := preamble(g, prev_tone(g, x));
-      pre := 12 * blk + q;
-      b := acc_bank(g, pre);
+      x_prev := set_tone(g, unit, half, j);
+      q := preamble(g, x_prev);
+      b := acc_bank(g, 12 * blk + q);
       acc_req[b] := acc_req[b] + 1;
-      if blk = block[c] then
+      if blk = SLOT_BLOCK then
         if s = 0 then
           if isundefined(acc[c][cls][q]) then
             undefine diff.acc_read[j];
@@ -355,7 +377,7 @@ begin
           endif;
         else
           assert diff.formed[q] "accumulator written before its product was formed";
-          if fresh then
+          if g = 1 | g = 2 then
             acc[c][cls][q] := 1 << g;
           else
             assert !isundefined(diff.acc_read[j]) & diff.acc_read[j] = 2
@@ -367,11 +389,13 @@ begin
     endfor;
   endif;
 
-  if diff.t = DIFF_LAST_WRITE + 1 then
+  if diff.t = DIFF_LAST_WRITE then
     if g = 3 then
       assert isundefined(request.left) "readout requested twice";
-      request.left := REQ_DELAY;
+      assert spacing_left = 0 "the top's readout spacing holds a request back";
+      request.left := REQUEST_DELAY;
       request.carrier := c;
+      spacing_left := READOUT_SPACING;
     endif;
     diff.busy := false;
     undefine diff.t;
@@ -385,35 +409,35 @@ begin
   endif;
 end;
 
-procedure readout_cycle(var acc_req: array[bank_t] of 0..2);
-var w: 0..15;
-var pre: 0..47;
+procedure readout_cycle(var acc_req: array[bank_t] of bank_count_t);
+var w: 0..16;
+var p: 0..47;
 var b: bank_t;
 var c: carrier_t;
 begin
   w := readout.t / 4;
   c := readout.carrier;
-  if readout.t % 4 = 1 | readout.t % 4 = 3 then
+  if w <= 15 & (readout.t % 4 = 1 | readout.t % 4 = 3) then
     for i: bank_t do
-      pre := 3 * w + i;
+      p := 3 * w + i;
       if readout.t % 4 = 1 then
-        b := pre % 3;
+        b := p % 3;
       else
-        b := (pre + 1) % 3;
+        b := (p + 1) % 3;
       endif;
       acc_req[b] := acc_req[b] + 1;
-      if pre / 12 = block[c] then
+      if p / 12 = SLOT_BLOCK then
         if readout.t % 4 = 1 then
-          assert !isundefined(acc[c][0][pre % 12]) & acc[c][0][pre % 12] = 10
+          assert !isundefined(acc[c][0][p % 12]) & acc[c][0][p % 12] = 10
             "readout returns an inner sum without every product";
         else
-          assert !isundefined(acc[c][1][pre % 12]) & acc[c][1][pre % 12] = 4
+          assert !isundefined(acc[c][1][p % 12]) & acc[c][1][p % 12] = 4
             "readout returns an outer sum without its product";
         endif;
       endif;
     endfor;
   endif;
-  if readout.t = 63 then
+  if readout.t = READOUT_LAST then
     readout_done[c] := true;
     readout.busy := false;
     undefine readout.t;
@@ -423,26 +447,24 @@ begin
   endif;
 end;
 
--- the partition and the top's request path for one cycle, after the link's decision
+-- one clock cycle of the partition and the top, after the link's decision
 procedure clock(accepted: boolean);
-var tone_req: array[bank_t] of 0..2;
-var acc_req: array[bank_t] of 0..2;
+var tone_req: array[bank_t] of bank_count_t;
+var acc_req: array[bank_t] of bank_count_t;
 var c: carrier_t;
-var last: boolean;
 begin
   for i: bank_t do
     tone_req[i] := 0;
     acc_req[i] := 0;
   endfor;
 
-  -- jobs start on slot 0
+  -- jobs start in slot 0
   if phase = 0 & !isundefined(flush_due.left) then
     if flush_due.left = 0 then
       assert !flush.busy "flush due while the previous flush runs";
       flush.busy := true;
       flush.t := 0;
       flush.job := flush_due.job;
-      buffer_owner[flush.job.buffer] := FLUSH_OWN;
       undefine flush_due;
     endif;
   endif;
@@ -482,14 +504,11 @@ begin
     assert acc_req[i] <= 1 "accumulator bank asked twice in one cycle";
   endfor;
 
-  -- lanes take a partial sum buffer at the first MAC of a correlated burst
-  if !isundefined(take_left) then
-    if take_left = 0 then
-      assert buffer_owner[next_buffer] = FREE "lanes overwrite partial sums the flush still reads";
-      buffer_owner[next_buffer] := LANES_OWN;
-      undefine take_left;
-    else
-      take_left := take_left - 1;
+  -- lanes copy their sums the cycle after burst_done
+  if !isundefined(flush_due.left) then
+    if flush_due.left = FLUSH_READY - BURST_DONE - 1 then
+      assert !copy_busy "lanes overwrite partial sums the flush still reads";
+      copy_busy := true;
     endif;
   endif;
 
@@ -500,28 +519,22 @@ begin
   if !isundefined(request.left) then
     if request.left > 0 then request.left := request.left - 1; endif;
   endif;
+  if spacing_left > 0 then spacing_left := spacing_left - 1; endif;
   for i: carrier_t do
     if hold_left[i] > 0 then hold_left[i] := hold_left[i] - 1; endif;
   endfor;
   if cps_left > 0 then cps_left := cps_left - 1; endif;
 
-  -- acceptance of this cycle's sample
+  -- this cycle's sample
   if accepted & link.correlated then
     c := link.carrier;
-    last := link.sample = 7;
     cps_left := CPS - 1;
-    if link.sample = 0 then
-      assert isundefined(take_left) "two bursts start in the lanes at once";
-      take_left := MAC_START - 1;
-    endif;
-    if last then
-      assert isundefined(flush_due.left) "two flushes pending";
+    if link.sample = 7 then
+      assert isundefined(flush_due.left) "burst finished while its flush was still pending";
       flush_due.left := FLUSH_READY - 1;
       flush_due.job.carrier := c;
       flush_due.job.group := link.group;
       flush_due.job.k := link.k;
-      flush_due.job.buffer := next_buffer;
-      next_buffer := 1 - next_buffer;
       if starts_diff(link.group, link.k) & HOLD_CYCLES > 0 then
         hold_left[c] := HOLD_CYCLES - 1;
       endif;
@@ -531,7 +544,6 @@ begin
   if accepted then
     if link.sample = 7 then
       link.busy := false;
-      link.gap := 0;
       undefine link.carrier;
       undefine link.correlated;
       undefine link.group;
@@ -545,31 +557,39 @@ begin
   phase := (phase + 1) % 4;
 end;
 
--- link decisions
+-- link
 
-function sample_ready(): boolean;
-begin
-  if !link.correlated then return true; endif;
-  if cps_left != 0 then return false; endif;
-  return link.sample != 7 | hold_left[link.carrier] = 0;
-end;
-
-ruleset c: carrier_t do
-  rule "burst starts"
-    !link.busy & can_start(c)
+-- A burst runs to its last sample in one step, because nothing is chosen inside
+-- it. The DFE may pause 0 to 3 cycles before a correlated burst, which covers
+-- every acceptance phase against the wheel.
+ruleset c: carrier_t; gap: 0..MAX_GAP do
+  rule "burst"
+    !link.busy & stream[c].group <= LAST_GROUP & (gap = 0 | next_correlated(c))
   ==>
+  var ready: boolean;
+  var waited: 0..STALL_LIMIT;
   begin
+    waited := 0;
+    while !can_start(c) do
+      assert waited < STALL_LIMIT "link never ready";
+      waited := waited + 1;
+      clock(false);
+    endwhile;
+    waited := 0;
+    while waited < gap do
+      waited := waited + 1;
+      clock(false);
+    endwhile;
+
     link.busy := true;
     link.carrier := c;
     link.sample := 0;
-    if stream[c].pos < stream[c].cp then
-      link.correlated := false;
-      link.group := stream[c].group;
-      link.k := 0;
-    else
-      link.correlated := true;
-      link.group := stream[c].group;
+    link.group := stream[c].group;
+    link.correlated := next_correlated(c);
+    if link.correlated then
       link.k := stream[c].pos - stream[c].cp;
+    else
+      link.k := 0;
     endif;
 
     if stream[c].group = LAST_GROUP & stream[c].pos = stream[c].cp then
@@ -582,26 +602,27 @@ ruleset c: carrier_t do
       stream[c].pos := stream[c].pos + 1;
     endif;
 
-    clock(true);
+    waited := 0;
+    while link.busy do
+      assert waited < STALL_LIMIT "burst never completes";
+      waited := waited + 1;
+      ready := sample_ready();
+      clock(ready);
+    endwhile;
   end;
 endruleset;
 
-rule "link waits between bursts"
-  !link.busy & !all_done()
-  & (link.gap < MAX_GAP | !(can_start(0) | can_start(1)))
+rule "jobs drain after the last burst"
+  (forall c: carrier_t do stream[c].group > LAST_GROUP endforall) & !all_done()
 ==>
+var waited: 0..STALL_LIMIT;
 begin
-  if can_start(0) | can_start(1) then
-    link.gap := link.gap + 1;
-  endif;
-  clock(false);
-end;
-
-rule "burst continues"
-  link.busy
-==>
-begin
-  clock(sample_ready());
+  waited := 0;
+  while !all_done() do
+    assert waited < STALL_LIMIT "jobs never drain";
+    waited := waited + 1;
+    clock(false);
+  endwhile;
 end;
 
 rule "finished"
@@ -610,32 +631,32 @@ rule "finished"
 begin
 end;
 
--- CP length of each carrier (format 0 or 1)
+-- CP of 4 or 16 bursts (format 0 or 1) for each carrier
 ruleset cp0: 0..1; cp1: 0..1 do
   startstate "formats"
+  var first: boolean;
   begin
     phase := 0;
-    stream[0].cp := cp0 = 0 ? 4 : 16;
-    stream[1].cp := cp1 = 0 ? 4 : 16;
+    first := true;
     for c: carrier_t do
+      if first then
+        stream[c].cp := cp0 = 0 ? 4 : 16;
+      else
+        stream[c].cp := cp1 = 0 ? 4 : 16;
+      endif;
+      first := false;
       stream[c].group := 0;
       stream[c].pos := 0;
       hold_left[c] := 0;
       readout_done[c] := false;
     endfor;
-    block[0] := 0;
-    block[1] := 3;
     link.busy := false;
-    link.gap := 0;
     cps_left := 0;
-    next_buffer := 0;
-    buffer_owner[0] := FREE;
-    buffer_owner[1] := FREE;
+    copy_busy := false;
     flush.busy := false;
     diff_due.pending := false;
     diff.busy := false;
+    spacing_left := 0;
     readout.busy := false;
   end;
 endruleset;
-
-liveness "every carrier completes and is read out" all_done();
