@@ -271,8 +271,9 @@ differencing read-modify-write and two readout reads.
      * - 2
        - {0, 2, 4, 6, 8, 10} and {1, 3, 5, 7, 9, 11}
 
-  The products of a unit are written in the two windows after it, three a
-  window, in preamble order: the three lowest preambles of the unit first.
+  The products of a unit are written in the second and third windows after
+  it, three a window, in preamble order: the three lowest preambles of the
+  unit first. The extra window gives the one complex multiplier four stages.
   Their accumulator banks then differ in every window and for every hop
   offset, which the other natural order (by tone) does not give at ``g mod
   4`` = 3. The job starts at the first slot after the flush of the group's last
