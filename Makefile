@@ -10,9 +10,10 @@ SIGNOFF_CORES ?= 6
 include flow/flow.mk
 include tools/tools.mk
 include tests/unit/unit.mk
--include model/model.mk
--include flow/port.mk
--include tools/equivalence.mk
+include model/model.mk
+include flow/port.mk
+include tools/equivalence.mk
+include scripts/own.mk
 
 LEVEL_CONFIGS := signoff/prd_ant.toml signoff/prd_top.toml
 
@@ -56,3 +57,4 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks trace

@@ -30,29 +30,33 @@ Floorplan
      - size (um)
      - place
    * - die
-     - 3365.28 x 2128.14
-     - 7.16 mm2, 1.58:1
+     - 3337.44 x 2067.66
+     - 6,900,691 um2 (6.90 mm2), 1.61:1
    * - partition
-     - 1662.72 x 835.38
+     - 1648.80 x 842.94
      - one per quadrant, on the die edges
    * - spine
-     - 3365.28 x 457.38
+     - 3337.44 x 381.78
      - across the middle, all top logic
    * - channels
-     - 39.84 x 835.38
+     - 39.84 x 842.94
      - between the west and east partitions of each row
    * - report FIFO
      - 702.83 x 136.97
      - east end of the spine, against the northern row
 
 All sizes are whole sites (0.48 um) and rows (3.78 um), so the partitions and
-the spine share the top's placement grid.
+the spine share the top's placement grid. The partition is 3435 sites by 223
+rows, the spine 101 rows and a channel 83 sites.
 
-The outline comes from the first synthesis of the full RTL at the
-utilizations of the specification. We count utilization as the standard-cell
-area of the netlist that enters placement (synthesis plus the scan swap) over
-the area of the rows that placement may use, that is the core less the
-macros, their keep-outs and the blocked share of the channels.
+Outline
+~~~~~~~
+
+The outline comes from the synthesis of the final RTL at the utilizations of
+the specification, and is frozen with the RTL. We count utilization as the
+standard-cell area of the netlist that enters placement (synthesis plus the
+scan swap) over the area of the rows that placement may use, that is the core
+less the macros, their keep-outs and the blocked share of the channels.
 ``scripts/check_floorplan.py`` measures it from the floorplan DEF.
 
 .. list-table::
@@ -60,39 +64,58 @@ macros, their keep-outs and the blocked share of the channels.
 
    * - level
      - cells
-     - synthesized cell area
+     - registers
+     - cell area
      - with scan flops
-     - rows
+     - rows needed
+     - rows placed
      - utilization
-     - target
    * - ``prd_ant``
      - 26,613
-     - 460,900 um2
-     - 536,300 um2
-     - 864,200 um2
-     - 62.1%
-     - 62%
+     - 5,187
+     - 460,897 um2
+     - 536,340 um2
+     - 865,065 um2 at 62%
+     - 865,075 um2
+     - 62.0%
    * - ``prd_top``
-     - 44,043
-     - 773,400 um2
-     - 907,100 um2
-     - 1,424,000 um2
-     - 63.7%
-     - 64%
+     - 31,088
+     - 8,073
+     - 622,261 um2
+     - 739,655 um2
+     - 1,155,711 um2 at 64%
+     - 1,159,984 um2
+     - 63.8%
 
-For the partition, 62% asks for 865,100 um2 of rows, and the six banks with
-their keep-outs take another 504,300 um2 of the core. We keep the partition at
-221 rows, which leaves a band of about 430 um between the bank rows, and take
-the width that the core then needs (3464 sites). The top needs 1,417,400 um2
-of rows at 64%. The channels add about 12,900 um2 at their 20% density limit,
-and the spine makes up the rest at 121 rows. The partition's height was
-chosen so that the die comes out near 1.6:1.
+The cell areas leave out the macros (six banks of 79,720 um2 in the
+partition, the 96,267 um2 FIFO in the top) and the four partitions, which the
+top synthesizes as black boxes. The scan swap adds 14.5 um2 to every
+register (sg13g2_dfrbpq_1 at 48.99 um2 becomes sg13g2_sdfrbpq_1 at
+63.50 um2).
 
-The die is 2.3% over the specification's 7 mm2, because the top synthesizes
-to 44,043 cells against the 18,000 that were planned. Its registers (9,189,
-of which 2,312 in the configuration registers and 2,692 in the combiner) take
-half of its area. The outline is fixed only at RTL freeze, and it shrinks by
-about 12,700 um2 of spine (one row) for every 8,100 um2 less top cell area.
+Partition. A row of three banks with its keep-outs (2.88 um at the sides,
+7.56 um at the pin edge) blocks 1258.56 um of 53 rows, 252,140 um2, so the
+two rows take 504,281 um2 of the core. The core must therefore hold
+865,065 + 504,281 = 1,369,346 um2. At 221 rows (835.38 um) that is
+1639.20 um wide (3415 sites). With ten sites at each side and one row at top
+and bottom kept free of rows, the partition measures 1648.80 x 842.94 um
+(1,389,839 um2). The band between the two bank rows is 434.70 um (115 rows),
+and the strip east of the banks 380.64 um.
+
+Top. The die is two partitions and a channel wide, 2 x 1648.80 + 39.84 =
+3337.44 um. The spine's rows are 3327.84 um long and stop one row short of
+the partitions. The FIFO and its keep-out take about 98,500 um2 of them,
+and the channels count 20% of their 65,547 um2 of rows, 13,100 um2. The
+spine's rows must then be (1,155,711 + 98,500 - 13,100) / 3327.84 =
+373.0 um tall, so the spine is 373.0 + 2 x 3.78 = 380.6 um, which
+rounds up to 101 rows (381.78 um). The die is 2 x 842.94 + 381.78 =
+2067.66 um tall, 6,900,691 um2, 1.4% under the 7 mm2 of the specification.
+
+The partition's row count sets the aspect ratio, since the utilizations fix
+the area. At 219 rows the same sums give 3368.16 x 2048.76 um (1.64:1), at
+221 rows 1.61:1, and at 223 rows 1.60:1 with the top down to 63.4%, because
+the spine grows in whole rows. We take 221. Below the FIFO the spine keeps
+237 um of rows for the pin band and the report logic.
 
 Partition
 ~~~~~~~~~
@@ -109,7 +132,7 @@ edge east. The three tone banks stand in a row along the north edge in R0, so
 that their pins, which all lie on one edge, face down into the band. The three
 accumulator banks stand in a mirrored row (MX) along the south edge, their
 pins facing up. Both rows start at the west edge and leave a strip of about
-400 um at the east end. Every port sits in one pin field of 290 um at the east
+385 um at the east end. Every port sits in one pin field of 290 um at the east
 end of the south edge, on Metal4, with each bus in bit order.
 
 The banks are found by query on their master and on the names ``tone`` and
@@ -201,7 +224,14 @@ TopMetal1 pins and join them through a macro grid with vias only. The FIFO
 has its own Metal5 macro grid.
 
 The 3% static drop of the specification is shared as 2.0% in the partition
-and 1.0% in the top, since the drops add.
+and 1.0% in the top, since the drops add. On the testbench's workload at the
+typical corner, the partition draws 22.3 mW and drops 1.14 mV (0.095%), with
+the lowest node at its east edge, 36 um beyond the last TopMetal1 strap where
+the rails alone carry the current. The top's own cells draw 25.1 mW and drop
+1.17 mV (0.097%). That figure leaves out the partitions' current, which
+enters their TopMetal1 pins straight from the TopMetal2 straps above them.
+Both grids are therefore kept as they are, with a margin of about twenty on
+the partition and ten on the top.
 
 Clocks and constraints
 ----------------------
@@ -271,7 +301,7 @@ no top register between.
    * - ``prd_top``
      - 0 to 2
      - ``clk``
-     - 3,023
+     - 2,651
    * - ``prd_top``
      - 3
      - ``pclk``
@@ -280,6 +310,27 @@ no top register between.
      - 4k + 4 to 4k + 7 through ``u_ant<k>``, k = 0 to 3
      - ``clk``
      - those of the partition
+
+Routing and extraction
+----------------------
+
+The partition routes signals on Metal2 to TopMetal1 and the top on Metal2 to
+TopMetal2. Global routing derates Metal2 to 0.65 and Metal3 to 0.5 of their
+tracks, and the layers above to 0.15, which keeps the detailed router's
+passes short where the pins of the cells crowd Metal2.
+
+Timing is repaired and extracted with the vias at the resistance of the
+technology LEF (20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for
+TopVia2). The platform's RC script sets them to a tenth of that, and since it
+writes into the database, extraction took them over too. The top then read
+0.24 ns more slack than sign-off.
+
+The partition's abstract gives the top too little antenna data to protect the
+gates inside. After the last hold repair at global route, the top therefore
+places an antenna diode beside every partition input and beside every gate
+that a partition output drives (817 diodes), and then repairs the remaining
+antenna faults with a 30% margin on the ratio. Fill cells follow before the
+detailed route, plain fill only, since IHP's decap cells break rule M1.b.
 
 Stages
 ------

@@ -3,9 +3,12 @@
 FLOW_THREADS ?= 6
 LEVELS := prd_ant prd_top
 
-RTL_PACKAGE := rtl/prd_pkg.sv
-RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)) $(wildcard rtl/kit/ihp/*.sv)
-FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+# Each level synthesizes the RTL files of its own design description, so a
+# change to the top's RTL leaves the partition as it is.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_FILES_prd_ant := $(call design_files,designs/prd_ant.json)
+RTL_FILES_prd_top := $(call design_files,design.json)
+FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
 
 # Each stage depends on a stamp that holds the sha256 of its inputs and is
 # rewritten only when that changes, so a touched file reruns nothing.
@@ -35,23 +38,23 @@ build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
 endef
 
 # synthesis
-build/prd_ant/stamps/synth: $(RTL_FILES) constraints/prd_ant.sdc tools/synth.tcl FORCE
+build/prd_ant/stamps/synth: $(RTL_FILES_prd_ant) constraints/prd_ant.sdc tools/synth.tcl FORCE
 	$(update_stamp)
 
 build/prd_ant/synth.v: build/prd_ant/stamps/synth
 	@mkdir -p build/prd_ant/logs
 	$(SYNTHESIZE) top=prd_ant out=build/prd_ant sdc=constraints/prd_ant.sdc threads=$(FLOW_THREADS) \
-	  reset=rst_n -- $(RTL_FILES) \
+	  reset=rst_n -- $(RTL_FILES_prd_ant) \
 	  > build/prd_ant/logs/synth.log 2>&1 || (tail -30 build/prd_ant/logs/synth.log; false)
 
-build/prd_top/stamps/synth: $(RTL_FILES) constraints/prd_top.sdc tools/synth.tcl FORCE
+build/prd_top/stamps/synth: $(RTL_FILES_prd_top) constraints/prd_top.sdc tools/synth.tcl FORCE
 	$(update_stamp)
 
 # The partition stays a black box here and arrives as its abstract in layout.
 build/prd_top/synth.v: build/prd_top/stamps/synth
 	@mkdir -p build/prd_top/logs
 	$(SYNTHESIZE) top=prd_top out=build/prd_top sdc=constraints/prd_top.sdc threads=$(FLOW_THREADS) \
-	  blackbox=prd_ant reset=rst_n reset=presetn -- $(RTL_FILES) \
+	  blackbox=prd_ant reset=rst_n reset=presetn -- $(RTL_FILES_prd_top) \
 	  > build/prd_top/logs/synth.log 2>&1 || (tail -30 build/prd_top/logs/synth.log; false)
 
 # partition

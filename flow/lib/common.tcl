@@ -65,6 +65,11 @@ proc read_views {{corners ""}} {
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
+  # The platform sets the vias to a tenth of the technology LEF's resistance.
+  # Sign-off extracts with the LEF's, so repair and extraction use it too.
+  foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
   set_dont_use $::dont_use_cells
 }
 
@@ -154,4 +159,39 @@ proc microns {value} {
 
 proc database_units {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# An abstract carries too little antenna data to protect the gates behind
+# it, so every input of a hardened block, and every gate that its outputs
+# drive, gets a diode beside it. Legalization moves each diode to a row.
+proc protect_block_pins {block_master diode_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_master]
+  set sites {}
+  foreach inst [macros_of $block_master] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend sites $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set gate [$sink getInst]
+        if {![$sink isInputSignal] || [[$gate getMaster] isBlock]} continue
+        lassign [$gate getLocation] x y
+        lappend sites $net $x $y
+      }
+    }
+  }
+  set count 0
+  foreach {net x y} $sites {
+    set diode [odb::dbInst_create $block $master "block_diode_$count"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  puts "antenna: $count diodes beside the pins of $block_master"
 }

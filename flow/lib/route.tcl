@@ -17,6 +17,10 @@ report_stage 4_global_route
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+foreach master $protected_blocks {
+  protect_block_pins $master $antenna_diode
+}
+global_connect
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -9,10 +9,10 @@ set corners {slow fast}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 
 # floorplan
-# 3464 sites by 221 rows, so that the four copies and the spine between them
+# 3435 sites by 223 rows, so that the four copies and the spine between them
 # stay on the top's row and site grid.
-set die_width 1662.72
-set die_height 835.38
+set die_width 1648.80
+set die_height 842.94
 # One row and ten sites of margin keep the partition's rails apart from the
 # top's rows where the spine abuts.
 set core_box [list 4.80 3.78 [expr {$die_width - 4.80}] [expr {$die_height - 3.78}]]
@@ -50,4 +50,5 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
+set protected_blocks {}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

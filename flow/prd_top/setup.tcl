@@ -11,10 +11,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 # floorplan
 # Two partitions side by side with the 40 um channel between them, and two
 # rows of them with the spine between.
-set partition_width 1662.72
-set partition_height 835.38
+set partition_width 1648.80
+set partition_height 842.94
 set channel_width 39.84
-set spine_height 457.38
+set spine_height 381.78
 set die_width [expr {2 * $partition_width + $channel_width}]
 set die_height [expr {2 * $partition_height + $spine_height}]
 set spine_bottom $partition_height
@@ -61,4 +61,5 @@ set signal_layers Metal2-TopMetal2
 set clock_layers Metal2-TopMetal2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set antenna_diode sg13g2_antennanp
+set protected_blocks {prd_ant}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

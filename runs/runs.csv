@@ -1,0 +1,8 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+r01,2026-12-22,prd_ant,final,0.172,0.000,0.073,0,0,1389839,final RTL and outline 1648.80 x 842.94 with every layout check passing
+r02,2026-12-22,prd_ant,power,,,,,,1389839,power 21.96 mW and static drop 0.095% against 2.0%
+r03,2026-12-22,prd_top,final,-0.076,-0.209,0.078,0,0,6900691,die 3337.44 x 2067.66 with antenna failing on 3 partition inputs and setup missed on 7 endpoints
+r04,2026-12-22,prd_ant,final,0.496,0.000,0.087,0,0,1389839,vias at the technology LEF's resistance in repair and extraction
+r05,2026-12-22,prd_top,final,0.199,0.000,0.088,0,0,6900691,via fix and 817 diodes beside the partition pins with every layout check passing
+r06,2026-12-22,prd_ant,power,,,,,,1389839,power 22.26 mW and static drop 0.095% after the via fix
+r07,2026-12-22,prd_top,power,,,,,,6900691,power 25.12 mW and static drop 0.097% against 1.0% without the partitions' own power
