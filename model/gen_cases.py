@@ -30,6 +30,7 @@ class Case:
         self.stamps = []
         self.samples = 0
         self.correlated = 0
+        self.differencing = 0
         self.links = [[] for _ in range(4)]
         self.write(FRAME_LOAD, 0)
         if cell_id:
@@ -52,12 +53,13 @@ class Case:
         self.write(slot_address(carrier, slot, SLOT_ENABLE), 1)
 
     def preamble(self, carrier, slot, preamble, amplitude, delay=0.0, offset=0.0,
-                 occurrence=0, detected=True):
+                 occurrence=0, detected=True, phases=None):
         config = self.registers.slots[carrier][slot]
         assert preamble in config.preambles
         frame = occurrence * config.period_frames + config.start_frame
         start = frame * BURSTS_PER_FRAME + config.start_burst
-        phases = tuple(self.rng.uniform(0.0, 2 * np.pi, 4))
+        if phases is None:
+            phases = tuple(self.rng.uniform(0.0, 2 * np.pi, 4))
         assert all((occurrence, carrier, preamble) != (other, planted.carrier, planted.preamble)
                    for other, planted in self.preambles)
         self.preambles.append((occurrence, Preamble(carrier, slot, start, preamble, amplitude,
@@ -78,6 +80,8 @@ class Case:
             batch = detector.burst(carrier, marker, samples)
             if detector.correlated:
                 self.correlated += 8
+            if detector.differencing:
+                self.differencing += 1
             for antenna in range(4):
                 for index, (i, q) in enumerate(samples[antenna]):
                     frame = int(marker and index == 0)
@@ -142,6 +146,7 @@ class Case:
         return {
             "samples": self.samples,
             "correlated": self.correlated,
+            "differencing": self.differencing,
             "reports": len(self.words),
             "batches": len(self.batches),
             "occurrence_ends": sum(len(batch.slots) for batch in self.batches),
@@ -173,7 +178,13 @@ def workload():
         # a weak preamble below the threshold on every fourth carrier
         if carrier % 4 == 0:
             case.preamble(carrier, slot, int(chosen[0]), 100, 20e-6, detected=False)
-    case.run(range(16), 4 * 84)
+
+    # Two more slots start one burst late on the free blocks of carriers 1 and
+    # 2. Batches 9 to 17 then end in nine consecutive bursts, and with the
+    # links skewed in the paced part all nine wait for their readout at once.
+    case.slot(1, 2, 2, 1, 300, period=2, start_burst=1)
+    case.slot(2, 0, 0, 1, 300, period=5, start_burst=1)
+    case.run(range(16), 4 * 84 + 1)
     return case
 
 
@@ -219,6 +230,10 @@ def r8_reps():
     case.slot(12, 1, 1, 1, 200, reps=2)
     case.preamble(12, 1, 14, 300, 22e-6)
     case.preamble(12, 1, 23, 1000, 47e-6)
+
+    # block 3 in slot 0, with its own phases to keep the noise of the case
+    case.slot(12, 0, 3, 0, 200, reps=2)
+    case.preamble(12, 0, 40, 600, 31e-6, phases=(0.4, 2.1, 3.7, 5.2))
     case.run([12], 16 * 84)
     return case
 
@@ -229,6 +244,28 @@ def r10_offset():
     case.preamble(3, 0, 5, 1000, 10e-6, offset=50.0)
     case.preamble(3, 0, 30, 1000, 10e-6, offset=179.0, detected=False)
     case.run([3], 4 * 84)
+    return case
+
+
+def staggered():
+    case = Case("staggered", 108, cell_id=77)
+    case.write(GAIN, 0x00000D01)
+
+    # Slot 0 starts four bursts after slot 1 and two after slot 2, so its
+    # symbol bursts fall in their cyclic prefixes and right after their
+    # group ends.
+    case.slot(1, 0, 0, 0, 1000, start_burst=4)
+    case.slot(1, 1, 3, 0, 2000, period=2)
+    case.slot(1, 2, 1, 1, 3000, period=5, start_burst=2)
+    case.preamble(1, 1, 42, 400, 18e-6)
+    case.preamble(1, 2, 17, 400, 40e-6)
+    case.preamble(1, 2, 31, 400, 5e-6)
+
+    # At 33.3 us the inner words turn by 45 degrees and saturate upward, in
+    # all three accumulator banks.
+    for preamble in (3, 4, 5):
+        case.preamble(1, 0, preamble, 1200, 33.3e-6)
+    case.run([1], 4 + 4 * 84)
     return case
 
 
@@ -298,7 +335,7 @@ def apb_errors():
     return case
 
 
-CASES = [workload, trace, r3_ghost, r4_interleave, r8_reps, r10_offset, apb_errors]
+CASES = [workload, trace, r3_ghost, r4_interleave, r8_reps, r10_offset, staggered, apb_errors]
 
 
 def main():

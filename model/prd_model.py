@@ -133,6 +133,7 @@ class Detector:
         self.scheduler = Scheduler(registers)
         self.partitions = [Partition(registers, carriers) for _ in range(ANTENNAS)]
         self.correlated = False
+        self.differencing = False
 
     def burst(self, carrier, marker, samples):
         """One burst of all antennas; samples has shape (antennas, 8, 2). Returns a batch or None."""
@@ -146,6 +147,7 @@ class Detector:
             partition.burst(action, xi, xq)
         _, slot_fields = decode_action(action)
         self.correlated = any(fields["sym"] for fields in slot_fields)
+        self.differencing = any(fields["group_end"] and fields["group_mod"] for fields in slot_fields)
         completing = [slot for slot in range(SLOTS) if slot_fields[slot]["occ_end"]]
         if not completing:
             return None
