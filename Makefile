@@ -26,18 +26,23 @@ model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 # testbench, coverage and mutants through the sign-off command
-.PHONY: function function-prd_ant function-prd_top
+# Pattern rules never apply to phony targets, so each level gets its own.
+define level_checks
+.PHONY: function-$(1) early-$(1)
+function-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants -j $$(SIGNOFF_CORES) --out build/ci/$(1)-function
+
+early-$(1): build/$(1)/2_place.odb
+	$$(SIGNOFF) run signoff/$(1).toml --early build/$(1)/2_place.def -j $$(SIGNOFF_CORES) --out build/ci/$(1)-early
+endef
+$(foreach level,prd_ant prd_top,$(eval $(call level_checks,$(level))))
+
+.PHONY: function
 function: function-prd_top function-prd_ant
 
-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/$*-function
-
 # constraints and taps on the placed layout
-.PHONY: early early-prd_ant early-prd_top
+.PHONY: early
 early: early-prd_ant early-prd_top
-
-early-%: build/%/2_place.def
-	$(SIGNOFF) run signoff/$*.toml --early build/$*/2_place.def -j $(SIGNOFF_CORES) --out build/ci/$*-early
 
 # the checks that run on every landing
 .PHONY: test
