@@ -63,3 +63,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps flops for scan flops and stitches the chains after placement"
+
+# the functional budgets hold in shift mode too, since the SDC keeps them
+[[timing.port]]
+name = "smp*"
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "frame_strobe"
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "rpt_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "apb_*"
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+# clocks and resets: driver and load only
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
