@@ -33,14 +33,33 @@ def read_summary(path):
     return figures
 
 
-def check_setup_lines(log):
+WARNING = re.compile(r"^Warning: There (?:is|are) (\d+) (.*)$")
+
+
+def check_setup_faults(log):
+    """Lines of the timer's setup check that count, unread input ports aside"""
     text = log.read_text().splitlines()
     try:
         begin = text.index("summary: check_setup begin")
         end = text.index("summary: check_setup end")
     except ValueError:
         raise ValueError(f"{log}: no check_setup section")
-    return [line for line in text[begin + 1:end] if line.strip()]
+    inputs = {line.split(None, 2)[2] for line in text if line.startswith("summary: input ")}
+    faults = []
+    kind = None
+    for line in text[begin + 1:end]:
+        match = WARNING.match(line.strip())
+        if match:
+            kind = match.group(2)
+            if "unconstrained endpoints" not in kind:
+                faults.append(line.strip())
+        elif line.startswith((" ", "\t")) and kind and line.strip():
+            name = line.strip()
+            if "unconstrained endpoints" in kind and name not in inputs:
+                faults.append(f"unconstrained endpoint {name}")
+        elif line.strip() and not line.startswith("[INFO"):
+            raise ValueError(f"{log}: unparsed line in the setup check: {line!r}")
+    return faults
 
 
 def router_markers(report):
@@ -61,7 +80,7 @@ def judge(level, build, pending):
     if not any(key.startswith("setup_") for key in slacks) or not any(key.startswith("hold_") for key in slacks):
         raise ValueError(f"{reports / 'summary.txt'}: no slack figures")
 
-    setup_lines = check_setup_lines(log)
+    setup_lines = check_setup_faults(log)
     unmatched = [line for line in log.read_text().splitlines() if UNMATCHED.search(line)]
     faults = {
         "constraints": len(setup_lines) + len(unmatched),
@@ -99,7 +118,8 @@ def selftest():
         (build / "bad" / "reports" / "4_route_drc.rpt").write_text("violation type: Short\n")
         (build / "bad" / "logs" / "summary.log").write_text(
             "[WARNING STA-0366] port 'rpt_valid_x' not found.\n"
-            "summary: check_setup begin\nWarning: There are 3 unconstrained endpoints.\nsummary: check_setup end\n")
+            "summary: check_setup begin\nWarning: There are 2 unconstrained endpoints.\n"
+            "  u_core/q_reg/D\n  spare_input\nsummary: check_setup end\nsummary: input spare_input\n")
         failed = judge("bad", build, set())
         expected = {f"layout_bad_{item}" for item in ("constraints", "supplies", "routing", "router_drc", "setup")}
         if set(failed) != expected:

@@ -101,3 +101,8 @@ modes = ["shift"]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB accesses are word aligned, and no register has a field above bit 25"
