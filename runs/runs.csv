@@ -6,3 +6,5 @@ r04,2026-12-22,prd_ant,final,0.496,0.000,0.087,0,0,1389839,vias at the technolog
 r05,2026-12-22,prd_top,final,0.199,0.000,0.088,0,0,6900691,via fix and 817 diodes beside the partition pins with every layout check passing
 r06,2026-12-22,prd_ant,power,,,,,,1389839,power 22.26 mW and static drop 0.095% after the via fix
 r07,2026-12-22,prd_top,power,,,,,,6900691,power 25.12 mW and static drop 0.097% against 1.0% without the partitions' own power
+r08,2026-12-22,prd_ant,drc-lvs,,,,,0,1389839,kit DRC with the extra rules and LVS pass (1108 s and 322 s)
+r09,2026-12-22,prd_top,drc-lvs,,,,,0,6900691,kit DRC with the extra rules and LVS pass (2603 s and 581 s) and the stricter antenna deck finds nothing
