@@ -106,3 +106,34 @@ load_ff = 20
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB accesses are word aligned, and no register has a field above bit 25"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge", "u_apb.request"]
+reason = "four-phase APB request and acknowledge between pclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.data_out", "u_apb_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "APB reset, asynchronous assertion and release synchronized to pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_core_seen.u_sync.data_out", "u_apb.u_core_seen.u_sync.stage1", "u_core_reset.u_sync.data_out", "u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "core reset, synchronized to clk for the core and to pclk so that the bridge sees the core in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_address", "u_apb.access_write", "u_apb.access_write_data"]
+reason = "held in the pclk domain while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.clk_error", "u_apb.clk_read_data"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "held in the clk domain while the synchronized acknowledge is high"
