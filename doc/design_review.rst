@@ -161,3 +161,45 @@ Second review
      - Fixed: an occurrence whose last action was issued always reports, and
        its slot stays locked until the batch is written.
      - bench ``test=apb`` (disable and write right after the last burst)
+
+Found during design
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Writing a differencing unit's products in tone order puts two of them
+       into accumulator bank 0 in one window at ``g mod 4`` = 3.
+     - wrong function
+     - Products are written in preamble order, three a window.
+     - model unit test over every hop offset, the cycle model of the wheel,
+       bench ``test=r8`` (non-zero hop offsets)
+   * - D2
+     - A frame marker off a burst boundary cannot restart burst counting,
+       because the marker sample may already be on its way into the lanes.
+     - specification fault
+     - The marker sets ``MARKER_ERROR`` and is otherwise ignored.
+     - bench ``test=errors``
+   * - D3
+     - The hold of the bank wheel never binds at four lanes, since the next
+       correlated burst's last sample comes about 140 cycles after a group
+       end anyway. It binds at five and six lanes.
+     - none (margin)
+     - Kept for every ``LANES``, with its value checked by the cycle model.
+     - ``make model`` at four, five and six lanes, the partition unit test
+       at six lanes
+   * - D4
+     - From a random power-up state, registers without a reset (slot
+       configuration, queue and link state) broke the reset values of the
+       register map and the action queue.
+     - wrong function
+     - Every register whose value can matter after reset now has one.
+     - sign-off's gate-level runs from random starts, the bench from random
+       starts in Verilator, ``make reset-x``
