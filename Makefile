@@ -30,7 +30,7 @@ model-test:
 define level_checks
 .PHONY: function-$(1) early-$(1)
 function-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants -j $$(SIGNOFF_CORES) --out build/ci/$(1)-function
+	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $$(SIGNOFF_CORES) --out build/ci/$(1)-function
 
 early-$(1): build/$(1)/2_place.odb
 	$$(SIGNOFF) run signoff/$(1).toml --early build/$(1)/2_place.def -j $$(SIGNOFF_CORES) --out build/ci/$(1)-early

@@ -634,6 +634,32 @@ Modes are functional and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Clock
 gates take ``scan_en`` on their test enable. The scan chains are listed in the
 description of the layout flow.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit that opened the slot registers' clock gates
+during reset, the last change that the first full pass asked for. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
+
+The outline was derived from the synthesis of the frozen RTL at 62%
+utilization in the partitions and 64% in the top's own area, and is fixed with
+it. The derivation is in the description of the layout flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 3337.44 x 2067.66 um, 6,900,691 um2, 1.61:1
+   * - partition (four, in the quadrants)
+     - 1648.80 x 842.94 um
+   * - spine
+     - 3337.44 x 381.78 um
+   * - channels (north and south)
+     - 39.84 um wide
+
 Verification plan
 -----------------
 

@@ -1,4 +1,6 @@
 run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+r00a,2026-12-22,prd_ant,place,0.57,0.000,-0.45,0,,1043536,first full RTL (26613 cells) placed before the clock tree; outline 1662.72 x 835.38
+r00b,2026-12-22,prd_top,place,0.25,0.000,-0.60,0,,,first full top (44043 cells) placed before the clock tree; die 7.16 mm2 over the 7 mm2 limit
 r01,2026-12-22,prd_ant,final,0.172,0.000,0.073,0,0,1389839,final RTL and outline 1648.80 x 842.94 with every layout check passing
 r02,2026-12-22,prd_ant,power,,,,,,1389839,power 21.96 mW and static drop 0.095% against 2.0%
 r03,2026-12-22,prd_top,final,-0.076,-0.209,0.078,0,0,6900691,die 3337.44 x 2067.66 with antenna failing on 3 partition inputs and setup missed on 7 endpoints
@@ -8,3 +10,5 @@ r06,2026-12-22,prd_ant,power,,,,,,1389839,power 22.26 mW and static drop 0.095% 
 r07,2026-12-22,prd_top,power,,,,,,6900691,power 25.12 mW and static drop 0.097% against 1.0% without the partitions' own power
 r08,2026-12-22,prd_ant,drc-lvs,,,,,0,1389839,kit DRC with the extra rules and LVS pass (1108 s and 322 s)
 r09,2026-12-22,prd_top,drc-lvs,,,,,0,6900691,kit DRC with the extra rules and LVS pass (2603 s and 581 s) and the stricter antenna deck finds nothing
+r10,2026-12-22,both,function,,,,,,,mutants 21 of 30 (top) and 24 of 30 (partition) raised to 28 and 30 by better tests
+r11,2026-12-22,prd_ant,signoff,0.496,0.000,0.087,0,0,1389839,first whole sign-off: 27 checks pass; gatesim fails from random starts and record has no row
