@@ -16,9 +16,11 @@ At 62% and 64% utilization that outline needed a die of 3365.28 x 2128.14 um,
 registers, mostly the combiner's records and pipelines and the slot
 registers, and the many a22oi cells were the wide selects in front of them.
 
-The top RTL was reworked before the outline was fixed (shared select paths,
-narrower pipelines) and came to 31,088 cells. The outline derived from that
-synthesis is 3337.44 x 2067.66 um (run r01 and later).
+That count came from a version of the top RTL that was still being written.
+The completed top synthesized to 31,088 cells, and the outline derived from
+that synthesis is 3337.44 x 2067.66 um (run r01 and later). The top is still
+well over the plan's 18,000 cells, which the size check allows (at most 1.5
+times the 36,000 of the top's limits).
 
 .. list-table::
    :header-rows: 1
