@@ -63,3 +63,30 @@ signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks trace
+
+# hand-off views for chip integration
+TOP_VIEWS := build/prd_top/abstract/prd_top.lef \
+  $(foreach corner,slow fast typ,build/prd_top/abstract/prd_top_$(corner).lib)
+
+$(TOP_VIEWS) &: build/prd_top/5_final.odb flow/lib/abstract.tcl
+	@mkdir -p build/prd_top/abstract build/prd_top/logs
+	for corner in slow fast typ; do \
+	  FLOW_LEVEL=prd_top ABSTRACT_SOURCE=5_final ABSTRACT_CORNER=$$corner \
+	    $(LAYOUT) -log build/prd_top/logs/abstract_$$corner.log flow/lib/abstract.tcl > /dev/null || \
+	    { tail -30 build/prd_top/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: handoff
+handoff: $(TOP_VIEWS) gds-prd_top spef sky130-ref
+	rm -rf build/handoff
+	mkdir -p build/handoff/gds build/handoff/lef build/handoff/lib build/handoff/netlist build/handoff/spef build/handoff/sdc
+	cp build/prd_top/5_final.gds build/handoff/gds/prd_top.gds
+	cp build/prd_top/abstract/prd_top.lef build/prd_ant/abstract/prd_ant.lef build/handoff/lef/
+	cp build/prd_top/abstract/prd_top_*.lib build/prd_ant/abstract/prd_ant_*.lib build/handoff/lib/
+	cp build/prd_top/5_final.v build/handoff/netlist/prd_top.v
+	cp build/prd_ant/5_final.v build/handoff/netlist/prd_ant.v
+	for level in prd_ant prd_top; do for corner in slow fast; do \
+	  cp build/$$level/5_final_$$corner.spef build/handoff/spef/$${level}_$$corner.spef; done; done
+	cp constraints/prd_top.sdc constraints/prd_ant.sdc build/handoff/sdc/
+	cp $(SKY130_BUILD)/prd_top.v build/handoff/netlist/prd_top_sky130_reference.v
+	ls -R build/handoff
