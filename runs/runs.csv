@@ -13,3 +13,4 @@ r09,2026-12-22,prd_top,drc-lvs,,,,,0,6900691,kit DRC with the extra rules and LV
 r10,2026-12-22,both,function,,,,,,,mutants 21 of 30 (top) and 24 of 30 (partition) raised to 28 and 30 by better tests
 r11,2026-12-22,prd_ant,signoff,0.496,0.000,0.087,0,0,1389839,first whole sign-off: 27 checks pass; gatesim fails from random starts and record has no row
 r12,2026-12-22,prd_ant,signoff,0.496,0.000,0.087,0,0,1389839,whole sign-off on the frozen RTL: SIGNOFF PASS (28 checks)
+r13,2026-12-22,prd_top,signoff,0.222,0.000,0.082,0,0,6900691,whole sign-off on the frozen RTL: 29 checks pass; rtl fails on 52 registers fed by the boxed partitions (listed as a fault of the command)
