@@ -138,7 +138,10 @@ Second review
      - wrong function
      - Fixed: every link discards up to its first marker after the first
        strobe since the reset.
-     - bench ``test=reset_core`` with the reset between the links' markers
+     - bench ``test=reset_core`` (reset in mid-traffic with the links one
+       burst apart, leftover samples discarded until the strobe and the
+       next markers). A reset that falls between two links' markers of one
+       frame is not yet a directed test.
    * - S2
      - With one header for each completing resource, three levels ending
        together leave their headers at L, L + 1 and L + 2, so the latency of a
@@ -160,7 +163,9 @@ Second review
      - wrong function
      - Fixed: an occurrence whose last action was issued always reports, and
        its slot stays locked until the batch is written.
-     - bench ``test=apb`` (disable and write right after the last burst)
+     - bench ``test=r8`` and ``test=r10`` (the slot is disabled at the stamp
+       and its threshold written until a write is taken, which must come
+       after the batch is written)
 
 Found during design
 -------------------
