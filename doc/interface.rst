@@ -148,6 +148,15 @@ time exactly ``L`` cycles after its stamp, provided the earlier batches have
 left. A word that ``rpt_ready`` holds back delays every later word by the same
 number of cycles.
 
+The word formats are given with the report batches in the specification. The
+timing advance field of a detection word (bits 21:7) has the same format and
+units whichever estimate it carries, and no bit of the report marks the
+estimate. A detection carries the coarse estimate exactly when
+``fine(k, p mod 12)`` is clear for its slot's ``REPS`` code ``k`` and its
+preamble ``p``. L2 can build the same table from ``CELL_ID`` by the rule in the
+specification (Residual frequency offset). Every detection of an R = 1 slot
+carries the coarse estimate.
+
 APB
 ~~~
 

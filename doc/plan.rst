@@ -162,8 +162,10 @@ and ``c(n)`` the length-31 Gold sequence of 3GPP TS 36.211, section 7.2, with
 ``c_init`` equal to ``CELL_ID``, started afresh for every occurrence. Because
 ``c`` does not depend on the slot, ``h(0)`` to ``h(127)`` are computed once into
 a table of 128 entries whenever ``CELL_ID`` is written (and after reset, for
-``CELL_ID = 0``). This takes about 3,000 cycles, during which ``STATUS.HOP_BUSY``
-is set and a slot cannot be enabled.
+``CELL_ID = 0``). The balance table of the timing advance (see Residual
+frequency offset) is built in the same pass, from each ``h(t)`` as it is
+computed. Both tables take about 3,000 cycles together, during which
+``STATUS.HOP_BUSY`` is set and a slot cannot be enabled.
 
 Differencing and accumulation
 -----------------------------
@@ -201,20 +203,55 @@ mod 3`` at address ``{0, c, p div 3}``, and the outer word in bank ``(p + 1) mod
 Residual frequency offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A residual frequency offset ``f`` turns a group's sum by ``2 pi f T`` against
-the group before, with ``T`` the group length. Within a repetition the two
-inner hops go in opposite directions, so the conjugation makes their offset
-terms cancel in phase and scales the inner sum by ``cos(2 pi f T)``. The
-supported residual offset is 50 Hz in format 0 (loss of 1 dB at T = 1.4 ms,
-and 44 Hz in format 1). The sum vanishes at 179 Hz. Separate sums for each hop
-direction would need twice the accumulator words, which the banks do not have.
+A residual frequency offset ``f`` turns a group's sum by ``phi = 2 pi f T``
+against the group before, with ``T`` the group length. Within a repetition the
+two inner hops go in opposite directions, so the conjugation makes their
+offset terms cancel in phase and scales the inner sum by ``cos(phi)``. The
+supported residual offset is 50 Hz in format 0 and 44 Hz in format 1, where
+``phi`` is 0.440 and 0.442 rad and the inner sum loses about 1 dB. In format 0
+the sum vanishes at 179 Hz. Separate sums for each hop direction would need
+twice the accumulator words, which the banks do not have.
 
-The outer hop has no partner within a repetition, so the offset adds
-``2 pi f T`` to the phase of the outer product of a preamble whose hops do not
-balance over the occurrence. At 50 Hz and R = 1 that shifts the fine timing
-advance by 3.1 us. This bias is known and not corrected. The timing advance is
-exact only for offsets well below 5 Hz, and the inner (coarse) estimate is not
-affected.
+The outer hop has no partner within a repetition. It goes up in frequency
+exactly when ``(q + h(t)) mod 12 < 6``, because ``x1`` stays in the same half of
+the block as ``x0`` and ``x2`` lies six tones above or below ``x1``. An upward
+product turns by ``-phi`` and a downward one by ``+phi``. Over an occurrence of
+``R`` repetitions the outer word of preamble ``p`` therefore turns by
+``-atan(d tan(phi) / R)``, where the imbalance of its offset ``q = p mod 12`` is
+
+``d(q, R) = sum over t = 0..R-1 of (+1 if (q + h(t)) mod 12 < 6, else -1)``
+
+The imbalance depends only on ``q``, ``R`` and the hop table, and not on the
+carrier, the block or the occurrence. A balance table holds one flag for each
+``REPS`` code ``k`` (``R = 2^k``) and offset ``q``:
+
+``fine(k, q) = (8 |d(q, 2^k)| <= 2^k)``
+
+It is built together with the hop table. Twelve signed counts (9 bits, -128 to
+128), one for each ``q``, start at 0 and step by +1 or -1 with each ``h(t)`` in
+the order t = 0 to 127. The twelve flags of code ``k`` are latched once
+``h(2^k - 1)`` has been counted, 96 flags in all. A preamble whose flag is set
+takes the fine timing advance, and any other takes the coarse estimate from
+the inner phase alone (see Readout, combining and thresholds). At R = 1 the
+imbalance is always +1 or -1, so every preamble of an R = 1 slot takes the
+coarse estimate. The imbalance has the parity of ``R``, so at R = 2, 4 and 8 a
+flag is set only where ``d`` = 0.
+
+With the flag set, ``|d| / R`` is at most 1/8, and the offset moves the outer
+phase by at most ``atan(tan(phi) / 8)``. In format 1 at 44 Hz that is
+``atan(0.4736 / 8)`` = 0.0591 rad, or 0.00941 of a turn. One turn of the
+22.5 kHz outer phase is 44.4 us or 4,096 units of ``ta``, so the bias is at
+most 0.418 us (38.5 units). In format 0 at 50 Hz it is 0.416 us (38.3 units).
+The bound can be reached from R = 16 on, where ``|d| = R / 8`` is possible, and
+it stays below one step of the timing advance command (16 Ts, 0.52 us). The
+coarse estimate has no bias from the offset. Its resolution is 6 units (65 ns),
+and its noise is six times that of the fine estimate, which matters most for
+weak preambles at R = 1.
+
+For verification, a preamble at the supported offset with an SNR of 12 dB or
+more per sample on each antenna must report a timing advance within 45 units
+(0.49 us) of its true delay. That is the bias rounded up to 39 units plus one
+coarse step for rounding in the datapath.
 
 The bank wheel
 --------------
@@ -367,14 +404,29 @@ outer phase ``po``:
 
 * ``metric = min(65535, mag >> 2)``
 * a detection when ``metric >= THRESHOLD`` of the preamble's slot
-* ``n = (6 pi - po + 2048) >> 12`` and ``ta = (po + 4096 n) mod 24576``
+* the fine estimate when ``fine(k, p mod 12)`` is set for the slot's ``REPS``
+  code ``k`` and preamble ``p``, that is ``n = (6 pi - po + 2048) >> 12`` and
+  ``ta = (po + 4096 n) mod 24576``
+* the coarse estimate when that flag is clear, ``ta = (6 pi) mod 24576``
 
 The timing advance ``ta`` is in units of 1/(24576 x 3.75 kHz), about 10.85 ns,
 and covers 266.7 us. The inner phase gives the coarse delay and the outer phase
 the fine one, and ``n`` picks the turn of the outer phase that the inner phase
 points to. The inner and outer products both turn by ``2 pi df tau`` for a delay
 ``tau`` (df = 3.75 kHz and 22.5 kHz), which is why an upward hop uses ``A
-conj(B)``.
+conj(B)``. The coarse estimate is the fine formula with ``po`` replaced by
+``(6 pi) mod 4096``.
+
+The flag is looked up with the ``REPS`` code of the occurrence being reported.
+A slot's configuration stays locked from the action of its last burst until
+its batch is written (see Slot changes), so a slot that is disabled and given
+another ``REPS`` right after that burst still reports with the flags of the
+``R`` it ran with. The new code applies from its next occurrence, to the
+product scale and to the flags alike. ``CELL_ID`` can change only while no
+slot is enabled or has a report pending, so both tables always belong to the
+occurrences being reported. The report does not mark the estimate. L2 can tell
+which one a detection carries from ``CELL_ID``, the slot's ``REPS`` and the
+preamble by the rule above.
 
 Report batches
 --------------

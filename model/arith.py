@@ -104,3 +104,7 @@ def metric(magnitude):
 def timing_advance(inner_phase, outer_phase):
     turn = (6 * inner_phase - outer_phase + 2048) >> 12
     return (outer_phase + 4096 * turn) % 24576
+
+
+def coarse_timing_advance(inner_phase):
+    return 6 * inner_phase % 24576

@@ -18,10 +18,15 @@ CYCLES_PER_SAMPLE = 12
 TA_UNIT = 1.0 / (24576 * 3750.0)
 OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
+# largest timing advance error at the supported offset, in ta units
+OFFSET_TA_BOUND = 45
+
 
 class Case:
-    def __init__(self, name, seed, cell_id=0, carrier_format=0):
+    def __init__(self, name, seed, cell_id=0, carrier_format=0, ta_bound=None):
         self.name = name
+        self.ta_bound = ta_bound
+        self.advances = []
         self.rng = np.random.default_rng(seed)
         self.registers = Registers()
         self.writes = []
@@ -109,11 +114,21 @@ class Case:
                     assert not result.detected, f"{self.name}: noise detected as {key}"
                     continue
                 assert result.detected == preamble.detected, f"{self.name}: {key} metric {result.metric}"
+                if not preamble.detected:
+                    continue
 
-                # a sign or scale slip shows as a timing advance far from the delay
-                if preamble.detected and not preamble.offset:
-                    error = (result.timing_advance - preamble.delay / TA_UNIT + 12288) % 24576 - 12288
-                    assert abs(error) < 2e-6 / TA_UNIT, f"{self.name}: {key} timing advance"
+                true_advance = preamble.delay / TA_UNIT
+                error = (result.timing_advance - true_advance + 12288) % 24576 - 12288
+                if self.ta_bound is not None:
+                    assert abs(error) <= self.ta_bound, f"{self.name}: {key} timing advance off by {error:.1f}"
+                    self.advances.append((result.slot, result.preamble, round(true_advance), self.ta_bound))
+
+                # A sign or scale slip shows as a timing advance far from the
+                # delay. The coarse estimate has six times the noise of the
+                # fine one, so weak preambles need the wider allowance.
+                elif not preamble.offset:
+                    allowance = 2e-6 if result.fine else 5e-6
+                    assert abs(error) < allowance / TA_UNIT, f"{self.name}: {key} timing advance"
         assert not planted, f"{self.name}: no report for {sorted(planted)}"
 
     @property
@@ -136,6 +151,10 @@ class Case:
 
         lines = [f"// {GENERATED}"] + [f"{stamp:08X}" for stamp in self.stamps] + ["F" * 8]
         (folder / "stamps.hex").write_text("\n".join(lines) + "\n")
+
+        if self.ta_bound is not None:
+            lines = [f"# {GENERATED}"] + [" ".join(str(item) for item in row) for row in self.advances]
+            (folder / "advance.txt").write_text("\n".join(lines) + "\n")
 
         summary = self.summary()
         lines = [f"# {GENERATED}"] + [f"{key} = {value}" for key, value in summary.items()]
@@ -239,11 +258,19 @@ def r8_reps():
 
 
 def r10_offset():
-    case = Case("r10_offset", 106, cell_id=5)
-    case.slot(3, 0, 0, 3, 2000)
-    case.preamble(3, 0, 5, 1000, 10e-6, offset=50.0)
-    case.preamble(3, 0, 30, 1000, 10e-6, offset=179.0, detected=False)
-    case.run([3], 4 * 84)
+    # Cell 20 has h(1) = 9, so at R = 2 the outer hops of offsets 0 to 2 and
+    # 6 to 8 balance (fine estimate) and the others do not (coarse estimate).
+    case = Case("r10_offset", 106, cell_id=20, ta_bound=OFFSET_TA_BOUND)
+    case.slot(3, 0, 2, 1, 2000)
+    case.slot(3, 1, 0, 1, 2000, reps=1)
+
+    # Delays are whole ta units. The preambles stay ten tones apart in every
+    # group, because leakage at 50 Hz would turn the coarse estimate.
+    case.preamble(3, 0, 24, 2000, 922 * TA_UNIT, offset=50.0)
+    case.preamble(3, 0, 40, 1000, 922 * TA_UNIT, offset=179.0, detected=False)
+    case.preamble(3, 1, 4, 2000, 2500 * TA_UNIT, offset=50.0)
+    case.preamble(3, 1, 14, 2000, 4321 * TA_UNIT, offset=50.0)
+    case.run([3], 8 * 84)
     return case
 
 

@@ -1,6 +1,7 @@
 # Hop offsets from the Gold sequence, preamble tones per group
 GOLD_OFFSET = 1600
 HOP_ENTRIES = 128
+BALANCE_DIVISOR = 8
 
 
 def gold_sequence(c_init, length):
@@ -47,3 +48,22 @@ def tone(preamble, group_mod, hop):
 def upward(preamble, group_mod, hop):
     """Whether the hop into group_mod (1 to 3) goes up in frequency."""
     return tone_offset(preamble, group_mod, hop) > tone_offset(preamble, group_mod - 1, hop)
+
+
+def outer_upward(offset, hop):
+    """Whether the outer hop of a preamble at this block offset goes up in frequency."""
+    return (offset + hop) % 12 < 6
+
+
+def balance_flags(hops):
+    """fine[k][q]: the outer hops of offset q balance within R/8 over R = 2^k repetitions."""
+    counts = [0] * 12
+    flags = []
+    for t, hop in enumerate(hops):
+        for offset in range(12):
+            counts[offset] += 1 if outer_upward(offset, hop) else -1
+
+        # latched after h(2^k - 1)
+        if t & (t + 1) == 0:
+            flags.append([BALANCE_DIVISOR * abs(count) <= t + 1 for count in counts])
+    return flags

@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import arith
-from .hopping import tone, upward
+from .hopping import balance_flags, tone, upward
 from .registers import SLOTS
 from .scheduler import Scheduler, decode_action
 
@@ -99,6 +99,9 @@ class Detection:
     metric: int
     timing_advance: int
     detected: bool
+    inner_phase: int
+    outer_phase: int
+    fine: bool
 
 
 @dataclass
@@ -132,6 +135,7 @@ class Detector:
         self.registers = registers
         self.scheduler = Scheduler(registers)
         self.partitions = [Partition(registers, carriers) for _ in range(ANTENNAS)]
+        self.balance = balance_flags(self.scheduler.hops)
         self.correlated = False
         self.differencing = False
 
@@ -151,9 +155,12 @@ class Detector:
         completing = [slot for slot in range(SLOTS) if slot_fields[slot]["occ_end"]]
         if not completing:
             return None
-        return self.batch(carrier, completing, frame, burst_index)
 
-    def batch(self, carrier, completing, frame, burst_index):
+        # REPS of the occurrence that ends, from its own action
+        reps = {slot: slot_fields[slot]["shift"] - 1 for slot in completing}
+        return self.batch(carrier, completing, reps, frame, burst_index)
+
+    def batch(self, carrier, completing, reps, frame, burst_index):
         batch = Batch(carrier, completing, frame, burst_index)
         slot_mask = sum(1 << slot for slot in completing)
         batch.words.append(header_word(carrier, slot_mask, frame, burst_index))
@@ -172,9 +179,16 @@ class Detector:
             magnitude, inner_phase = arith.cordic(*antenna_sum([inner for inner, _ in antenna_words]))
             _, outer_phase = arith.cordic(*antenna_sum([outer for _, outer in antenna_words]))
             metric = arith.metric(magnitude)
-            advance = arith.timing_advance(arith.phase12(inner_phase), arith.phase12(outer_phase))
+            inner_phase = arith.phase12(inner_phase)
+            outer_phase = arith.phase12(outer_phase)
+            fine = self.balance[reps[slot]][preamble % 12]
+            if fine:
+                advance = arith.timing_advance(inner_phase, outer_phase)
+            else:
+                advance = arith.coarse_timing_advance(inner_phase)
             detected = metric >= self.registers.slots[carrier][slot].threshold
-            batch.results.append(Detection(slot, preamble, metric, advance, detected))
+            batch.results.append(Detection(slot, preamble, metric, advance, detected,
+                                           inner_phase, outer_phase, fine))
             if detected:
                 counts[slot] += 1
                 batch.words.append(detection_word(slot, preamble, advance, metric))

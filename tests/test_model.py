@@ -8,10 +8,11 @@ import pytest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
-from model import arith, hopping  # noqa: E402
+from model import arith, gen_cases, hopping  # noqa: E402
 from model.prd_model import Detector, Partition, UninitializedRead, partial_sums  # noqa: E402
-from model.registers import (CELL_ID, FRAME_LOAD, GAIN, ID, SLOT_ENABLE, SLOT_SET,  # noqa: E402
-                             SLOT_TIMING, Registers, SlotConfig, slot_address)
+from model.registers import (CARRIER_FORMAT, CELL_ID, FRAME_LOAD, GAIN, ID,  # noqa: E402
+                             SLOT_ENABLE, SLOT_SET, SLOT_THRESHOLD, SLOT_TIMING, Registers,
+                             SlotConfig, slot_address)
 from model.scheduler import (IDLE_FIELDS, Scheduler, decode_action, encode_action,  # noqa: E402
                              occurrence_fields)
 from model.stimulus import Preamble, Stream  # noqa: E402
@@ -138,6 +139,13 @@ def test_timing_advance():
     assert arith.timing_advance(0, 4000) == 24480
 
 
+def test_coarse_timing_advance():
+    assert arith.coarse_timing_advance(100) == 600
+    assert arith.coarse_timing_advance(1000) == 6000
+    assert arith.coarse_timing_advance(4095) == 24570
+    assert arith.coarse_timing_advance(0) == 0
+
+
 # hopping
 
 def gold_by_registers(c_init, length):
@@ -190,6 +198,149 @@ def test_tone_hopping():
             assert abs(tones[1] - tones[0]) == 1 and abs(tones[3] - tones[2]) == 1
             assert abs(tones[2] - tones[1]) == 6
             assert hopping.upward(preamble, 1, hop) != hopping.upward(preamble, 3, hop)
+
+
+# outer hop balance
+
+def test_outer_direction_rule():
+    for preamble in range(48):
+        for hop in range(12):
+            assert hopping.outer_upward(preamble % 12, hop) == hopping.upward(preamble, 2, hop)
+
+
+def balance_by_count(hops, reps):
+    repetitions = 1 << reps
+    flags = []
+    for offset in range(12):
+        balance = sum(1 if hopping.upward(offset, 2, hop) else -1 for hop in hops[:repetitions])
+        flags.append(8 * abs(balance) <= repetitions)
+    return flags
+
+
+@pytest.mark.parametrize("cell", [0, 5, 20, 291, 503])
+def test_balance_flags_against_count(cell):
+    hops = hopping.hop_table(cell)
+    flags = hopping.balance_flags(hops)
+    assert len(flags) == 8
+    for reps in range(8):
+        assert flags[reps] == balance_by_count(hops, reps)
+
+
+def test_balance_flags_of_cell_20():
+    # |d| of offsets 0 to 5 is 0 0 0 2 2 2 at R = 2, 4 2 2 4 4 4 at R = 16
+    # and 2 12 16 24 20 4 at R = 128
+    flags = hopping.balance_flags(hopping.hop_table(20))
+    half = [True, True, True, False, False, False]
+    assert flags[1] == half + half
+    half = [False, True, True, False, False, False]
+    assert flags[4] == half + half
+    half = [True, True, True, False, False, True]
+    assert flags[7] == half + half
+
+
+def test_one_repetition_is_always_coarse():
+    for cell in range(0, 504, 3):
+        assert not any(hopping.balance_flags(hopping.hop_table(cell))[0])
+
+
+# timing advance at the supported residual offset
+
+def offset_run(reps, format_one, offset, planted):
+    """One noise-free occurrence of slot 0 of carrier 0 on blocks 0 to 2 with cell 20."""
+    registers = Registers()
+    registers.write(FRAME_LOAD, 0)
+    registers.write(CELL_ID, 20)
+    registers.write(CARRIER_FORMAT, int(format_one))
+    period = 6 if reps == 7 else 3
+    config = SlotConfig(period=period, reps=reps, set_offset=0, set_count=2)
+    registers.write(slot_address(0, 0, SLOT_TIMING), config.timing_word())
+    registers.write(slot_address(0, 0, SLOT_SET), config.set_word())
+    registers.write(slot_address(0, 0, SLOT_THRESHOLD), 1000)
+    assert registers.write(slot_address(0, 0, SLOT_ENABLE), 1)
+
+    hops = hopping.hop_table(20)
+    stream = Stream([0], registers.slots[0][0].occurrence_bursts(format_one))
+    for preamble, delay in planted.items():
+        stream.signals[0].add_preamble(Preamble(0, 0, 0, preamble, 1500.0, delay * gen_cases.TA_UNIT,
+                                                offset, (0.3, 1.1, 2.0, 4.0)),
+                                       1 << reps, format_one, hops)
+    detector = Detector(registers)
+    batches = [batch for batch in (detector.burst(*burst) for burst in stream.bursts()) if batch]
+    assert len(batches) == 1
+    return {result.preamble: result for result in batches[0].results if result.detected}
+
+
+def advance_error(advance, delay):
+    return (advance - delay + 12288) % 24576 - 12288
+
+
+def test_offset_bias_bound():
+    # atan(tan(2 pi f T) / 8) of the 22.5 kHz outer phase, in ta units
+    for offset, group in ((50.0, 1.4e-3), (44.0, 1.6e-3)):
+        bias = math.atan(math.tan(2 * math.pi * offset * group) / 8) / (2 * math.pi) * 4096
+        assert 38.2 < bias < 38.6
+        assert bias + 6 <= gen_cases.OFFSET_TA_BOUND < 48
+
+
+@pytest.mark.parametrize("format_one, offset", [(False, 50.0), (True, 44.0)])
+@pytest.mark.parametrize("reps", [0, 1, 4, 7])
+def test_offset_bias(format_one, offset, reps):
+    repetitions = 1 << reps
+    hops = hopping.hop_table(20)
+    flags = hopping.balance_flags(hops)[reps]
+
+    def imbalance(q):
+        return sum(1 if hopping.outer_upward(q, hop) else -1 for hop in hops[:repetitions])
+
+    # the most unbalanced offset of each kind, fine in block 0 and coarse in block 2
+    planted = {}
+    fine = [q for q in range(12) if flags[q]]
+    if fine:
+        planted[max(fine, key=lambda q: abs(imbalance(q)))] = 922
+    coarse = [q for q in range(12) if not flags[q]]
+    planted[24 + max(coarse, key=lambda q: abs(imbalance(q)))] = 2500
+    results = offset_run(reps, format_one, offset, planted)
+    assert sorted(results) == sorted(planted)
+
+    phase = 2 * math.pi * offset * (1.6e-3 if format_one else 1.4e-3)
+    bound = gen_cases.OFFSET_TA_BOUND
+    for preamble, delay in planted.items():
+        result = results[preamble]
+        balance = imbalance(preamble % 12)
+        error = advance_error(result.timing_advance, delay)
+        old = advance_error(arith.timing_advance(result.inner_phase, result.outer_phase), delay)
+
+        # an upward majority turns the outer phase back by atan(d tan(phi) / R)
+        bias = math.atan(balance * math.tan(phase) / repetitions) / (2 * math.pi) * 4096
+        assert abs(old + bias) <= 6
+        assert result.fine == flags[preamble % 12]
+        assert abs(error) <= bound
+        if result.fine:
+            assert result.timing_advance == arith.timing_advance(result.inner_phase, result.outer_phase)
+        else:
+            assert result.timing_advance == arith.coarse_timing_advance(result.inner_phase)
+            assert abs(old) > bound
+
+
+def test_r10_case():
+    case = gen_cases.r10_offset()
+    flags = hopping.balance_flags(hopping.hop_table(case.registers.cell_id))
+    assert not any(flags[0])
+    assert flags[1] == [True, True, True, False, False, False] * 2
+
+    truth = {(slot, preamble): (advance, bound) for slot, preamble, advance, bound in case.advances}
+    kinds = set()
+    for batch in case.batches:
+        for result in batch.results:
+            if not result.detected:
+                continue
+            advance, bound = truth[(result.slot, result.preamble)]
+            reps = case.registers.slots[batch.carrier][result.slot].reps
+            old = arith.timing_advance(result.inner_phase, result.outer_phase)
+            assert abs(advance_error(result.timing_advance, advance)) <= bound
+            assert abs(advance_error(old, advance)) > bound or result.fine
+            kinds.add((reps, result.fine))
+    assert kinds == {(0, False), (1, False), (1, True)}
 
 
 # differencing units
