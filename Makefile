@@ -65,6 +65,9 @@ signoff: flow
 	$(MAKE) own-checks trace
 
 # hand-off views for chip integration
+HANDOFF_LEVELS := prd_ant prd_top
+HANDOFF_MODES := func shift
+
 TOP_VIEWS := build/prd_top/abstract/prd_top.lef \
   $(foreach corner,slow fast typ,build/prd_top/abstract/prd_top_$(corner).lib)
 
@@ -76,17 +79,39 @@ $(TOP_VIEWS) &: build/prd_top/5_final.odb flow/lib/abstract.tcl
 	    { tail -30 build/prd_top/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
+# One SDC a level and mode that needs no file of the sign-off installation.
+# A second session reads it alone and must find the same constraints and the
+# same slack at every endpoint, or the file is removed.
+define handoff_sdc
+build/$(1)/handoff/$(1)_$(2).sdc: build/$(1)/5_final.odb build/$(1)/5_final_slow.spef build/$(1)/5_final_fast.spef \
+  constraints/$(1).sdc flow/lib/handoff_sdc.tcl flow/lib/common.tcl
+	@mkdir -p build/$(1)/logs
+	FLOW_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_STEP=write $$(LAYOUT) -log build/$(1)/logs/handoff_$(2).log \
+	  flow/lib/handoff_sdc.tcl > /dev/null || (tail -20 build/$(1)/logs/handoff_$(2).log; false)
+	FLOW_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_STEP=check $$(LAYOUT) -log build/$(1)/logs/handoff_check_$(2).log \
+	  flow/lib/handoff_sdc.tcl > /dev/null || (tail -5 build/$(1)/logs/handoff_check_$(2).log; rm -f $$@; false)
+	@grep '^handoff:' build/$(1)/logs/handoff_check_$(2).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),build/$(level)/handoff/$(level)_$(mode).sdc))
+
+# The typical SPEF is the nominal extraction, which the slow SPEF only scales
+# by its capacitance unit.
 .PHONY: handoff
-handoff: $(TOP_VIEWS) gds-prd_top spef sky130-ref
+handoff: gds-prd_ant gds-prd_top $(ANT_ABSTRACT) $(TOP_VIEWS) spef $(HANDOFF_SDC) sky130-ref
 	rm -rf build/handoff
 	mkdir -p build/handoff/gds build/handoff/lef build/handoff/lib build/handoff/netlist build/handoff/spef build/handoff/sdc
-	cp build/prd_top/5_final.gds build/handoff/gds/prd_top.gds
-	cp build/prd_top/abstract/prd_top.lef build/prd_ant/abstract/prd_ant.lef build/handoff/lef/
-	cp build/prd_top/abstract/prd_top_*.lib build/prd_ant/abstract/prd_ant_*.lib build/handoff/lib/
-	cp build/prd_top/5_final.v build/handoff/netlist/prd_top.v
-	cp build/prd_ant/5_final.v build/handoff/netlist/prd_ant.v
-	for level in prd_ant prd_top; do for corner in slow fast; do \
-	  cp build/$$level/5_final_$$corner.spef build/handoff/spef/$${level}_$$corner.spef; done; done
-	cp constraints/prd_top.sdc constraints/prd_ant.sdc build/handoff/sdc/
+	for level in $(HANDOFF_LEVELS); do \
+	  cp build/$$level/5_final.gds build/handoff/gds/$$level.gds; \
+	  cp build/$$level/abstract/$$level.lef build/handoff/lef/; \
+	  cp build/$$level/abstract/$${level}_slow.lib build/$$level/abstract/$${level}_typ.lib \
+	    build/$$level/abstract/$${level}_fast.lib build/handoff/lib/; \
+	  cp build/$$level/5_final.v build/handoff/netlist/$$level.v; \
+	  for corner in slow fast; do cp build/$$level/5_final_$$corner.spef build/handoff/spef/$${level}_$$corner.spef; done; \
+	  sed 's/^\*C_UNIT [0-9.]* PF$$/*C_UNIT 1 PF/' build/$$level/5_final_slow.spef > build/handoff/spef/$${level}_typ.spef; \
+	  grep -q '^\*C_UNIT 1 PF$$' build/handoff/spef/$${level}_typ.spef || exit 1; \
+	  for mode in $(HANDOFF_MODES); do cp build/$$level/handoff/$${level}_$$mode.sdc build/handoff/sdc/; done; \
+	done
 	cp $(SKY130_BUILD)/prd_top.v build/handoff/netlist/prd_top_sky130_reference.v
-	ls -R build/handoff
+	cd build/handoff && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	ls -lR build/handoff

@@ -660,6 +660,93 @@ it. The derivation is in the description of the layout flow.
    * - channels (north and south)
      - 39.84 um wide
 
+Size
+----
+
+The first estimate was about 26,000 cells for each partition and 18,000 for
+the top. The partition came out on its estimate, at 26,607 standard cells and six
+macros (r12). The top came out at about 31,000: 30,992 standard cells in the
+synthesis behind r13, and 31,088 in the synthesis from which the outline was
+derived, made before the last RTL change ahead of the freeze. The outline
+holds either count.
+
+No estimate was made for each unit, so the table below shows where the top's
+cells went rather than how far each unit missed. It comes from a
+synthesis of the frozen RTL with every unit kept as a module of its own. That
+synthesis gives 31,802 cells and 8,113 registers, 2.6% and 40 registers more
+than the flat one, because no logic is shared or merged across the module
+borders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - clock gates
+     - share of cells
+   * - ``prd_combine`` (of which the two CORDICs)
+     - 11,978 (8,682)
+     - 1,856 (856)
+     - 16
+     - 37.7%
+   * - ``prd_regs``
+     - 6,201
+     - 2,312
+     - 144
+     - 19.5%
+   * - ``prd_link``, four copies
+     - 4,124
+     - 964
+     - 4
+     - 13.0%
+   * - ``prd_sched``
+     - 3,978
+     - 1,154
+     - 16
+     - 12.5%
+   * - ``prd_hop_table``
+     - 2,466
+     - 610
+     - 1
+     - 7.8%
+   * - ``prd_report`` (and the FIFO macro)
+     - 1,695
+     - 392
+     - 0
+     - 5.3%
+   * - ``prd_action_queue``
+     - 808
+     - 661
+     - 8
+     - 2.5%
+   * - ``prd_apb``
+     - 405
+     - 160
+     - 0
+     - 1.3%
+   * - reset synchronizers and port buffers
+     - 147
+     - 4
+     - 0
+     - 0.5%
+   * - top
+     - 31,802
+     - 8,113
+     - 189
+     - 100%
+
+Two units hold most of the excess. The combiner runs a CORDIC of 14
+iterations in seven pipeline stages on each of the inner and the outer sum,
+8,682 cells together, with the antenna sums, thresholds and timing advance
+around them. The register file keeps 45 bits for each of the 48 slots, 2,160
+flip-flops with one clock gate for each register word, and the shared carrier
+port that selects one carrier's slots for the scheduler, the combiner and APB.
+These two units alone come to about as many cells as the estimate for the
+whole top. Note also that
+every IHP flip-flop has a reset and takes 49 um², so the registers are 26% of
+the top's standard cells but 64% of their area (r13's synthesis).
+
 Verification plan
 -----------------
 

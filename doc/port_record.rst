@@ -9,44 +9,53 @@ depends on the kit. The IHP build is the one that is laid out and signed off.
 The sky130 build is synthesized only and serves as the reference that the IHP
 netlists are compared against.
 
-Remapped macros and clock cells
--------------------------------
+IHP figures name the run that produced them (the run table in ``runs/``).
+Every sky130 figure comes from the reference synthesis at the typical corner
+and is an estimate.
+
+Memories
+--------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 22 24
+   :widths: 14 14 18 18 20 16
 
    * - wrapper
      - instances
      - sky130
      - IHP SG13G2
+     - what the wrapper does
      - reason
    * - ``prd_sram_1p512x32``
-     - 24 (three tone banks and three accumulator banks per partition)
-     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, RW port only, R port deselected
-     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``, BIST inputs tied off, ``A_DLY``
-       at 1, all bits enabled
-     - A bank serves one request a cycle, so a single port is enough. The
-       sky130 macros come only as 1RW+1R.
+     - 24: ``u_tone_bank0`` to ``2`` and ``u_acc_bank0`` to ``2`` in each
+       partition
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - sky130: drives the RW port (``csb0``, ``web0`` from ``select`` and
+       ``write``), deselects the R port (``csb1`` at 1, its clock on
+       ``clk``). IHP: ``A_MEN`` from ``select``, ``A_WEN`` and ``A_REN`` split
+       by ``write``, all bits enabled, BIST inputs tied off, ``A_DLY`` at 1.
+       Both register ``read_data`` at the next rising edge.
+     - A bank serves one request a cycle, so one port is enough. The sky130
+       memories come only as 1RW+1R.
    * - ``prd_sram_2p256x32``
-     - 1 (report FIFO)
-     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, RW port writes, R port reads
-     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, port A writes, port B reads
+     - 1: ``u_report.u_fifo``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - sky130: RW port write only (``web0`` at 0), R port reads. IHP: port A
+       writes, port B reads, BIST inputs tied off, ``A_DLY`` and ``B_DLY`` at
+       1. Both register ``read_data`` at the next rising edge.
      - The FIFO writes a batch while it releases an earlier one, so it needs
        a write and a read in the same cycle.
-   * - ``prd_clkgate``
-     - 457 (67 per partition, 189 in the top)
-     - ``sky130_fd_sc_hd__sdlclkp_1``
-     - ``sg13g2_slgcp_1``
-     - The sky130 cell has no IHP twin by name. Both are latch-based gates
-       with a test enable, which takes ``scan_en`` in both kits.
 
-Both SRAM wrappers register the read data at the rising edge after the read,
-so a read issued in cycle 0 is seen in ``read_data`` in cycle 1 in either kit.
+In either kit a read issued in cycle 0 is seen in ``read_data`` in cycle 1.
 The macros get there differently. The sky130 macro captures its inputs at the
-rising edge and drives read data about 0.4 ns after the falling edge. The IHP
-macro reads at the rising edge and needs 6.3 to 6.7 ns at the slow corner,
-which is why the IHP read-data register is placed at the macro's pins.
+rising edge and drives read data about 0.4 ns after the falling edge, so the
+wrapper's register takes it at the next rising edge with half a period to
+spare. The IHP macro reads at the rising edge and needs 6.3 to 6.7 ns at the
+slow corner, which is why the IHP read-data register is placed at the
+macro's pins. Tying ``A_DLY`` and ``B_DLY`` to 1 follows the macro's
+datasheet. Its simulation model ignores them.
 
 Note that the two SRAM models differ between reads. The sky130 model drives
 its output unknown from 1 ns after every rising edge until the data of a read
@@ -55,6 +64,69 @@ arrives, while the IHP model holds the last data read. In a sky130 netlist run
 and the FIFO use ``read_data`` only in the cycle after a read, and the trace
 runs below show no unknown value at any output.
 
+Clock cells
+-----------
+
+The clock cells were found by following ``clk`` and ``pclk`` from the ports
+through every cell up to the clock pins of registers and macros, in the final
+netlists of the partition (r12) and the top (r13) and in the sky130 reference
+netlist. No inverter and no multiplexer sits on a clock net in either build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - function
+     - sky130 reference
+     - IHP, per partition (r12)
+     - IHP, top (r13)
+     - what the wrapper does
+     - reason
+   * - clock gate, ``prd_clkgate``
+     - ``sky130_fd_sc_hd__sdlclkp_1``, 457
+     - ``sg13g2_slgcp_1``, 67
+     - ``sg13g2_slgcp_1``, 189
+     - Maps ``enable`` to ``GATE``, ``test_enable`` to ``SCE`` and
+       ``gated_clk`` to ``GCLK`` in both kits. Every instance ties
+       ``test_enable`` to ``scan_en``.
+     - The sky130 cell has no IHP twin by name. Both are latch-based gates
+       that sample the enable while the clock is low and pass the next rising
+       edge, so the gated registers load in the same cycles.
+   * - clock tree buffers
+     - none
+     - ``sg13g2_buf_2`` 1,244, ``sg13g2_buf_4`` 704, ``sg13g2_buf_8`` 262,
+       all on ``clk``
+     - ``clk``: ``sg13g2_buf_2`` 2,433, ``sg13g2_buf_4`` 466, ``sg13g2_buf_8``
+       405. ``pclk``: ``sg13g2_buf_4`` 16, ``sg13g2_buf_8`` 4.
+     - none, the tree is built in layout
+     - The reference is not laid out and keeps ideal clocks. The IHP tree
+       builder may use only these three buffers.
+   * - synchronizer stages, ``prd_sync``
+     - ``sky130_fd_sc_hd__dfrtp_1``, 10
+     - none
+     - ``sg13g2_sdfrbpq_1`` 8, ``sg13g2_sdfrbpq_2`` 2
+     - none, plain RTL flip-flops with asynchronous reset
+     - The IHP flip-flops are the scan twins that the layout flow swaps in.
+       No clock cell is involved.
+   * - reset test multiplexer, ``prd_reset_sync``
+     - ``u_core_reset``: ``sky130_fd_sc_hd__mux2i_2`` and an
+       ``sky130_fd_sc_hd__inv_12``. ``u_apb_reset``:
+       ``sky130_fd_sc_hd__mux2_1``.
+     - none
+     - ``u_core_reset``: ``sg13g2_mux2_1``. ``u_apb_reset``:
+       ``sg13g2_mux2_2``.
+     - none, synthesis maps ``test_mode ? rst_n : released``
+     - The multiplexer selects a reset, not a clock. Its cell is whatever
+       each kit's synthesis picks.
+
+The five synchronizers are ``u_core_reset`` and ``u_apb_reset``, the core
+reset seen on ``pclk`` (``u_apb.u_core_seen``) and the APB request and
+acknowledge (``u_apb.u_request_sync``, ``u_apb.u_acknowledge_sync``). The
+partitions hold none. Note that the sky130 reference contains
+``sky130_fd_sc_hd__clkbuf_*`` and ``sky130_fd_sc_hd__clkinv_*`` cells, but
+synthesis uses them as ordinary buffers and inverters in data paths, and none
+of them drives a clock pin.
+
 Changed constraints
 -------------------
 
@@ -62,27 +134,35 @@ The constraints were written for IHP and not translated from the sky130
 build. The sky130 reference is synthesized with the IHP top constraints in
 functional mode. Clock periods, uncertainty, port budgets, output loads,
 derates and the exceptions of the clock crossings and resets are therefore
-the same in both builds. The table lists where the two builds differ.
+the same lines in both builds. The table lists where the two builds differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 18 26 26 30
 
    * - item
      - IHP sign-off
      - sky130 reference
      - reason
    * - corner
-     - setup at slow (1.08 V, 125 C), hold also at fast
-     - typical (``tt_025C_1v80``), setup only
+     - setup at slow (1.08 V, 125 C), hold at fast (1.32 V, -40 C), each
+       with its own extracted parasitics
+     - typical (``tt_025C_1v80``), setup only, with the synthesis estimate
+       of the wires
      - The sky130 SRAM macros have typical Liberty only, so every sky130
        figure is a typical-corner estimate.
    * - input driver
      - ``sg13g2_buf_4`` on every input
-     - none, since the cell is not in the sky130 library, so inputs are
-       ideal
+     - none, because the cell is not in the sky130 library and synthesis
+       skips the line with a warning, so inputs are ideal
      - The driver stands for the neighbouring IHP logic. Only paths from
        ports are affected, and they are not the critical ones.
+   * - clocks
+     - propagated through the built tree, port budgets counted from the mean
+       clock arrival at the registers
+     - ideal, port budgets counted from the clock edge
+     - The reference has no clock tree, so the sign-off helper gives the
+       budgets without a reference register.
    * - SRAM read path
      - from the rising edge, 6.3 to 6.7 ns of macro access
      - from the falling edge, about 0.4 ns of macro access
@@ -90,13 +170,25 @@ the same in both builds. The table lists where the two builds differ.
        constraint is needed for it, and the half period is checked as an
        ordinary path.
    * - hierarchy
-     - partition hardened with boundary budgets of 4.0 ns on each side
+     - partition hardened with its own constraints, boundary budgets of
+       4.0 ns on each side and 40% of the period on the scan ports
      - flat, no partition budgets
      - The reference is not laid out, so it needs no partition.
    * - modes
-     - functional and scan shift
+     - functional and scan shift, and during layout one set with
+       ``scan_en`` and ``test_mode`` free
      - functional
      - Scan flip-flops and chains are inserted in the IHP layout flow only.
+   * - cells excluded from synthesis
+     - scan flip-flops, latches and delay cells, both clock-gate cells,
+       three-state cells, ``sg13g2_dfrbp_2``, ``sg13g2_sighold``,
+       ``sg13g2_antennanp``
+     - scan flip-flops, latches, the plain clock gates
+       (``sky130_fd_sc_hd__dlclkp_*``), three-state, probe, low-power and
+       diode cells
+     - Both builds map to plain gates and flip-flops, and clock gates come
+       from the wrapper alone. The IHP list also leaves out the flip-flop
+       whose scan twin the layout may not use.
    * - layout
      - outline, pin edges, utilization, layers and IR drop of the
        specification
@@ -107,42 +199,40 @@ sky130 reference figures
 ------------------------
 
 ``make sky130-ref`` synthesizes the top with the sky130 wrappers into
-``build/sky130``. Every figure below comes from that run on the RTL of commit
-``b4b3d9f``, at the typical corner, and is an estimate. The reference is not
-placed or routed.
+``build/sky130``. Every figure below comes from that run on the frozen RTL, at
+the typical corner, and is an estimate. The reference is not placed or
+routed.
 
 .. list-table::
    :header-rows: 1
 
    * - figure (typical corner, estimate)
      - value
-   * - cells, including macros and clock gates
-     - 95,304
+   * - cells, including 25 SRAM macros and 457 clock gates
+     - 95,425
    * - registers
      - 28,802
-   * - SRAM macros
-     - 24 of 512x32 and 1 of 256x32
    * - area of cells and macros
-     - 8.17 mm² (macros 7.02 mm², standard cells 1.15 mm²)
+     - 8.17 mm² (macros 7.02 mm², standard cells 1.16 mm²)
    * - worst setup slack at 8.0 ns, with the estimated layout
-     - +0.01 ns
+     - +0.07 ns
    * - worst slack of the SRAM read paths
      - +3.23 ns (512x32), +3.28 ns (256x32)
 
-Synthesis trades spare time for area, so the +0.01 ns means that the 8.0 ns
+Synthesis trades spare time for area, so the +0.07 ns means that the 8.0 ns
 clock is met at the typical corner, not that it is marginal. The slack counts
 the buffers that synthesis leaves to layout on 110 nets of high fanout. The
-netlist as written, without those buffers, shows -3.18 ns on such a net in the
+netlist as written, without those buffers, shows -3.26 ns on such a net in the
 scheduler, which is not a figure of the design.
 
-The IHP synthesis of the same RTL has 137,540 cells (26,613 per partition and
-31,088 in the top) and 28,821 registers. The difference in cells comes mostly
-from arithmetic, because the sky130 library has full adders and majority
-cells (7,411 and 244 of them in the reference) and the IHP library has
-neither. The reference has 19 registers fewer, because flat synthesis removes
-registers whose outputs the top never reads: the differencing job's carrier
-in every partition and ``rd_valid`` in three of the four partitions. The
-partition keeps them, since they drive its ports.
+The IHP synthesis of the same RTL has 137,420 standard cells (26,607 per
+partition in r12 and 30,992 in the top in r13) and 28,821 registers. The
+difference in cells comes mostly from arithmetic, because the sky130 library
+has full adders and majority cells (7,438 and 251 of them in the reference)
+and the IHP library has neither. The reference has 19 registers fewer,
+because flat synthesis removes registers whose outputs the top never reads:
+the differencing job's carrier in every partition and ``rd_valid`` in three of
+the four partitions. The partition keeps them, since they drive its ports.
 
 Trace comparison
 ----------------
@@ -152,8 +242,8 @@ reference netlist and on the IHP sign-off netlists, then compares the two
 report traces cycle by cycle with ``scripts/trace_compare.py`` and fails on
 any difference. Both runs are functional and without cell delays, with the
 kits' own cell and SRAM models. The IHP run takes the top's routed netlist
-with the routed partition netlist for all four instances. A run that does not
-end in ``BENCH PASS`` also fails the comparison.
+(r13) with the routed partition netlist (r12) for all four instances. A run
+that does not end in ``BENCH PASS`` also fails the comparison.
 
 .. list-table::
    :header-rows: 1
@@ -163,19 +253,16 @@ end in ``BENCH PASS`` also fails the comparison.
      - result
      - report words
      - cycles of the words
-     - wall time
    * - sky130
      - ``build/sky130/prd_top.v``
      - BENCH PASS
      - 8
      - 34,582 to 34,589
-     - 7 s
    * - IHP
      - ``build/prd_top/5_final.v``, ``build/prd_ant/5_final.v``
      - BENCH PASS
      - 8
      - 34,582 to 34,589
-     - 8 s
 
 The two traces are identical. The batch is one header, four detections and
 the trailers of the three slots::
@@ -201,17 +288,17 @@ The unchanged copy passes and each of the others fails, for example::
    traces differ at word 4: cycle 34586 word aa417389 in build/trace/sky130.log,
    cycle 34587 word aa417389 in .../changed.log (8 and 8 words)
 
-To check that the runs really exercise the netlists, we also inverted one gate
-in front of ``rpt_data[3]`` in a copy of the sky130 netlist by hand. That run
-failed with ``report word 3 is 98c9f60a, expected 98c9f602``, and the
-comparison named the same word.
+A copy of the sky130 netlist with one gate in front of ``rpt_data[3]``
+inverted failed with ``report word 3 is 98c9f60a, expected 98c9f602``, and the
+comparison named the same word, so the runs do exercise the netlists.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 The runs carry no cell timing, so they check function and cycle behaviour
 only. Timing of the IHP netlists is left to sign-off. A sky130 run with a
-1 ns clock-to-output delay on every flip-flop and latch gave the same trace, which shows
-that the zero-delay run has no race at the SRAM inputs. The sky130 reference
-has no hold analysis and no equivalence check against the RTL. The trace test
-is one case, in which one carrier's three slots complete in the same burst.
+1 ns clock-to-output delay on every flip-flop and latch gave the same trace,
+which shows that the zero-delay run has no race at the SRAM inputs. The sky130
+reference has no hold analysis and no equivalence check against the RTL. The
+trace test is one case, in which one carrier's three slots complete in the
+same burst.

@@ -1,0 +1,494 @@
+Greigite-PRD integration notes
+==============================
+
+``prd_top`` is the NPRACH preamble detector of one sector, delivered as a hard
+block on IHP SG13G2. The chip places three copies, one for each sector. Each
+copy is complete in itself, with its own clocks, resets, APB port, sample
+links, report link and scan chains, so nothing is shared between the copies
+and no copy needs another to run. Inside, four copies of the antenna
+partition ``prd_ant`` sit in the quadrants and the top's own logic in a spine
+across the middle. The description of the layout flow shows the floorplan.
+
+Figures of the layout come from the top's run r13 and the partition's run
+r12, which the run table lists. They will move with later runs, and each one
+names its run so that it can be updated.
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 3337.44 x 2067.66 um (6.90 mm², 1.61:1) with its
+origin at the lower-left corner. Both sizes are whole sites and rows of the
+IHP core library (6,953 sites of 0.48 um and 547 rows of 3.78 um). Each copy
+should be placed with its origin on that grid, so that the pins stay on the
+Metal2 to Metal5 tracks, which run at 0.48 um across the rows and 0.42 um
+along them.
+
+The views describe the block in R0, with the sample links on the west edge,
+the report link on the east edge, APB, clocks and resets on the south edge and
+the test ports on the north edge. The port budgets assume the neighbours of
+the specification: the DFE beside the west edge and the L2 engine across the
+die from the east edge. A mirrored copy (MX) keeps those two edges and swaps
+the APB and test edges. Orientations other than R0 have not been timed with
+chip wiring.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 0.72 um rectangle on the block's edge, 0.72 um deep.
+Positions are pin centres in um from the lower-left corner, along x on the
+south and north edges and along y on the west and east edges (r13, final DEF).
+The data buses (``smpK_data``, ``rpt_data``, ``apb_paddr``, ``apb_pwdata``
+and ``apb_prdata``) are in bit order, one track apart, with the most
+significant bit nearest the origin. The carrier tags, the scan ports and the
+single pins are placed without order, and some buses share their span with
+another on a different layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 20 18
+
+   * - pins
+     - direction
+     - edge
+     - layer
+     - position (um)
+   * - ``smp2_data[31:0]``
+     - in
+     - west
+     - Metal3
+     - 867.30 to 880.32
+   * - ``smp3_data[31:0]``
+     - in
+     - west
+     - Metal5
+     - 880.32 to 893.34
+   * - ``smp3_valid``, ``smp3_ready``
+     - in, out
+     - west
+     - Metal3
+     - 892.50, 894.60
+   * - ``smp3_carrier[3:0]``, ``smp3_frame``
+     - in
+     - west
+     - Metal3, Metal5 (``smp3_frame``)
+     - 903.84 to 906.78
+   * - ``smp2_carrier[3:0]``
+     - in
+     - west
+     - Metal3, Metal5 (bit 2)
+     - 906.78 to 913.08
+   * - ``smp2_ready``, ``smp2_frame``, ``frame_strobe``, ``smp2_valid``
+     - out, in, in, in
+     - west
+     - Metal3
+     - 908.04 to 916.02
+   * - ``smp0_valid``, ``smp0_frame``, ``smp0_ready``
+     - in, in, out
+     - west
+     - Metal3
+     - 1122.24 to 1131.06
+   * - ``smp0_carrier[3:0]``
+     - in
+     - west
+     - Metal3
+     - 1140.72 to 1150.38
+   * - ``smp1_frame``, ``smp1_carrier[3:0]``
+     - in
+     - west
+     - Metal3
+     - 1158.36 to 1173.06
+   * - ``smp1_ready``, ``smp1_valid``
+     - out, in
+     - west
+     - Metal3
+     - 1187.76, 1189.02
+   * - ``smp0_data[31:0]``
+     - in
+     - west
+     - Metal3
+     - 1190.28 to 1203.30
+   * - ``smp1_data[31:0]``
+     - in
+     - west
+     - Metal5
+     - 1197.00 to 1210.02
+   * - ``rpt_data[31:0]``
+     - out
+     - east
+     - Metal3
+     - 1001.28 to 1014.30
+   * - ``rpt_ready``, ``rpt_valid``
+     - in, out
+     - east
+     - Metal3
+     - 1049.16, 1051.68
+   * - ``apb_paddr[11:0]``
+     - in
+     - south
+     - Metal4
+     - 1651.20 to 1656.48
+   * - ``apb_pwdata[31:0]``
+     - in
+     - south
+     - Metal2
+     - 1651.20 to 1666.08
+   * - ``pclk``, ``apb_pwrite``
+     - in
+     - south
+     - Metal4
+     - 1656.96, 1661.76
+   * - ``apb_prdata[31:0]``
+     - out
+     - south
+     - Metal4
+     - 1663.20 to 1678.08
+   * - ``apb_penable``, ``rst_n``, ``presetn``, ``apb_psel``
+     - in
+     - south
+     - Metal2
+     - 1669.92 to 1674.24
+   * - ``clk``
+     - in
+     - south
+     - Metal2
+     - 1685.76
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - south
+     - Metal4, Metal2
+     - 1686.24
+   * - ``scan_in[19:0]``
+     - in
+     - north
+     - Metal2 (12), Metal4 (8)
+     - 1651.20 to 1686.24
+   * - ``scan_out[19:0]``
+     - out
+     - north
+     - Metal2 (12), Metal4 (8)
+     - 1653.12 to 1684.32
+   * - ``scan_en``, ``test_mode``
+     - in
+     - north
+     - Metal2
+     - 1655.04, 1672.80
+
+That makes 157 pins on the west edge, 34 on the east, 85 on the south and 42
+on the north. The south and north pins sit in the 35 um at the mouth of the
+block's own channels, so the chip must bring the APB, clock, reset and test
+wires to the middle of those edges.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS``, on TopMetal2 alone. They are
+horizontal straps 4.0 um wide across the whole width of the block, at a pitch
+of 75.6 um for each net, with ``VDD`` and ``VSS`` alternating 37.8 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centre lines (um)
+   * - ``VSS``
+     - 28
+     - y = 18.9 + 75.6 k, k = 0 to 27 (18.9 to 2060.1)
+   * - ``VDD``
+     - 27
+     - y = 56.7 + 75.6 k, k = 0 to 26 (56.7 to 2022.3)
+
+Below them the top has TopMetal1 straps in the spine and the channels, and
+the partitions bring their own supplies up on TopMetal1, which the TopMetal2
+straps join. The SRAM array supply (``VDDARRAY!``) is tied to ``VDD`` inside
+the block. TopMetal2 is the kit's top metal, and the block obstructs it
+everywhere but on the straps, so the chip connects to each strap at its two
+ends, on the west and east edges, with TopMetal2 wire of the same width on
+the same centre line.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% static drop on each rail. Since the drops of the
+levels add, we share it out as 2.0% inside the partition and 1.0% in the top's
+own grid. That split uses the whole 3%, so the budget of the specification
+leaves nothing for the chip's wiring up to the straps.
+
+The measured drops are far below their shares. On the testbench's workload at
+the typical corner, the partition drops 0.095% (r12) and the top 0.118% with
+the partitions' power included (r13), 0.21% together. That leaves 2.79% of the
+3%, about 33 mV of the typical 1.2 V, which we offer to the chip.
+
+Both figures hold the supply straps of their level at the supply over their
+whole length, since sign-off feeds a block at its pins on their top layer. Fed at its ends
+only, a strap adds its own drop, which we estimate from its resistance. The
+top draws 114.1 mW (r13), so each of the 27 ``VDD`` straps carries about
+3.5 mA. A strap of 3337.44 x 4.0 um at 0.0145 ohm per square has 12.1 ohm,
+and with the load spread evenly along it the drop at its middle is
+
+``3.5 mA x 12.1 ohm / 8 = 5.3 mV`` (0.44%)
+
+when both ends are fed, and four times that (1.8%) from one end. The chip
+should therefore feed every strap at both ends and keep its own drop at the
+strap ends within 2.3%. Each end then carries about 1.8 mA, against the 64 mA
+that the technology allows a 4 um TopMetal2 wire. The ``VSS`` straps carry
+the same current.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock or reset
+     - functional
+     - scan shift
+   * - ``clk``
+     - core clock
+     - 125 MHz (8.0 ns)
+     - 25 MHz (40 ns)
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 40 MHz (25.0 ns)
+     - 25 MHz (40 ns)
+   * - ``rst_n``
+     - core reset, low active
+     - asynchronous assertion, release synchronized to ``clk``
+     - passed straight to the registers
+   * - ``presetn``
+     - APB reset, low active
+     - asynchronous assertion, release synchronized to ``pclk``
+     - passed straight to the registers
+
+Each clock has its own tree inside the block. The mean insertion delay from
+``clk`` to the registers is about 2.7 ns, with 0.41 ns of skew (r13). The
+port budgets count from the mean clock arrival at the registers, not from the
+``clk`` pin, and the Liberty views carry the insertion delay in their arcs, so
+a chip that times the block with those views balances its own clock to the
+neighbours' registers against it.
+
+Both resets are asynchronous at the pins and are bounded to 8.0 ns from the
+pin to the synchronizers. The block has five synchronizers, each of two
+flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - from
+     - to
+   * - ``u_core_reset``
+     - ``rst_n``
+     - ``clk``, release of the core reset
+   * - ``u_apb_reset``
+     - ``presetn``
+     - ``pclk``, release of the APB bridge's reset
+   * - ``u_apb.u_core_seen``
+     - ``rst_n``
+     - ``pclk``, so that the bridge sees the core in reset
+   * - ``u_apb.u_request_sync``
+     - APB request (``pclk``)
+     - ``clk``
+   * - ``u_apb.u_acknowledge_sync``
+     - acknowledge (``clk``)
+     - ``pclk``
+
+The APB request and acknowledge form a four-phase handshake, and the address
+and data are held while it runs. These and the two resets are the only clock
+crossings, and the chip needs no constraint of its own for any of them. With
+``test_mode`` at 1 both reset synchronizers pass their pin straight through.
+
+Each reset can be asserted alone, at any time, and the ports then behave as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - at the ports while it is asserted
+     - after its release
+   * - ``rst_n`` alone
+     - ``smp0_ready`` to ``smp3_ready`` and ``rpt_valid`` are low and the
+       report FIFO is emptied. APB accesses complete with ``apb_pslverr``,
+       and a write is not performed. Every register returns to its reset
+       value.
+     - A sample offered in the first cycle is taken, but each link discards
+       samples up to the first frame marker after the first ``frame_strobe``.
+       The hop table is recomputed, and enabling a slot is refused while
+       ``STATUS.HOP_BUSY`` is set (about 3,000 cycles).
+   * - ``presetn`` alone
+     - ``apb_pready`` stays low. An access in flight is performed at most
+       once and its result is lost. No core state is lost, and samples and
+       reports carry on.
+     - An APB setup phase in the first cycle is served normally.
+
+Port budgets
+------------
+
+The budgets give the delay outside the block, counted from the mean clock
+arrival at the block's registers. Minimum delays are 0 on every port. Every
+input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional, in and out
+     - scan shift, in and out
+   * - ``smp*`` and ``frame_strobe``
+     - ``clk``
+     - 3.2 ns
+     - 3.2 ns
+   * - ``rpt_*``
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 11.0 ns
+     - 11.0 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk``, and ``pclk`` for chain 3
+     - 2.0 ns (6.25 ns for chain 3)
+     - 10.0 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - 8.0 ns to the synchronizers
+     - 8.0 ns to every register
+
+The scan budgets are a quarter of the period on the tester side. The
+functional budgets stay in force in shift mode, since the constraints keep
+them.
+
+Scan and test mode
+------------------
+
+In functional operation the chip must hold ``scan_en`` and ``test_mode`` at 0.
+Scan shift runs with both at 1 and both clocks at 25 MHz. With ``test_mode``
+at 1 the resets reach the registers straight from the pins, so the tester
+controls them. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not one
+of the block's modes and is not timed.
+
+The block has 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Each
+chain holds the registers of one clock. Every clock gate's test enable is
+``scan_en``, so the gated registers shift too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - registers a chain (r12, r13)
+   * - 0 to 2, top
+     - ``clk``
+     - 2,651
+   * - 3, top
+     - ``pclk``
+     - 120
+   * - 4k + 4 to 4k + 7, through ``u_ant<k>``, k = 0 to 3
+     - ``clk``
+     - 1,296 to 1,297
+
+The longest chain sets the shift time, 2,651 x 40 ns = 106 us a load (r13).
+
+Blockages and fill
+------------------
+
+The block obstructs every layer from Metal1 to TopMetal2 over its whole
+outline, apart from its pins. The chip must place no cell and route no wire
+inside it. The block's own rows stop one row (3.78 um) short of its north and
+south edges and ten sites (4.80 um) short of its west and east edges, so that
+its rails stay clear of a neighbour's. The report FIFO, however, ends 0.37 um
+inside the east edge (y = 1087.75 to 1224.72), so chip shapes must keep the
+kit's spacing from the outline there. The chip's wires reach the pins from
+outside, on the pins' own layers.
+
+The top and the partitions carry their own metal fill in their GDS, so chip
+integration must not fill inside the block's outline. Density windows of the
+chip that overlap the block count the block's own fill.
+
+Views
+-----
+
+``make handoff`` collects the views in ``build/handoff``, with a list of
+their checksums. The chip needs the top's views only. The partition's views
+serve timing of the top's netlist on its own, in which the four partitions
+are instances of ``prd_ant``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 32 16
+
+   * - view
+     - files
+     - made from
+     - run
+   * - GDS
+     - ``gds/prd_top.gds``, the partitions merged in, and ``gds/prd_ant.gds``
+     - each level's final DEF with the kit's cell and SRAM layouts
+     - r13, r12
+   * - LEF
+     - ``lef/prd_top.lef``, ``lef/prd_ant.lef``
+     - each level's final database
+     - r13, r12
+   * - Liberty
+     - ``lib/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - each level's final database, one corner a session, with parasitics
+       estimated from global routing
+     - r13, r12
+   * - routed netlist
+     - ``netlist/prd_top.v``, ``netlist/prd_ant.v``
+     - each level's final database
+     - r13, r12
+   * - SPEF
+     - ``spef/LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extraction of the final DEF with nominal rules, capacitance 11% up at
+       slow and down at fast
+     - r13, r12
+   * - SDC
+     - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
+     - each level's constraints read on its final database with the SPEF
+       loaded
+     - r13, r12
+   * - sky130 reference netlist
+     - ``netlist/prd_top_sky130_reference.v``
+     - synthesis of the frozen RTL at the typical corner
+     - reference synthesis
+
+The SDCs stand alone. Each holds the clocks, uncertainties, derates,
+exceptions and case analysis of its mode, and every port budget as a number.
+A budget counts from the clock arrival at one register named by
+``-reference_pin``, the one nearest the mean arrival of its clock, so the SDC
+suits the routed netlist with its SPEF and not the Liberty view. For each
+level and mode, the make target reads the SDC back in a fresh session without
+any other file and requires the same constraints and the same setup and hold
+slack at every endpoint at both corners as the project's own constraints give
+(84,522 endpoint checks for the top in functional mode, 43,668 for the
+partition). An SDC that fails this is removed. The top's functional SDC was
+also read into OpenSTA with the top's routed netlist, its SPEF and the
+Liberty views of one corner at a time, the partition's included. It raised no
+warning but the two resets' missing input delay, which is intended.
+
+What was not checked
+--------------------
+
+* The top is not signed off. r13 passes every check of the sign-off command
+  but the register comparison with the RTL, which is listed as a fault of the
+  command, and the equivalence check of the final netlist stands in for it.
+* The GDS of r12 and r13 carries no metal fill yet, and the density rules
+  have not been run on either level.
+* The drop with the straps fed at their ends only, and the chip's own drop,
+  are estimated above and not analysed. Current density was not checked.
+* The Liberty views rest on parasitics estimated from global routing and have
+  not been compared with timing of the routed netlists.
+* The hand-off SDCs were read back against the project's own extraction, not
+  the sign-off command's. They pick each reference register with both
+  corners loaded, where sign-off picks it in one session for each corner,
+  so the register can differ between the two.
+* The typical SPEF is the nominal extraction. Typical is not a sign-off corner.
+* No timing, drop or DRC of the three copies together, of chip wiring at the
+  block's edge or of any orientation but R0 was run.
+* The sky130 reference netlist is synthesized only and its figures are
+  typical-corner estimates.
