@@ -77,23 +77,55 @@ Flat timing
 
 The final stage of the flow extracts parasitics for its own report but writes
 no SPEF. ``flow/lib/spef.tcl`` does that from ``build/LEVEL/5_final.odb``
-with the flow's extraction rules and writes ``5_final_slow.spef`` and
-``5_final_fast.spef`` beside it. The rules are nominal, and the kit's maximum
-and minimum sets lie 11% above and below them on capacitance, so the slow
-SPEF states its capacitance unit as 1.11 pF and the fast one as 0.89 pF.
-Resistance stays nominal, and the vias keep the technology LEF's values.
+with the flow's extraction rules and writes ``5_final_slow.spef``,
+``5_final_typ.spef`` and ``5_final_fast.spef`` beside it. The rules are
+nominal and give the typical SPEF as they stand. The kit's maximum and minimum
+sets lie 11% above and below them on capacitance, so the slow SPEF states its
+capacitance unit as 1.11 pF and the fast one as 0.89 pF. Resistance stays
+nominal, and the vias keep the technology LEF's values. The partition's
+Liberty views for the top are written from the same three files, each in a
+session that loads its own corner alone.
 
 Each mode and corner is timed in a session of its own. The session links the
 top's netlist with the partition's from Liberty alone, so ``prd_ant`` is its
 routed netlist and not its abstract. It reads ``constraints/prd_top.sdc`` with
 ``SIGNOFF_MODE`` set and the clocks propagated, then the top's SPEF and the
 partition's once for each of ``u_ant0`` to ``u_ant3`` with ``read_spef
--path``. The run fails on a SPEF older than its netlist, on any warning that
-a SPEF names a net or pin the netlist lacks, on a net with loads but without
-parasitics, and on negative slack. Drivers whose net has no other pin are
-counted but pass: the 32 outputs of the report FIFO's write port and one
-unloaded buffer in each partition. ``build/flat/summary.txt`` holds the table
-below, and ``build/flat/MODE_CORNER.log`` the worst path of each group.
+-path``. The run fails on any of these:
+
+* a SPEF older than its netlist, or a warning that a SPEF names a net or pin
+  that the netlist lacks
+* a port of either level whose net is missing from that level's SPEF
+* a driver with loads but without parasitics, or with parasitics in part
+* a register clock pin that no clock reaches, or a clock group without sinks
+* negative slack
+
+The port rule covers the nets that cross the partition boundary. The timer
+joins the top's and the partition's pieces of such a net at the partition's
+pin, and when the partition's piece is missing it times the top's piece alone
+and still counts the net as annotated. With every port net taken out of the
+partition's SPEF, the annotation report and the slack did not change.
+
+Loads are counted on the flat net. A partition output's own net ends at the
+partition's port, so a count on that net alone would take every partition
+output for an open one. Drivers with neither a load nor parasitics pass, and
+their names go to ``build/flat/unloaded_drivers.txt``. There are 36 of them,
+none with a wire in the layout: the 32 read-data outputs of the report FIFO's
+write port, and in each partition one buffer (``rebuffer26``) whose output
+timing repair left open. The 19 partition outputs that the top leaves open
+(``job_carrier`` of every copy and ``rd_valid`` of ``u_ant1`` to ``u_ant3``)
+are routed inside the partition and carry its parasitics.
+
+Every session also reads the arrival of the rising clock edge at each register
+clock pin and each SRAM clock pin, with the OCV derates taken off so that the
+figures show the clock tree alone. The sinks are grouped by clock and by level,
+the top's own and each partition's, and
+``build/flat/clock_tree.txt`` gives the earliest and latest arrival and their
+spread for each group and for all groups of ``clk`` together, from the
+functional sessions, with the earliest and latest sink by name.
+
+``build/flat/summary.txt`` holds the slack table below, and
+``build/flat/MODE_CORNER.log`` the worst path of each group.
 
 Self-tests
 ----------
@@ -114,9 +146,12 @@ Self-tests
      - the port is unknown in 5 of 68 samples (partition) and in 93 of 93
        (top)
    * - ``flat-timing-selftest``
-     - the partition's slow SPEF cut after half of its nets, func mode at the
-       slow corner
-     - 67,320 loaded nets without parasitics
+     - three copies, each timed in func mode at the slow corner: the
+       partition's slow SPEF cut after half of its nets, the same SPEF without
+       the 210 nets that reach its ports, and the top's netlist with the clock
+       pin of ``u_ant0`` left open
+     - 67,320 loaded nets without parasitics, 210 partition ports whose net
+       is missing, and 5,193 register clock pins without a clock
 
 Last results
 ------------

@@ -66,15 +66,21 @@ $(eval $(call layout_stage,prd_ant,5_final,flow/lib/final.tcl,build/prd_ant/4_ro
 $(eval $(call layout_stage,prd_ant,6_eco,flow/prd_ant/eco.tcl,build/prd_ant/5_final.odb))
 
 # Abstract of the partition for the top: LEF and one Liberty view a corner,
-# each corner in a session of its own.
+# each corner in a session of its own. From the final database the views
+# take the extracted parasitics of their own corner.
+ANT_ABSTRACT_PARASITICS := $(if $(filter 5_final,$(ANT_ABSTRACT_SOURCE)),\
+  $(foreach corner,slow typ fast,build/prd_ant/5_final_$(corner).spef))
 
-build/prd_ant/stamps/abstract: build/prd_ant/$(ANT_ABSTRACT_SOURCE).odb flow/lib/abstract.tcl flow/lib/common.tcl \
-  flow/prd_ant/setup.tcl constraints/prd_ant.sdc FORCE
+build/prd_ant/stamps/abstract: build/prd_ant/$(ANT_ABSTRACT_SOURCE).odb $(ANT_ABSTRACT_PARASITICS) flow/lib/abstract.tcl \
+  flow/lib/common.tcl flow/prd_ant/setup.tcl constraints/prd_ant.sdc FORCE
 	$(update_stamp)
 
+# The fast session compares its clock-to-output with the slow view's, so the
+# slow view is written first.
 $(ANT_ABSTRACT) &: build/prd_ant/stamps/abstract
 	@mkdir -p build/prd_ant/abstract build/prd_ant/logs
-	for corner in slow fast typ; do \
+	rm -f $(ANT_ABSTRACT)
+	for corner in slow typ fast; do \
 	  FLOW_LEVEL=prd_ant ABSTRACT_SOURCE=$(ANT_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner \
 	    $(LAYOUT) -log build/prd_ant/logs/abstract_$$corner.log flow/lib/abstract.tcl > /dev/null || \
 	    { tail -30 build/prd_ant/logs/abstract_$$corner.log; exit 1; }; \

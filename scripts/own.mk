@@ -29,16 +29,17 @@ reset-x-selftest:
 	$(PYTHON) scripts/reset_x.py --selftest $(OWN_SIMULATION)
 
 # parasitics of each final database, one SPEF a corner
-# The DEF is written together with the database and has no rule of its own,
-# so a missing layout stops here and does not start the flow.
+# The partition's abstract is written from its SPEFs, so the rule follows the
+# database and a stale layout is rebuilt first.
+SPEF_CORNERS := slow typ fast
 define own_spef
-build/$(1)/5_final_slow.spef build/$(1)/5_final_fast.spef &: build/$(1)/5_final.def flow/lib/spef.tcl flow/lib/common.tcl
+$(foreach corner,$(SPEF_CORNERS),build/$(1)/5_final_$(corner).spef) &: build/$(1)/5_final.odb flow/lib/spef.tcl flow/lib/common.tcl
 	@mkdir -p build/own
 	FLOW_LEVEL=$(1) $$(OWN_LAYOUT) flow/lib/spef.tcl > build/own/spef_$(1).log 2>&1 || \
 	  (tail -20 build/own/spef_$(1).log; false)
 endef
 $(foreach level,$(OWN_LEVELS),$(eval $(call own_spef,$(level))))
-OWN_SPEF := $(foreach level,$(OWN_LEVELS),build/$(level)/5_final_slow.spef build/$(level)/5_final_fast.spef)
+OWN_SPEF := $(foreach level,$(OWN_LEVELS),$(foreach corner,$(SPEF_CORNERS),build/$(level)/5_final_$(corner).spef))
 spef: $(OWN_SPEF)
 
 # flat timing of the top with its four partitions, both modes at both corners

@@ -22,8 +22,43 @@ foreach line [split $text \n] {
 close $stripped
 set sdc_file $abstract_dir/$design.sdc
 
+# Only this corner is loaded. With several corners in one session, every
+# view gets the slow corner's clock-to-output.
 open_stage $source_stage $clocked [list $corner]
-if {$clocked} {
+
+# parasitics
+# The final database is timed with the extracted SPEF of this corner. It is
+# read after the constraints, because a load set later is not timed until the
+# parasitics are read again. Earlier stages have estimates only.
+if {$source_stage eq "5_final"} {
+  set spef $build_dir/5_final_$corner.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/5_final.odb]} {
+    error "abstract: $spef is missing or older than $build_dir/5_final.odb"
+  }
+  read_spef $spef
+
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "abstract: annotation report not read"
+  }
+  if {$partial > 0} {
+    error "abstract: $partial drivers with parasitics in part"
+  }
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match Found* $pin]} continue
+    sta::redirect_string_begin
+    report_net $pin
+    set connections [sta::redirect_string_end]
+    if {![regexp {Number of loads: (\d+)} $connections -> loads] || $loads > 0} {
+      error "abstract: $pin drives a load without parasitics"
+    }
+  }
+  puts "abstract: $spef read, $unannotated drivers without a load and without parasitics"
+} elseif {$clocked} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -31,7 +66,53 @@ if {$clocked} {
 
 # The source latency of the clock port belongs to the top.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $abstract_dir/${design}_$corner.lib
+set view $abstract_dir/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $view
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
+}
+
+# Clock-to-output of every output, from the first entry of its first
+# rising-edge table.
+proc clock_to_output {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set delays {}
+  foreach block [lrange [split [string map [list "pin(" \x01] $text] \x01] 1 end] {
+    if {![regexp {^"([^"]+)"\)\s*\{\s*direction : output;} $block -> pin]} continue
+    set arc [string first "timing_type : rising_edge;" $block]
+    if {$arc < 0} continue
+    if {[regexp {cell_rise\(\w+\) \{\s*values\("([-0-9.eE+]+)} [string range $block $arc end] -> delay]} {
+      dict set delays $pin $delay
+    }
+  }
+  return $delays
+}
+
+# fast view check
+# A fast view that carries the slow clock-to-output hides hold misses at the
+# top. The fast corner's cells are well over twice as fast as the slow
+# corner's, so every output must come out under 75% of its slow delay.
+if {$corner eq "fast"} {
+  set slow_view $abstract_dir/${design}_slow.lib
+  if {![file exists $slow_view]} {
+    error "abstract: no $slow_view to compare the fast view with"
+  }
+  set slow [clock_to_output $slow_view]
+  set fast [clock_to_output $view]
+  if {[dict size $slow] == 0 || [lsort [dict keys $slow]] ne [lsort [dict keys $fast]]} {
+    error "abstract: the slow and fast views have different clocked outputs ([dict size $slow], [dict size $fast])"
+  }
+  set ratios {}
+  dict for {pin delay} $fast {
+    set ratio [expr {$delay / [dict get $slow $pin]}]
+    lappend ratios $ratio
+    if {$ratio > 0.75} {
+      error "abstract: fast clock-to-output of $pin is $delay ns against [dict get $slow $pin] ns slow"
+    }
+  }
+  set ratios [lsort -real $ratios]
+  puts [format "abstract: %d outputs, fast clock-to-output %.2f to %.2f of the slow" \
+    [llength $ratios] [lindex $ratios 0] [lindex $ratios end]]
 }

@@ -17,7 +17,7 @@ foreach macro [concat $srams $partition_srams] {
   read_liberty [sram_liberty $macro $corner]
 }
 read_verilog build/prd_ant/5_final.v
-read_verilog build/prd_top/5_final.v
+read_verilog $::env(FLAT_TOP_NETLIST)
 link_design prd_top
 
 # constraints
@@ -35,7 +35,9 @@ foreach partition $partitions {
 }
 
 # annotation
-# A driver without parasitics counts only where its net has other pins.
+# Loads are counted on the flat net, which report_net follows through the
+# partition's ports. get_pins on the driver's own net stops at the port and
+# would take a partition output for an open one.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -46,10 +48,26 @@ foreach line [split $annotation \n] {
   } elseif {[regexp {^Found (\d+) partially unannotated drivers} $name -> count]} {
     puts "flat: partial_drivers $count"
   } elseif {$name ne ""} {
-    set net [get_nets -of_objects [get_pins $name]]
-    set others [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
-    puts "flat: unannotated $name $others"
+    sta::redirect_string_begin
+    report_net $name
+    set connections [sta::redirect_string_end]
+    if {![regexp {Number of loads: (\d+)} $connections -> loads]} {
+      set loads unknown
+    }
+    puts "flat: unannotated $name $loads"
   }
+}
+
+# ports
+# Each port's net must come from its own level's SPEF. Where the partition's
+# side of a boundary net is missing, the timer takes the top's side alone and
+# still counts the net as annotated.
+foreach port [get_ports *] {
+  puts "flat: port prd_top [get_full_name $port]"
+}
+set partition [lindex $partitions 0]
+foreach pin [get_pins -of_objects [get_cells $partition]] {
+  puts "flat: port prd_ant [string range [get_full_name $pin] [string length $partition/] end]"
 }
 
 # slack
@@ -59,4 +77,54 @@ puts "flat: setup_tns [format %.3f [total_negative_slack -max]]"
 puts "flat: hold_tns [format %.3f [total_negative_slack -min]]"
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
+
+# clock arrival
+# Insertion and spread are read without the OCV derates, so that they show
+# the tree alone at this corner. The SRAMs' BIST clocks are tied off and
+# carry no clock.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set sinks [all_registers -edge_triggered -clock_pins]
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set macro_sinks [get_pins -of_objects $macros -filter "direction == input && is_clock == 1"]
+set unclocked 0
+set groups {}
+foreach {kind pins} [list register $sinks sram $macro_sinks] {
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set clocks [get_property $pin clocks]
+    if {$clocks eq ""} {
+      if {$kind eq "register"} {
+        incr unclocked
+      }
+      continue
+    }
+    set group [lindex [split $name /] 0]
+    if {$group ni $partitions} {
+      set group top
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    foreach clock $clocks {
+      set key [list [get_name $clock] $group $kind]
+      if {![dict exists $groups $key]} {
+        dict set groups $key [list 0 $arrival $name $arrival $name]
+      }
+      lassign [dict get $groups $key] count earliest first latest last
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set first $name
+      }
+      if {$arrival > $latest} {
+        set latest $arrival
+        set last $name
+      }
+      dict set groups $key [list [incr count] $earliest $first $latest $last]
+    }
+  }
+}
+puts "flat: unclocked_sinks $unclocked"
+dict for {key figures} $groups {
+  lassign $figures count earliest first latest last
+  puts [format "flat: clock %s %s %s %d %.3f %.3f %s %s" {*}$key $count $earliest $latest $first $last]
+}
 puts "flat: done"

@@ -8,12 +8,13 @@ read_views
 read_db $build_dir/5_final.odb
 
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set nominal $build_dir/5_final_nominal.spef
+set nominal $build_dir/5_final_typ.spef
 write_spef $nominal
 
-# The flow's rules are nominal. The kit's minimum and maximum rule sets lie
-# 11% either side of them on capacitance, so the corners scale the SPEF's
-# capacitance unit by that much. Resistance stays nominal.
+# The flow's rules are nominal, so they give the typical SPEF as they stand.
+# The kit's minimum and maximum rule sets lie 11% either side of them on
+# capacitance, so the slow and fast SPEFs scale the capacitance unit by that
+# much. Resistance stays nominal.
 set source [open $nominal]
 set text [read $source]
 close $source
@@ -25,4 +26,3 @@ foreach {corner unit} {slow 1.11 fast 0.89} {
   puts -nonewline $target $scaled
   close $target
 }
-file delete $nominal
