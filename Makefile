@@ -71,7 +71,8 @@ HANDOFF_MODES := func shift
 TOP_VIEWS := build/prd_top/abstract/prd_top.lef \
   $(foreach corner,slow fast typ,build/prd_top/abstract/prd_top_$(corner).lib)
 
-$(TOP_VIEWS) &: build/prd_top/5_final.odb flow/lib/abstract.tcl
+$(TOP_VIEWS) &: build/prd_top/5_final.odb flow/lib/abstract.tcl \
+  $(foreach corner,slow typ fast,build/prd_top/5_final_$(corner).spef)
 	@mkdir -p build/prd_top/abstract build/prd_top/logs
 	for corner in slow fast typ; do \
 	  FLOW_LEVEL=prd_top ABSTRACT_SOURCE=5_final ABSTRACT_CORNER=$$corner \
@@ -95,8 +96,6 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),build/$(level)/handoff/$(level)_$(mode).sdc))
 
-# The typical SPEF is the nominal extraction, which the slow SPEF only scales
-# by its capacitance unit.
 .PHONY: handoff
 handoff: gds-prd_ant gds-prd_top $(ANT_ABSTRACT) $(TOP_VIEWS) spef $(HANDOFF_SDC) sky130-ref
 	rm -rf build/handoff
@@ -107,9 +106,7 @@ handoff: gds-prd_ant gds-prd_top $(ANT_ABSTRACT) $(TOP_VIEWS) spef $(HANDOFF_SDC
 	  cp build/$$level/abstract/$${level}_slow.lib build/$$level/abstract/$${level}_typ.lib \
 	    build/$$level/abstract/$${level}_fast.lib build/handoff/lib/; \
 	  cp build/$$level/5_final.v build/handoff/netlist/$$level.v; \
-	  for corner in slow fast; do cp build/$$level/5_final_$$corner.spef build/handoff/spef/$${level}_$$corner.spef; done; \
-	  sed 's/^\*C_UNIT [0-9.]* PF$$/*C_UNIT 1 PF/' build/$$level/5_final_slow.spef > build/handoff/spef/$${level}_typ.spef; \
-	  grep -q '^\*C_UNIT 1 PF$$' build/handoff/spef/$${level}_typ.spef || exit 1; \
+	  for corner in slow typ fast; do cp build/$$level/5_final_$$corner.spef build/handoff/spef/$${level}_$$corner.spef; done; \
 	  for mode in $(HANDOFF_MODES); do cp build/$$level/handoff/$${level}_$$mode.sdc build/handoff/sdc/; done; \
 	done
 	cp $(SKY130_BUILD)/prd_top.v build/handoff/netlist/prd_top_sky130_reference.v

@@ -153,10 +153,13 @@ Second review
      - A residual frequency offset biases the outer phase, because the outer
        hop has no partner within a repetition (3.1 us at 50 Hz and R = 1).
      - wrong function (fine timing advance)
-     - Open. The bias is stated in the specification. A fix needs the
-       balance of up and down outer hops of each preamble.
-     - bench ``test=r10`` shows the bias against the model; listed in
-       ``signoff/pending``
+     - Fixed: a balance table built with the hop table gives each preamble
+       the fine estimate only where its up and down outer hops balance within
+       R/8, and the coarse estimate otherwise. The bias at the supported
+       offset is at most 0.42 us. Reviewed again below (T1 to T6).
+     - model tests of the direction rule, the flags and the bias at R = 1, 2,
+       16 and 128; bench ``test=r10`` (bias at 50 Hz for R = 1 and R = 2
+       against the stated bound)
    * - S4
      - A slot disabled and reconfigured after its last burst but before its
        report is built gives a report from the new settings.
@@ -166,6 +169,83 @@ Second review
      - bench ``test=r8`` and ``test=r10`` (the slot is disabled at the stamp
        and its threshold written until a write is taken, which must come
        after the batch is written)
+
+Review of the timing advance change
+-----------------------------------
+
+The balance table and the coarse estimate (S3) change the architecture, so a
+reviewer who had no part in them worked cases through the specification and
+the proposed change alone, with its own implementation of the hopping rule,
+the CORDIC and the timing advance. Its trials added white noise to each
+group's tone sum on four antennas over a flat channel. They show trends and
+are not conformance figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The coarse estimate is about 4.2 times noisier in time than the fine
+       one (the inner word averages 2R products, the outer R, and the inner
+       phase is scaled by 6). Preamble 0 of ``CELL_ID`` 0 at R = 8 (d = +4)
+       with a group SNR of 6 dB had 25% of its estimates beyond 3.646 us
+       instead of 0.3%.
+     - wrong function (low SNR)
+     - ``SLOT_SET.FINE_ALWAYS`` (bit 8, reset 0) gives every detection of
+       the slot the fine estimate, for coverage levels that run at low SNR.
+       The default is the balance rule.
+     - model test of the bit, bench ``test=r10``
+   * - T2
+     - Floor rounding in ``E = sat16(D >>> (G + S))`` leaves -0.5 LSB per
+       part per product, so the four-antenna inner sum is off by -4R(1 + j).
+       At R = 128 and a word of about 8,200 the coarse estimate was 59 units
+       (0.64 us) off.
+     - minor
+     - The combiner adds 4R to the inner sum and 2R to the outer sum on
+       both parts before the CORDIC, saturating at 18 bits.
+     - model test of the offset at R = 128, every generated case
+   * - T3
+     - ``CELL_ID`` written while ``HOP_BUSY`` is set had no stated outcome.
+       Counts kept across the restart give wrong flags.
+     - minor (specification)
+     - Every accepted ``CELL_ID`` write restarts both tables at t = 0 with
+       the counts cleared.
+     - interface description, outcome table
+   * - T4
+     - ``d(q + 6, R) = -d(q, R)`` for every ``q``, ``R`` and ``CELL_ID``, and
+       the R = 1 flags are always clear, so 54 of 96 flags are constants or
+       copies.
+     - none (cost)
+     - Six counts of upward hops and 42 flags.
+     - model test of the symmetry over every ``CELL_ID``
+   * - T5
+     - The addition of about 350 cells could take the top's own area above
+       its 64% utilization.
+     - risk
+     - The outline stays. The utilization after the change is given in the
+       README.
+     - the top's placement after the change
+   * - T6
+     - Several passages of the specification would contradict the change.
+     - minor
+     - The hop table, residual offset and combining sections were rewritten
+       together.
+     - this document set
+   * - passed
+     - The direction rule for all 144 pairs of ``q`` and ``h``, R = 1 (always
+       coarse, error -1.2 units without noise against -286 fine), R = 128
+       (largest ``|d|`` 38 over all 512 cells), the bound at the limit (R =
+       16, d = 2: 0.404 us against 0.416 us), the coarse formula for all 4,096
+       inner phases, reconfiguration between occurrences, three levels
+       completing together, and the build time (2,880 steps, unchanged).
+     - none
+     -
+     -
 
 Found during design
 -------------------

@@ -14,3 +14,5 @@ r10,2026-12-22,both,function,,,,,,,mutants 21 of 30 (top) and 24 of 30 (partitio
 r11,2026-12-22,prd_ant,signoff,0.496,0.000,0.087,0,0,1389839,first whole sign-off: 27 checks pass; gatesim fails from random starts and record has no row
 r12,2026-12-22,prd_ant,signoff,0.496,0.000,0.087,0,0,1389839,whole sign-off on the frozen RTL: SIGNOFF PASS (28 checks)
 r13,2026-12-22,prd_top,signoff,0.222,0.000,0.082,0,0,6900691,whole sign-off on the frozen RTL: 29 checks pass; rtl fails on 52 registers fed by the boxed partitions (listed as a fault of the command)
+r15,2026-12-22,prd_top,signoff-timing,0.359,0.000,0.080,0,0,6900691,partition views from each corner's extracted parasitics; top laid out again; sign-off timing subset and flat timing pass
+r18,2026-12-22,prd_top,rtl,,,,,,6900691,rtl check read again: the combiner's unpacked arrays are numbered in opposite orders by the two readings; the tool reason was wrong
