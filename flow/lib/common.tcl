@@ -195,3 +195,51 @@ proc protect_block_pins {block_master diode_master} {
   }
   puts "antenna: $count diodes beside the pins of $block_master"
 }
+
+# Repair can leave buffer chains whose far end lost its load when the scan
+# stitch moved an output port, so every combinational cell whose outputs reach
+# no pin or port is removed, the cells in front of it in the next pass.
+proc remove_dead_logic {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [$master getType] ne "CORE"} continue
+      if {[$master isSequential] || [$inst isDoNotTouch]} continue
+      if {[regexp {dfr|dll|dlh|lgcp|sdf} [$master getName]]} continue
+      set outputs 0
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+          set used 1
+        }
+      }
+      if {$outputs > 0 && !$used} {
+        lappend dead $inst
+      }
+    }
+    if {[llength $dead] == 0} break
+    foreach inst $dead {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    incr removed [llength $dead]
+  }
+  puts "dead logic: $removed cells removed"
+}

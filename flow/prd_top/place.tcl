@@ -18,6 +18,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup -skip_pin_swap
+remove_dead_logic
 detailed_placement
 improve_placement
 check_placement
