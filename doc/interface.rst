@@ -151,11 +151,12 @@ number of cycles.
 The word formats are given with the report batches in the specification. The
 timing advance field of a detection word (bits 21:7) has the same format and
 units whichever estimate it carries, and no bit of the report marks the
-estimate. A detection carries the coarse estimate exactly when
-``fine(k, p mod 12)`` is clear for its slot's ``REPS`` code ``k`` and its
-preamble ``p``. L2 can build the same table from ``CELL_ID`` by the rule in the
-specification (Residual frequency offset). Every detection of an R = 1 slot
-carries the coarse estimate.
+estimate. A detection carries the coarse estimate exactly when its slot's
+``FINE_ALWAYS`` is 0 and ``fine(k, p mod 12)`` is clear for the slot's ``REPS``
+code ``k`` and its preamble ``p``. L2 can build the same table from ``CELL_ID``
+by the rule in the specification (Residual frequency offset). A slot with
+``FINE_ALWAYS`` set reports the fine estimate for every detection, and a slot
+at R = 1 with ``FINE_ALWAYS`` = 0 the coarse estimate for every detection.
 
 APB
 ~~~
@@ -250,7 +251,8 @@ read 0 and are ignored on write. Any address not listed completes with
      - ``SLOT_SET``
      - RW
      - 0
-     - [1:0] ``SET_OFFSET``, [5:4] ``SET_COUNT``
+     - [1:0] ``SET_OFFSET``, [5:4] ``SET_COUNT``, [8] ``FINE_ALWAYS``
+       (every detection of the slot takes the fine timing advance)
    * - 0x10C + 0x30 c + 0x10 s
      - ``SLOT_THRESHOLD``
      - RW
@@ -305,6 +307,11 @@ Where requests meet
      - ``apb_pslverr``, nothing changes.
    * - enabling a slot while ``HOP_BUSY`` is set
      - ``apb_pslverr``.
+   * - writing ``CELL_ID`` while ``HOP_BUSY`` is set (no slot enabled or
+       with a report pending)
+     - Accepted. The hop table and the balance table restart at t = 0 from
+       the new value with their counts cleared, and ``HOP_BUSY`` stays set
+       until that build ends.
    * - ``FRAME_LOAD`` written twice before a strobe
      - The second value is loaded.
    * - ``FRAME_LOAD`` written in the cycle of a strobe
@@ -313,8 +320,9 @@ Where requests meet
    * - writing 1 to an enabled slot's ``SLOT_ENABLE``, or 0 to any
      - Accepted. Writing 1 to an enabled slot changes nothing.
    * - enabling a slot that has a report pending
-     - Accepted. Only the timing, set and threshold stay locked until the
-       batch is written.
+     - Accepted. Only ``SLOT_TIMING``, ``SLOT_SET`` (``FINE_ALWAYS``
+       included) and ``SLOT_THRESHOLD`` stay locked until the batch is
+       written.
    * - ``STATUS_CLEAR`` in the cycle that an error sets a sticky bit
      - The bit stays set.
    * - a sample offered while the core is in reset

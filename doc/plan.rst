@@ -222,20 +222,27 @@ product turns by ``-phi`` and a downward one by ``+phi``. Over an occurrence of
 ``d(q, R) = sum over t = 0..R-1 of (+1 if (q + h(t)) mod 12 < 6, else -1)``
 
 The imbalance depends only on ``q``, ``R`` and the hop table, and not on the
-carrier, the block or the occurrence. A balance table holds one flag for each
-``REPS`` code ``k`` (``R = 2^k``) and offset ``q``:
+carrier, the block or the occurrence. Offsets ``q`` and ``q + 6`` always hop in
+opposite directions, because exactly one of ``(q + h) mod 12`` and ``(q + 6 +
+h) mod 12`` is below 6, so ``d(q + 6, R) = -d(q, R)`` and six offsets are
+enough. With ``u(q, R)`` the number of upward outer hops of offset ``q`` in the
+first ``R`` repetitions, ``d = 2u - R``, and the balance table holds one flag
+for each ``REPS`` code ``k`` from 1 to 7 (``R = 2^k``) and each ``q`` from 0 to
+5, 42 flags in all:
 
-``fine(k, q) = (8 |d(q, 2^k)| <= 2^k)``
+``fine(k, q) = (8 |2 u(q, 2^k) - 2^k| <= 2^k)``
 
-It is built together with the hop table. Twelve signed counts (9 bits, -128 to
-128), one for each ``q``, start at 0 and step by +1 or -1 with each ``h(t)`` in
-the order t = 0 to 127. The twelve flags of code ``k`` are latched once
-``h(2^k - 1)`` has been counted, 96 flags in all. A preamble whose flag is set
-takes the fine timing advance, and any other takes the coarse estimate from
-the inner phase alone (see Readout, combining and thresholds). At R = 1 the
-imbalance is always +1 or -1, so every preamble of an R = 1 slot takes the
-coarse estimate. The imbalance has the parity of ``R``, so at R = 2, 4 and 8 a
+The other flags follow as ``fine(k, q + 6) = fine(k, q)`` and ``fine(0, q) =
+0``. At R = 1 the imbalance is always +1 or -1, which is why the row of code 0
+is never set. The imbalance has the parity of ``R``, so at R = 2, 4 and 8 a
 flag is set only where ``d`` = 0.
+
+The table is built together with the hop table. Six 8-bit counts ``u(q)`` start
+at 0, and each one increments when ``(q + h(t)) mod 12 < 6``, in the order t =
+0 to 127. The six flags of code ``k`` are latched once ``h(2^k - 1)`` has been
+counted. A preamble whose flag is set takes the fine timing advance, and any
+other takes the coarse estimate from the inner phase alone (see Readout,
+combining and thresholds), unless its slot has ``FINE_ALWAYS`` set.
 
 With the flag set, ``|d| / R`` is at most 1/8, and the offset moves the outer
 phase by at most ``atan(tan(phi) / 8)``. In format 1 at 44 Hz that is
@@ -245,13 +252,39 @@ most 0.418 us (38.5 units). In format 0 at 50 Hz it is 0.416 us (38.3 units).
 The bound can be reached from R = 16 on, where ``|d| = R / 8`` is possible, and
 it stays below one step of the timing advance command (16 Ts, 0.52 us). The
 coarse estimate has no bias from the offset. Its resolution is 6 units (65 ns),
-and its noise is six times that of the fine estimate, which matters most for
-weak preambles at R = 1.
+and its noise is about 4.2 times (6 / sqrt(2)) that of the fine estimate,
+because the inner phase is multiplied by six while the inner word averages
+``2R`` products against the outer word's ``R``.
 
-For verification, a preamble at the supported offset with an SNR of 12 dB or
-more per sample on each antenna must report a timing advance within 45 units
-(0.49 us) of its true delay. That is the bias rounded up to 39 units plus one
-coarse step for rounding in the datapath.
+For a weak preamble that noise costs more than the bias it removes. The design
+review worked two cases with white noise added to each group's tone sum, a flat
+channel and a residual offset of 50 Hz. These are trial figures of the review,
+not conformance figures. The share of detections more than 3.646 us (336
+units) from the true delay was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - fine estimate
+     - coarse estimate
+   * - preamble 0 of ``CELL_ID`` 0 at R = 8 (``d`` = +4), group SNR 6 dB
+     - 0.3%
+     - 25%
+   * - R = 1, group SNR 10 dB
+     - 31%
+     - 50%
+
+A slot's ``FINE_ALWAYS`` bit (``SLOT_SET``) therefore makes every detection of
+the slot take the fine estimate, with its lower noise and its bias from the
+offset. It suits coverage levels that run at low SNR. It is 0 after reset,
+which gives the rule above.
+
+For verification, a preamble of a slot with ``FINE_ALWAYS`` = 0 at the
+supported offset with an SNR of 12 dB or more per sample on each antenna must
+report a timing advance within 45 units (0.49 us) of its true delay. That is
+the bias rounded up to 39 units plus one coarse step for rounding in the
+datapath.
 
 The bank wheel
 --------------
@@ -380,8 +413,19 @@ carrier's readout from all four at once (``rd_req``). The partitions answer on
 the same cycles, 48 beats of ``{inner[31:0], outer[31:0]}`` on ``rd_data``.
 
 For each preamble of a completing slot the combiner sums the four antennas'
-inner words into ``I`` and their outer words into ``O`` (18-bit real and
-imaginary parts) and runs a CORDIC in vectoring mode on each:
+inner words into ``I`` and their outer words into ``O``, with a rounding
+offset, on the real and the imaginary part alike (``inner_a`` and ``outer_a``
+are the words of antenna ``a``):
+
+``I = sat18(inner_0 + inner_1 + inner_2 + inner_3 + 4R)``
+``O = sat18(outer_0 + outer_1 + outer_2 + outer_3 + 2R)``
+
+Here ``R`` is the repetition count of the occurrence being reported, and
+``sat18`` clamps to -131072 and 131071. The offset puts back the half LSB that
+the floor in ``E = sat16(D >>> (G + S))`` loses on average in each of a word's
+``2R`` inner and ``R`` outer products, which would otherwise turn weak sums at
+large ``R`` towards -(1 + j) and bias the coarse estimate. The combiner then
+runs a CORDIC in vectoring mode on ``I`` and on ``O``:
 
 .. code-block:: python
 
@@ -404,10 +448,10 @@ outer phase ``po``:
 
 * ``metric = min(65535, mag >> 2)``
 * a detection when ``metric >= THRESHOLD`` of the preamble's slot
-* the fine estimate when ``fine(k, p mod 12)`` is set for the slot's ``REPS``
-  code ``k`` and preamble ``p``, that is ``n = (6 pi - po + 2048) >> 12`` and
-  ``ta = (po + 4096 n) mod 24576``
-* the coarse estimate when that flag is clear, ``ta = (6 pi) mod 24576``
+* the fine estimate when the slot's ``FINE_ALWAYS`` is set or ``fine(k, p mod
+  12)`` is set for the slot's ``REPS`` code ``k`` and preamble ``p``, that is
+  ``n = (6 pi - po + 2048) >> 12`` and ``ta = (po + 4096 n) mod 24576``
+* the coarse estimate otherwise, ``ta = (6 pi) mod 24576``
 
 The timing advance ``ta`` is in units of 1/(24576 x 3.75 kHz), about 10.85 ns,
 and covers 266.7 us. The inner phase gives the coarse delay and the outer phase
@@ -417,16 +461,17 @@ points to. The inner and outer products both turn by ``2 pi df tau`` for a delay
 conj(B)``. The coarse estimate is the fine formula with ``po`` replaced by
 ``(6 pi) mod 4096``.
 
-The flag is looked up with the ``REPS`` code of the occurrence being reported.
-A slot's configuration stays locked from the action of its last burst until
-its batch is written (see Slot changes), so a slot that is disabled and given
-another ``REPS`` right after that burst still reports with the flags of the
-``R`` it ran with. The new code applies from its next occurrence, to the
-product scale and to the flags alike. ``CELL_ID`` can change only while no
-slot is enabled or has a report pending, so both tables always belong to the
-occurrences being reported. The report does not mark the estimate. L2 can tell
-which one a detection carries from ``CELL_ID``, the slot's ``REPS`` and the
-preamble by the rule above.
+The flag, ``FINE_ALWAYS`` and the ``R`` of the rounding offset are all taken
+from the configuration of the occurrence being reported. A slot's
+configuration stays locked from the action of its last burst until its batch
+is written (see Slot changes), so a slot that is disabled and given another
+``REPS`` right after that burst still reports with the ``R`` it ran with. The
+new settings apply from its next occurrence, to the product scale, the
+rounding offset and the choice of estimate alike. ``CELL_ID`` can change only
+while no slot is enabled or has a report pending, so both tables always belong
+to the occurrences being reported. The report does not mark the estimate. L2
+can tell which one a detection carries from ``CELL_ID``, the slot's ``REPS``
+and ``FINE_ALWAYS`` and the preamble by the rule above.
 
 Report batches
 --------------
@@ -670,7 +715,8 @@ their port straight through.
      - what it does
    * - ``rst_n`` alone
      - Links are not ready, ``rpt_valid`` is low, the FIFO is emptied, every
-       register returns to its reset value and the hop table is recomputed.
+       register returns to its reset value, and the hop and balance tables
+       are built again for ``CELL_ID = 0``.
        APB accesses complete with ``apb_pslverr`` until the reset has ended.
        After the reset, links discard samples up to the first marker after the
        first strobe.

@@ -13,6 +13,10 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
+def sat18(value):
+    return max(-131072, min(131071, value))
+
+
 def sine(index):
     quadrant = index >> 6
     remainder = index & 63

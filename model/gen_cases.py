@@ -49,9 +49,9 @@ class Case:
         self.writes.append((ok, address, data))
 
     def slot(self, carrier, slot, set_offset, set_count, threshold,
-             reps=0, period=0, start_frame=0, start_burst=0):
+             reps=0, period=0, start_frame=0, start_burst=0, fine_always=False):
         config = SlotConfig(False, period, reps, start_frame, start_burst,
-                            set_offset, set_count, threshold)
+                            set_offset, set_count, threshold, fine_always)
         self.write(slot_address(carrier, slot, SLOT_TIMING), config.timing_word())
         self.write(slot_address(carrier, slot, SLOT_SET), config.set_word())
         self.write(slot_address(carrier, slot, SLOT_THRESHOLD), threshold)
@@ -124,8 +124,8 @@ class Case:
                     self.advances.append((result.slot, result.preamble, round(true_advance), self.ta_bound))
 
                 # A sign or scale slip shows as a timing advance far from the
-                # delay. The coarse estimate has six times the noise of the
-                # fine one, so weak preambles need the wider allowance.
+                # delay. The coarse estimate has about four times the noise of
+                # the fine one, so weak preambles need the wider allowance.
                 elif not preamble.offset:
                     allowance = 2e-6 if result.fine else 5e-6
                     assert abs(error) < allowance / TA_UNIT, f"{self.name}: {key} timing advance"
@@ -210,7 +210,7 @@ def workload():
 def trace():
     case = Case("trace", 102, cell_id=301)
     case.slot(5, 0, 0, 0, 200)
-    case.slot(5, 1, 1, 1, 300)
+    case.slot(5, 1, 1, 1, 300, fine_always=True)
     case.slot(5, 2, 3, 0, 400)
     case.preamble(5, 0, 4, 900, 12e-6)
     case.preamble(5, 1, 13, 1500, 30e-6)

@@ -57,13 +57,18 @@ def outer_upward(offset, hop):
 
 def balance_flags(hops):
     """fine[k][q]: the outer hops of offset q balance within R/8 over R = 2^k repetitions."""
-    counts = [0] * 12
-    flags = []
+    # Offsets q and q + 6 always hop in opposite directions, so six counts of
+    # upward hops give every imbalance, and R = 1 never balances.
+    upward_counts = [0] * 6
+    flags = [[False] * 12]
     for t, hop in enumerate(hops):
-        for offset in range(12):
-            counts[offset] += 1 if outer_upward(offset, hop) else -1
+        for offset in range(6):
+            upward_counts[offset] += outer_upward(offset, hop)
 
-        # latched after h(2^k - 1)
-        if t & (t + 1) == 0:
-            flags.append([BALANCE_DIVISOR * abs(count) <= t + 1 for count in counts])
+        # latched after h(2^k - 1), k = 1 to 7
+        repetitions = t + 1
+        if t and t & repetitions == 0:
+            half = [BALANCE_DIVISOR * abs(2 * count - repetitions) <= repetitions
+                    for count in upward_counts]
+            flags.append(half + half)
     return flags

@@ -126,8 +126,20 @@ def trailer_word(slot, carrier, count):
     return 3 << 30 | slot << 28 | carrier << 24 | count << 18
 
 
-def antenna_sum(words):
-    return sum(word[0] for word in words), sum(word[1] for word in words)
+def antenna_sum(words, rounding):
+    re = sum(word[0] for word in words) + rounding
+    im = sum(word[1] for word in words) + rounding
+    return arith.sat18(re), arith.sat18(im)
+
+
+def combine(antenna_words, repetitions):
+    """Antenna sums I and O of one preamble's (inner, outer) words."""
+    # The floor in each product's scaling loses half an LSB a part on
+    # average. We add it back for the 2R inner and R outer products of the
+    # four antennas, because at large R it turns weak sums towards -(1 + j).
+    inner = antenna_sum([inner for inner, _ in antenna_words], 4 * repetitions)
+    outer = antenna_sum([outer for _, outer in antenna_words], 2 * repetitions)
+    return inner, outer
 
 
 class Detector:
@@ -176,17 +188,19 @@ class Detector:
             antenna_words = [readout[preamble] for readout in readouts]
             if any(inner is None or outer is None for inner, outer in antenna_words):
                 raise UninitializedRead(f"readout of preamble {preamble}, carrier {carrier}")
-            magnitude, inner_phase = arith.cordic(*antenna_sum([inner for inner, _ in antenna_words]))
-            _, outer_phase = arith.cordic(*antenna_sum([outer for _, outer in antenna_words]))
+            inner, outer = combine(antenna_words, 1 << reps[slot])
+            magnitude, inner_phase = arith.cordic(*inner)
+            _, outer_phase = arith.cordic(*outer)
             metric = arith.metric(magnitude)
             inner_phase = arith.phase12(inner_phase)
             outer_phase = arith.phase12(outer_phase)
-            fine = self.balance[reps[slot]][preamble % 12]
+            config = self.registers.slots[carrier][slot]
+            fine = config.fine_always or self.balance[reps[slot]][preamble % 12]
             if fine:
                 advance = arith.timing_advance(inner_phase, outer_phase)
             else:
                 advance = arith.coarse_timing_advance(inner_phase)
-            detected = metric >= self.registers.slots[carrier][slot].threshold
+            detected = metric >= config.threshold
             batch.results.append(Detection(slot, preamble, metric, advance, detected,
                                            inner_phase, outer_phase, fine))
             if detected:

@@ -50,6 +50,7 @@ class SlotConfig:
     set_offset: int = 0
     set_count: int = 0
     threshold: int = 0
+    fine_always: bool = False
 
     @property
     def period_frames(self):
@@ -77,7 +78,7 @@ class SlotConfig:
         return self.period | self.reps << 4 | self.start_frame << 8 | self.start_burst << 16
 
     def set_word(self):
-        return self.set_offset | self.set_count << 4
+        return self.set_offset | self.set_count << 4 | int(self.fine_always) << 8
 
 
 class Registers:
@@ -147,6 +148,7 @@ class Registers:
         elif register == SLOT_SET:
             config.set_offset = data & 0x3
             config.set_count = data >> 4 & 0x3
+            config.fine_always = bool(data >> 8 & 1)
         else:
             config.threshold = data & 0xFFFF
         return True

@@ -9,7 +9,8 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
 from model import arith, gen_cases, hopping  # noqa: E402
-from model.prd_model import Detector, Partition, UninitializedRead, partial_sums  # noqa: E402
+from model.prd_model import (Detector, Partition, UninitializedRead, combine,  # noqa: E402
+                             partial_sums)
 from model.registers import (CARRIER_FORMAT, CELL_ID, FRAME_LOAD, GAIN, ID,  # noqa: E402
                              SLOT_ENABLE, SLOT_SET, SLOT_THRESHOLD, SLOT_TIMING, Registers,
                              SlotConfig, slot_address)
@@ -238,21 +239,35 @@ def test_balance_flags_of_cell_20():
     assert flags[7] == half + half
 
 
-def test_one_repetition_is_always_coarse():
-    for cell in range(0, 504, 3):
-        assert not any(hopping.balance_flags(hopping.hop_table(cell))[0])
+def test_balance_symmetry_of_every_cell():
+    # (q + 6 + h) mod 12 < 6 exactly when (q + h) mod 12 >= 6, so the twelve
+    # counts reduce to six and the table to 42 flags
+    for cell in range(512):
+        hops = hopping.hop_table(cell)
+        flags = hopping.balance_flags(hops)
+        assert not any(flags[0])
+        imbalance = [0] * 12
+        for t, hop in enumerate(hops):
+            for offset in range(12):
+                imbalance[offset] += 1 if hopping.outer_upward(offset, hop) else -1
+            repetitions = t + 1
+            if repetitions & t == 0:
+                assert all(imbalance[q + 6] == -imbalance[q] for q in range(6))
+                expected = [8 * abs(count) <= repetitions for count in imbalance]
+                assert flags[repetitions.bit_length() - 1] == expected
 
 
 # timing advance at the supported residual offset
 
-def offset_run(reps, format_one, offset, planted):
-    """One noise-free occurrence of slot 0 of carrier 0 on blocks 0 to 2 with cell 20."""
+def occurrence_run(reps, planted, format_one=False, offset=0.0, fine_always=False,
+                   amplitude=1500.0, noise=0.0, seed=None):
+    """One occurrence of slot 0 of carrier 0 on blocks 0 to 2 with cell 20."""
     registers = Registers()
     registers.write(FRAME_LOAD, 0)
     registers.write(CELL_ID, 20)
     registers.write(CARRIER_FORMAT, int(format_one))
     period = 6 if reps == 7 else 3
-    config = SlotConfig(period=period, reps=reps, set_offset=0, set_count=2)
+    config = SlotConfig(period=period, reps=reps, set_offset=0, set_count=2, fine_always=fine_always)
     registers.write(slot_address(0, 0, SLOT_TIMING), config.timing_word())
     registers.write(slot_address(0, 0, SLOT_SET), config.set_word())
     registers.write(slot_address(0, 0, SLOT_THRESHOLD), 1000)
@@ -260,14 +275,24 @@ def offset_run(reps, format_one, offset, planted):
 
     hops = hopping.hop_table(20)
     stream = Stream([0], registers.slots[0][0].occurrence_bursts(format_one))
+    rng = None if seed is None else np.random.default_rng(seed)
+    if noise:
+        stream.signals[0].add_noise(noise, seed)
     for preamble, delay in planted.items():
-        stream.signals[0].add_preamble(Preamble(0, 0, 0, preamble, 1500.0, delay * gen_cases.TA_UNIT,
-                                                offset, (0.3, 1.1, 2.0, 4.0)),
+        phases = (0.3, 1.1, 2.0, 4.0) if rng is None else tuple(rng.uniform(0.0, 2 * np.pi, 4))
+        stream.signals[0].add_preamble(Preamble(0, 0, 0, preamble, amplitude, delay * gen_cases.TA_UNIT,
+                                                offset, phases),
                                        1 << reps, format_one, hops)
     detector = Detector(registers)
     batches = [batch for batch in (detector.burst(*burst) for burst in stream.bursts()) if batch]
     assert len(batches) == 1
-    return {result.preamble: result for result in batches[0].results if result.detected}
+    return detector, batches[0]
+
+
+def offset_run(reps, format_one, offset, planted, fine_always=False):
+    """Noise-free preambles at a residual offset, by preamble."""
+    _, batch = occurrence_run(reps, planted, format_one, offset, fine_always)
+    return {result.preamble: result for result in batch.results if result.detected}
 
 
 def advance_error(advance, delay):
@@ -341,6 +366,75 @@ def test_r10_case():
             assert abs(advance_error(old, advance)) > bound or result.fine
             kinds.add((reps, result.fine))
     assert kinds == {(0, False), (1, False), (1, True)}
+
+
+def test_fine_always_register():
+    registers = Registers()
+    registers.write(slot_address(4, 2, SLOT_SET), 0x112)
+    config = registers.slots[4][2]
+    assert (config.set_offset, config.set_count, config.fine_always) == (2, 1, True)
+    assert config.set_word() == 0x112
+    registers.write(slot_address(4, 2, SLOT_SET), 0x012)
+    assert not registers.slots[4][2].fine_always
+    assert SlotConfig().set_word() == 0
+
+
+def test_fine_always_takes_the_fine_estimate():
+    # offset 3 of cell 20 has |d| = 2 at R = 2, so its flag is clear
+    assert not hopping.balance_flags(hopping.hop_table(20))[1][3]
+    delay = 2500
+    bound = gen_cases.OFFSET_TA_BOUND
+    for fine_always in (False, True):
+        result = offset_run(1, False, 50.0, {3: delay}, fine_always)[3]
+        fine = arith.timing_advance(result.inner_phase, result.outer_phase)
+        coarse = arith.coarse_timing_advance(result.inner_phase)
+        assert result.fine == fine_always
+        if fine_always:
+            assert result.timing_advance == fine
+            assert abs(advance_error(fine, delay)) > bound
+        else:
+            assert result.timing_advance == coarse
+            assert abs(advance_error(coarse, delay)) <= bound
+
+
+# rounding offset of the antenna sums
+
+def test_sat18():
+    assert [arith.sat18(value) for value in (131070, 131071, 131072, 140000)] == [131070, 131071, 131071, 131071]
+    assert [arith.sat18(value) for value in (-131071, -131072, -131073)] == [-131071, -131072, -131072]
+
+
+def test_rounding_offset_and_clamp():
+    words = [((32767, -32768), (100, -100))] * 4
+    assert combine(words, 1) == ((131071, -131068), (402, -398))
+    assert combine(words, 128) == ((131071, -130560), (656, -144))
+    assert combine([((-32768, 0), (-32768, 0))] * 4, 128) == ((-130560, 512), (-130816, 256))
+
+
+def test_rounding_offset_at_r128():
+    # Twelve preambles of about 3,850 a word at one delay, so that the inner
+    # phase (135 degrees) lies across the -(1 + j) of the floor's loss
+    delay = 9216
+    detector, batch = occurrence_run(7, {preamble: delay for preamble in range(12)},
+                                     amplitude=800.0, noise=gen_cases.NOISE_SIGMA, seed=5)
+    readouts = [partition.readout(0) for partition in detector.partitions]
+    magnitudes = []
+    corrected = []
+    plain = []
+    for result in batch.results[:12]:
+        inner_words = [readout[result.preamble][0] for readout in readouts]
+        magnitudes += [math.hypot(*word) for word in inner_words]
+        corrected.append(advance_error(arith.coarse_timing_advance(result.inner_phase), delay))
+        plain_sum = [sum(word[part] for word in inner_words) for part in (0, 1)]
+        plain_phase = arith.phase12(arith.cordic(*plain_sum)[1])
+        plain.append(advance_error(arith.coarse_timing_advance(plain_phase), delay))
+    word = np.mean(magnitudes)
+    assert 2000 < word < 8000
+
+    # 4R sqrt(2) across a sum of four words, in coarse ta units
+    loss = 4 * 128 * math.sqrt(2) / (4 * word) / (2 * math.pi) * 4096 * 6
+    assert 0.75 * loss < np.mean(plain) < 1.25 * loss
+    assert abs(np.mean(corrected)) < 0.1 * loss
 
 
 # differencing units
