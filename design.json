@@ -70,6 +70,7 @@
       "+test=workload",
       "+test=trace",
       "+test=reset_core",
+      "+test=reset_frame",
       "+test=reset_apb",
       "+test=apb",
       "+test=errors",

@@ -335,7 +335,22 @@ def apb_errors():
     return case
 
 
-CASES = [workload, trace, r3_ghost, r4_interleave, r8_reps, r10_offset, staggered, apb_errors]
+def reset_frame():
+    # The bench resets the core early in the second frame and loads frame 642
+    # for the third, where the links start again. Frames 640 and 641 are
+    # never a start frame of the slot, so the model's only batch is the one
+    # that the block reports after the reset.
+    case = Case("reset_frame", 109, cell_id=433)
+    case.write(FRAME_LOAD, 640)
+    case.slot(9, 0, 1, 1, 250, start_frame=642 % 4)
+    case.preamble(9, 0, 16, 1200, 25e-6)
+    case.preamble(9, 0, 27, 500, 48e-6)
+    case.run([9], 2 * BURSTS_PER_FRAME + 4 * 84)
+    return case
+
+
+CASES = [workload, trace, r3_ghost, r4_interleave, r8_reps, r10_offset, staggered, apb_errors,
+         reset_frame]
 
 
 def main():
