@@ -62,7 +62,7 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks trace
+	$(MAKE) own-checks trace check-floorplan
 
 # hand-off views for chip integration
 HANDOFF_LEVELS := prd_ant prd_top
