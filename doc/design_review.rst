@@ -140,8 +140,10 @@ Second review
        strobe since the reset.
      - bench ``test=reset_core`` (reset in mid-traffic with the links one
        burst apart, leftover samples discarded until the strobe and the
-       next markers). A reset that falls between two links' markers of one
-       frame is not yet a directed test.
+       next markers) and ``test=reset_frame`` (reset with link 0 three bursts
+       past and link 1 three bursts short of one frame's marker: every link
+       starts at the next frame with the loaded frame number, and the first
+       batch matches the model word for word)
    * - S2
      - With one header for each completing resource, three levels ending
        together leave their headers at L, L + 1 and L + 2, so the latency of a
