@@ -51,3 +51,21 @@ unpacked arrays.
 Fix: the combiner declares ``beat_valid`` and ``detections`` as packed arrays,
 which both readings name alike. This is an RTL change after the freeze, made
 with the change for review finding S3 in the same unit.
+
+After the change
+----------------
+
+The combiner and the report unit were changed as described, together with the
+balance table of review finding S3. The top was laid out again from that RTL
+and the check run on its final netlist (``signoff run signoff/prd_top.toml
+--only rtl,equiv,size,structure,frozen``, commit 412634a):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 15 s
+   PASS  rtl          6 of 6 items passed, 145 s
+           note: nothing fails under the pending row prd_top:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+   figures: synth_cells=32078
+
+The pending row ``prd_top:rtl:registers`` was removed. The synthesized top has
+32,078 cells, against 31,088 before the change.
