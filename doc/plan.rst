@@ -845,6 +845,13 @@ whole top. Note also that
 every IHP flip-flop has a reset and takes 49 um², so the registers are 26% of
 the top's standard cells but 64% of their area (r13's synthesis).
 
+The table is of the frozen RTL. The balance table of the outer hops and the
+choice between the fine and the coarse timing advance (review finding S3)
+came after it and added about a thousand cells, mostly in ``prd_hop_table``
+and ``prd_combine``. The top's synthesis then gave 32,078 cells (sign-off
+``size`` check, r18), and its standard cells fill 65.4% of the top's own area
+at the floorplan, above the 64% planned. The outline was kept.
+
 Verification plan
 -----------------
 
