@@ -1,4 +1,4 @@
 # Tool commands behind the flow's make targets
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-LAYOUT = laypnr -exit -no_splash -threads $(FLOW_THREADS)
+LAYOUT = FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(FLOW_THREADS)

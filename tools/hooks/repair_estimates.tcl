@@ -1,0 +1,2 @@
+# Platform estimates for repair
+set_estimate_model openroad
