@@ -275,17 +275,79 @@ The partition's Liberty views are written from a copy of its constraints
 without ``set_driving_cell``, one corner a session, because the driving cell
 would otherwise be counted into every arc.
 
-Scan
-----
+Clock trees
+-----------
+
+``clk`` enters at the foot of the south channel, which holds no cells, and
+its wire runs up the channel on TopMetal1 and TopMetal2 to a root buffer
+(``clk_root``, sg13g2_buf_16) at the channel mouth. The partitions set the
+latency of the whole clock, because their registers sit about 1.6 ns behind
+their clock pins at the slow corner. The root therefore drives a trunk
+straight to one sg13g2_buf_8 beside each partition's ``clk`` pin, all four
+within about 400 um, and a second sg13g2_buf_16 (``clk_top_root``) at the
+spine centre that feeds the top's own tree. The trunk cells are placed fixed
+and kept through repair. The tree builder then balances the top's registers
+against the partitions' insertion delay, which it takes from the partition's
+Liberty views. ``pclk`` has a tree of its own, rooted where the tree builder
+places it.
+
+The tree is built on wire estimates taken from the extraction rules, because
+the platform's clock wire estimate has about four times the resistance that
+extraction finds on Metal4 and Metal5 and the tree builder otherwise
+buffers long spans far too often. Repair goes back to the platform's
+estimates afterwards and keeps 0.2 ns of setup margin, since long nets behind
+small drivers read up to 0.25 ns better in the estimate than in extraction.
+
+``scripts/flat_timing.py`` times the top with its four partitions flat and
+reports clock arrivals at every register and SRAM clock pin. The figures
+below are from the top laid out on the current RTL (run r16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top registers (ns)
+     - partition registers (ns)
+     - spread over the block (ns)
+     - ``pclk`` spread (ns)
+   * - slow
+     - 2.228 to 2.469
+     - 2.051 to 2.320
+     - 0.418
+     - 0.027
+   * - fast
+     - 0.889 to 0.987
+     - 0.822 to 0.922
+     - 0.165
+     - 0.018
+
+Note that the top's registers now come later than the partitions', so the
+block's spread grew although each group's own spread fell. Setup and hold
+across the partition boundary pass in the flat timing at both corners.
+
+Scan chains
+-----------
 
 The layout tool has no scan commands, so ``flow/lib/scan.tcl`` does the work
 on the database. After the floorplan, every flip-flop is replaced by its scan
 twin under the same name, with the scan enable on ``scan_en``. After the first
-global placement, the registers of each clock are ordered in a snake over
-15 um bands and cut into chains of equal length. A chain never ends on a
-synchronizer's first stage, and registers of ``clk`` and ``pclk`` never share
-a chain. The partitions' chains run straight from the top's scan ports, with
-no top register between.
+global placement, the registers of each clock are ordered by location and cut
+into chains. A chain never ends on a synchronizer's first stage, and
+registers of ``clk`` and ``pclk`` never share a chain.
+
+The partition cuts its 5,187 registers into four chains of 1,296 to 1,297.
+At the top, each partition chain runs on through a lockup latch and a segment
+of the top's ``clk`` registers, so that the sixteen chains through the
+partitions and the top's three own ``clk`` chains all come out the same
+length. The top's registers are ordered in upright 15 um bands, south to
+north and back, west to east, and the segments are handed out in that order,
+so each stays within about 90 um of the spine. The top's own chains take the
+two ends of the spine.
+
+The lockup latch (sg13g2_dllrq_1, reset tied off) is open while ``clk`` is
+low. It holds the partition's last bit through the high phase, so a top
+register whose clock arrives later than the partition's own tree still
+shifts the right bit. It adds no shift cycle.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +363,7 @@ no top register between.
    * - ``prd_top``
      - 0 to 2
      - ``clk``
-     - 2,651
+     - 1,519 to 1,520
    * - ``prd_top``
      - 3
      - ``pclk``
@@ -309,7 +371,14 @@ no top register between.
    * - ``prd_top``
      - 4k + 4 to 4k + 7 through ``u_ant<k>``, k = 0 to 3
      - ``clk``
-     - those of the partition
+     - 1,519 to 1,520 (partition chain, lockup latch, 222 to 224 top registers)
+
+The longest chain sets test time at 1,520 shift cycles, about 17% above the
+partition's own chains. Shorter chains would need more scan ports or
+partition chains of a different length, and neither is planned.
+``scripts/check_floorplan.py`` walks every chain in the placed DEF, and
+``scripts/scan_shift.py`` shifts a pattern through every chain of the routed
+netlists.
 
 Routing and extraction
 ----------------------

@@ -8,7 +8,7 @@ LEVELS := prd_ant prd_top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_FILES_prd_ant := $(call design_files,designs/prd_ant.json)
 RTL_FILES_prd_top := $(call design_files,design.json)
-FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
+FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl $(wildcard tools/hooks/*.tcl)
 
 # Each stage depends on a stamp that holds the sha256 of its inputs and is
 # rewritten only when that changes, so a touched file reruns nothing.

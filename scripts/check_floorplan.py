@@ -14,9 +14,13 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 ROW_HEIGHT = 3.78
 FILL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
 BUFFER_PINS = {"sg13g2_buf_": ("A", "X"), "sg13g2_dlygate": ("A", "X"), "sg13g2_inv_": ("A", "Y")}
+LOCKUP_PINS = ("sg13g2_dllrq_", "D", "Q")
 
 # The specification's floorplan and scan targets. Edges are those of the die,
-# orientations are DEF's (N is R0, S is R180, FS is MX, FN is MY).
+# orientations are DEF's (N is R0, S is R180, FS is MX, FN is MY). A chain
+# through a partition holds the partition's own chain, a lockup latch and then
+# top registers of the named clock, and counts with the top's own chains of
+# that clock for balance.
 TARGETS = {
     "prd_ant": {
         "utilization": 62.0,
@@ -33,7 +37,7 @@ TARGETS = {
                    ("u_ant2", "FS", "south", "partition_halo"), ("u_ant3", "S", "south", "partition_halo"),
                    ("RM_IHPSG13_2P_256x32_c2_bm_bist", "N", None, "fifo_halo")],
         "chains": {0: "clk", 1: "clk", 2: "clk", 3: "pclk",
-                   **{4 + 4 * part + chain: (f"u_ant{part}", chain) for part in range(4) for chain in range(4)}},
+                   **{4 + 4 * part + chain: (f"u_ant{part}", chain, "clk") for part in range(4) for chain in range(4)}},
     },
 }
 
@@ -356,7 +360,7 @@ class Netlist:
         return None
 
     def scan_loads(self, net):
-        """Scan inputs, block pins and ports reached from a net through buffers."""
+        """Scan inputs, lockup latches, block pins and ports reached from a net through buffers."""
         found = []
         pending = [net]
         seen = set()
@@ -369,60 +373,81 @@ class Netlist:
                 if inst == "PIN":
                     found.append(("port", pin))
                     continue
+                master = self.design["components"][inst]["master"]
                 pins = self.buffer_pins(inst)
                 if pins and pin == pins[0]:
                     output = self.net_of.get((inst, pins[1]))
                     if output:
                         pending.append(output)
+                elif master.startswith(LOCKUP_PINS[0]) and pin == LOCKUP_PINS[1]:
+                    found.append(("latch", inst))
                 elif pin == "SCD":
                     found.append(("flop", inst))
-                elif self.cells.get(self.design["components"][inst]["master"], {}).get("block") and pin.startswith("scan_in["):
+                elif self.cells.get(master, {}).get("block") and pin.startswith("scan_in["):
                     found.append(("block", (inst, pin)))
         return found
 
 
-def check_chains(check, design, cells, plan, first_stages):
+def check_chains(check, design, cells, plan, first_stages, inner_lengths=None):
+    """Walks every chain from its scan input; returns each chain's length in registers."""
     netlist = Netlist(design, cells)
     flops = {name for name, component in design["components"].items() if component["master"].startswith("sg13g2_sdf")}
     stitched = set()
     lengths = {}
+    by_domain = {}
     for chain, domain in plan.items():
         source = netlist.port_net.get(f"scan_in[{chain}]")
         if source is None:
             check.fail(f"chain {chain}: scan_in[{chain}] drives nothing")
             continue
-        members = []
+        steps = []
         net = source
         ended = False
-        for _ in range(len(flops) + 8):
+        for _ in range(len(flops) + 64):
             loads = [load for load in netlist.scan_loads(net) if load != ("port", f"scan_in[{chain}]")]
-            steps = [load for load in loads if load[0] in ("flop", "block")]
-            if not steps:
+            following = [load for load in loads if load[0] in ("flop", "block", "latch")]
+            if not following:
                 ended = ("port", f"scan_out[{chain}]") in loads
                 break
-            if len(steps) > 1:
-                check.fail(f"chain {chain} forks after {len(members)} registers")
+            if len(following) > 1:
+                check.fail(f"chain {chain} forks after {len(steps)} elements")
                 break
-            kind, target = steps[0]
+            kind, target = following[0]
             if kind == "block":
                 inst, pin = target
+                steps.append((kind, f"{inst}/{pin}"))
                 net = netlist.net_of.get((inst, pin.replace("scan_in", "scan_out")))
-                members.append(f"{inst}/{pin}")
-                if net is None:
-                    break
-                continue
-            members.append(target)
-            net = netlist.net_of.get((target, "Q"))
+            elif kind == "latch":
+                steps.append((kind, target))
+                net = netlist.net_of.get((target, LOCKUP_PINS[2]))
+            else:
+                steps.append((kind, target))
+                net = netlist.net_of.get((target, "Q"))
             if net is None:
                 break
         if not ended:
             check.fail(f"chain {chain} does not reach scan_out[{chain}]")
+        members = [name for kind, name in steps if kind == "flop"]
         if isinstance(domain, tuple):
-            wanted = f"{domain[0]}/scan_in[{domain[1]}]"
-            if members != [wanted]:
-                check.fail(f"chain {chain} should pass only through {wanted}, found {members[:3]}")
-            continue
-        lengths.setdefault(domain, []).append(len(members))
+            partition, inner, domain = domain
+            wanted = f"{partition}/scan_in[{inner}]"
+            if not steps or steps[0] != ("block", wanted):
+                check.fail(f"chain {chain} should start through {wanted}, found {steps[:2]}")
+                continue
+            if members and (len(steps) < 2 or steps[1][0] != "latch"):
+                check.fail(f"chain {chain} has no lockup latch between {partition} and the top's registers")
+            if [kind for kind, _ in steps[1:]].count("block") or [kind for kind, _ in steps].count("latch") > 1:
+                check.fail(f"chain {chain} passes more than one partition or lockup latch")
+            if inner_lengths is None or inner not in inner_lengths:
+                check.fail(f"chain {chain}: no length for {partition}'s chain {inner}")
+                continue
+            length = inner_lengths[inner] + len(members)
+        else:
+            if any(kind != "flop" for kind, _ in steps):
+                check.fail(f"chain {chain} on {domain} passes a partition or latch")
+            length = len(members)
+        lengths[chain] = length
+        by_domain.setdefault(domain, []).append(length)
         for inst in members:
             if inst in stitched:
                 check.fail(f"register {inst} sits in two chains")
@@ -436,13 +461,14 @@ def check_chains(check, design, cells, plan, first_stages):
     missing = flops - stitched
     if missing:
         check.fail(f"{len(missing)} scan registers are in no chain, such as {sorted(missing)[0]}")
-    for domain, counts in lengths.items():
+    for domain, counts in by_domain.items():
         check.note(f"chains on {domain}: {counts} registers")
         if counts and max(counts) - min(counts) > 1:
             check.fail(f"chains on {domain} are unbalanced: {counts}")
+    return lengths
 
 
-def run_checks(level, settings, placed, floorplan, cells, limits):
+def run_checks(level, settings, placed, floorplan, cells, limits, inner_lengths=None):
     check = Check()
     target = TARGETS[level]
     top_layer = limits["routing"]["top_layer"]
@@ -474,7 +500,7 @@ def run_checks(level, settings, placed, floorplan, cells, limits):
         check_channels(check, boxes, 40.0)
 
     check_layers(check, settings, placed, top_layer)
-    check_chains(check, placed, cells, target["chains"], settings["scan_first_stages"].split())
+    check_chains(check, placed, cells, target["chains"], settings["scan_first_stages"].split(), inner_lengths)
     return check
 
 
@@ -519,6 +545,18 @@ def planted_faults(level, placed, settings, cells):
             break
     faults.append(("chain cut", broken, settings))
 
+    latches = sorted(name for name, component in placed["components"].items()
+                     if component["master"].startswith(LOCKUP_PINS[0]))
+    if latches:
+        bypassed = copy.deepcopy(placed)
+        netlist = Netlist(bypassed, cells)
+        data = netlist.net_of[(latches[0], LOCKUP_PINS[1])]
+        output = netlist.net_of[(latches[0], LOCKUP_PINS[2])]
+        bypassed["nets"][data] = [member for member in bypassed["nets"][data] if member[0] != latches[0]]
+        bypassed["nets"][data] += [member for member in bypassed["nets"][output] if member[0] != latches[0]]
+        bypassed["nets"][output] = [member for member in bypassed["nets"][output] if member[0] == latches[0]]
+        faults.append(("lockup latch bypassed", bypassed, settings))
+
     raised = dict(settings)
     raised["signal_layers"] = "Metal2-TopMetal2" if level == "prd_ant" else "Metal2-TopMetal1"
     faults.append(("routing layers past the top layer", placed, raised))
@@ -540,7 +578,21 @@ def main():
     floorplan_path = os.path.join(os.path.dirname(arguments.placed), "1_floorplan.def")
     floorplan = read_def(floorplan_path) if os.path.exists(floorplan_path) else None
 
-    check = run_checks(arguments.level, settings, placed, floorplan, cells, limits)
+    # A top's chains through the partition count the partition's own chains,
+    # walked in the partition's placed DEF beside the top's build folder.
+    inner_lengths = None
+    if any(isinstance(domain, tuple) for domain in TARGETS[arguments.level]["chains"].values()):
+        partition_def = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(arguments.placed))), "prd_ant", "2_place.def")
+        if os.path.exists(partition_def):
+            partition_check = Check()
+            inner_lengths = check_chains(partition_check, read_def(partition_def), read_lef_cells(lef_files("prd_ant")),
+                                         TARGETS["prd_ant"]["chains"], read_settings("prd_ant")["scan_first_stages"].split())
+            for line in partition_check.failures:
+                print(f"FAIL: partition {line}")
+            if partition_check.failures:
+                inner_lengths = None
+
+    check = run_checks(arguments.level, settings, placed, floorplan, cells, limits, inner_lengths)
     for line in check.notes:
         print(f"note: {line}")
     for line in check.failures:
@@ -555,7 +607,7 @@ def main():
         print("selftest: the clean design fails already")
         missed += 1
     for name, design, fault_settings in planted_faults(arguments.level, placed, settings, cells):
-        caught = run_checks(arguments.level, fault_settings, design, floorplan, cells, limits).failures
+        caught = run_checks(arguments.level, fault_settings, design, floorplan, cells, limits, inner_lengths).failures
         print(f"selftest: {name}: {'caught, ' + caught[0] if caught else 'MISSED'}")
         missed += not caught
     print(f"check_floorplan {arguments.level} selftest: {'FAIL' if missed else 'PASS'}")

@@ -13,7 +13,11 @@ CUT_REGISTER = 1000
 
 
 def stitched_chains(level):
-    """Chain lengths in registers, in scan port order, as the flow's stitch reported them."""
+    """Chain lengths in registers, in scan port order, as the flow's stitch reported them.
+
+    A chain through a partition holds the partition's chain and then the top's
+    own registers behind it. A lockup latch between them adds no shift cycle.
+    """
     log = Path(f"build/{level}/logs/2_place.log")
     netlist = Path(f"build/{level}/5_final.v")
     if not log.exists() or not netlist.exists():
@@ -24,19 +28,20 @@ def stitched_chains(level):
     through = {}
     for line in log.read_text().splitlines():
         stitched = re.match(r"scan: chain (\d+) on (\w+), (\d+) registers$", line)
-        passed = re.match(r"scan: chain (\d+) through (\w+)$", line)
+        passed = re.match(r"scan: chain (\d+) through (\w+)(?: and (\d+) registers on \w+)?$", line)
         if stitched:
             lengths[int(stitched.group(1))] = int(stitched.group(3))
         elif passed:
             instance = passed.group(2)
-            through.setdefault(instance, []).append(int(passed.group(1)))
+            own = int(passed.group(3) or 0)
+            through.setdefault(instance, []).append((int(passed.group(1)), own))
     if through:
         partition = stitched_chains("prd_ant")
         for chains in through.values():
             if len(chains) != len(partition):
                 raise CannotRun(f"{log}: {len(chains)} chains through a partition of {len(partition)}")
-            for inner, chain in enumerate(chains):
-                lengths[chain] = partition[inner]
+            for inner, (chain, own) in enumerate(sorted(chains)):
+                lengths[chain] = partition[inner] + own
     if not lengths or sorted(lengths) != list(range(len(lengths))):
         raise CannotRun(f"{log}: chains {sorted(lengths)} are not numbered from 0 without gaps")
     return [lengths[chain] for chain in range(len(lengths))]
