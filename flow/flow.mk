@@ -1,6 +1,6 @@
 # Layout flow targets for both levels
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 LEVELS := prd_ant prd_top
 
 # Each level synthesizes the RTL files of its own design description, so a

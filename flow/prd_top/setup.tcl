@@ -57,6 +57,7 @@ set cts_max_skew 0.15
 set hold_margin 0.10
 
 # routing
+set routed_setup_margin 0.3
 set signal_layers Metal2-TopMetal2
 set clock_layers Metal2-TopMetal2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
