@@ -401,6 +401,13 @@ that a partition output drives (817 diodes), and then repairs the remaining
 antenna faults with a 30% margin on the ratio. Fill cells follow before the
 detailed route, plain fill only, since IHP's decap cells break rule M1.b.
 
+Sign-off reads the slow corner's wires with 1.12 times the capacitance of the
+nominal extraction rules, which the flow's extraction uses as they are. On
+the top this cost the longest paths up to 0.36 ns between the flow's report
+and sign-off. The top's final stage therefore repairs timing once more on its
+extracted routes, aiming 0.3 ns beyond zero, and routes the changed nets
+again (r19). The partition keeps 0.4 ns of setup slack without it.
+
 Stages
 ------
 
@@ -426,7 +433,7 @@ Stages
      - global route, repair, antennas, fill, detailed route
      - ``build/LEVEL/4_route.odb``
    * - ``final-LEVEL``
-     - extraction, netlist, reports
+     - timing ECO on the extracted routes (top), extraction, netlist, reports
      - ``build/LEVEL/5_final.odb``, ``5_final.v``
    * - ``gds-LEVEL``
      - GDS with the cells' and macros' layouts
@@ -435,11 +442,14 @@ Stages
      - the partition's LEF and Liberty views
      - ``build/prd_ant/abstract/``
    * - ``eco-LEVEL``
-     - timing ECO on the routed database
+     - a further timing ECO on sign-off's parasitics, outside the default flow
      - ``build/LEVEL/6_eco.odb``
    * - ``check-floorplan``
      - floorplan and scan targets, with a planted-fault self-test
      - report only
+
+The layout tool runs with 8 threads (``FLOW_THREADS``). At a fixed thread
+count a stage repeats exactly, so a clean build gives the signed-off layout.
 
 Every stage also writes a DEF beside its database and a timing report under
 ``build/LEVEL/reports/``. Each stage depends on a stamp of the sha256 of its
