@@ -107,6 +107,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB accesses are word aligned, and no register has a field above bit 25"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied off) where a scan chain passes from a partition to the top's registers, so that shift keeps hold across the two clock trees"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
