@@ -401,6 +401,118 @@ that a partition output drives (817 diodes), and then repairs the remaining
 antenna faults with a 30% margin on the ratio. Fill cells follow before the
 detailed route, plain fill only, since IHP's decap cells break rule M1.b.
 
+Metal fill
+----------
+
+The top goes to chip integration as a hard block, and the partition is a hard
+macro inside it, so no fill from a later level reaches into either. Each level
+therefore draws the kit's fill into its own GDS top cell, after the routed DEF
+has been streamed (``5_unfilled.gds``), and the top merges a partition GDS
+that already carries its fill. ``flow/lib/fill.py`` does this in KLayout on
+the kit's filler datatype (22) of every metal and of Activ. Nothing is added
+to the database, so sign-off's comparison of GDS and database sees only
+extra shapes in the top cell.
+
+Fill on each metal goes into the room left after the drawn metal and the
+pins are grown by a clearance. Metal1 to Metal5 and Activ take whole
+rectangles only, placed with KLayout's ``Cell.fill_region`` in passes of
+falling size. The first pass places the largest rectangle wherever it fits
+whole, and each later pass fills what the earlier ones left with the next
+size. Every rectangle is placed with a footprint that is half the gap larger
+on each side, so rectangles of the same pass and of different passes keep
+the gap between them. Each pass may shift its pattern per room polygon,
+which helps in the narrow channels between wires. The passes run on the
+5 nm manufacturing grid.
+
+We first clipped 5 um squares to the room instead. That gave more density,
+but a square clipped at a wire corner becomes a staircase, and the kit's
+deck measures its width and notches corner to corner, so the fill width and
+spacing rules failed (see the run record on metal fill). Whole 5 um squares
+alone leave too little fill on Metal2 and Metal3, because most of the room
+there is in channels narrower than 5 um. The smaller rectangles, in both
+orientations, recover most of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rectangle sides (um)
+     - clearance to metal (um)
+     - gap (um)
+     - over the SRAMs
+   * - Metal1
+     - 5.0, 2.5, 1.5, 1.0
+     - 1.0
+     - 0.42
+     - no
+   * - Metal2, Metal3
+     - 5.0, 2.5, 1.5, 1.0
+     - 0.42
+     - 0.42
+     - no
+   * - Metal4
+     - 5.0, 2.5, 1.5, 1.0
+     - 0.6
+     - 0.6
+     - no
+   * - Metal5
+     - 3.0, 2.0, 1.0
+     - 0.8
+     - 1.0
+     - yes
+   * - TopMetal1, TopMetal2
+     - 10.0, at least 5.0 wide
+     - 3.1
+     - 3.1
+     - yes
+   * - Activ
+     - 3.4, 2.0, 1.2
+     - 1.1 outside every cell
+     - 1.6
+     - no
+
+A layer with sides 5.0, 2.5, 1.5 and 1.0 runs one pass for each pair of
+sides, largest area first (5.0 by 5.0, then 5.0 by 2.5 and 2.5 by 5.0, and
+so on down to 1.0 by 1.0). The fill rules of the kit allow 1.0 um to 5.0 um
+per piece and 0.42 um between pieces on Metal1 to Metal5, and 5.0 um to
+10.0 um and 3.0 um on the TopMetal layers.
+
+The SRAMs block Metal1 to Metal4, so those layers get no fill over them.
+The TopMetal rooms are wide and regular, so they are still cut into pieces
+fitted to each room polygon, with the parts narrower than 5 um dropped. No
+TopMetal fill rule has failed with that cut. TopMetal pieces keep 3.1 um
+rather than the rule's 3.0 um, because pieces cut to exactly 3.0 um gave
+markers at corners that fall off the grid. Activ fill stays 1.1 um outside
+every cell and macro outline, which keeps it clear of the cells' own Activ,
+poly and wells.
+
+Two cases need care. At the top, the partitions' outlines are left empty on
+every layer, since each partition brings its own fill. The partition has no
+TopMetal2 of its own but must still meet the TopMetal2 density rule, and the
+top's TopMetal2 straps cross it. The partition therefore reads the straps
+from the top's floorplan DEF, maps them into its own view for each of the
+four placements (N, FN, FS and S), and keeps its TopMetal2 fill out of the
+union of those bands. One partition GDS then serves all four copies, but it
+has to be streamed again whenever the top's grid changes, so the partition's
+GDS depends on the top's floorplan in ``flow/flow.mk``.
+
+Note that the top's router may use TopMetal2 over a partition, since the
+partition's abstract obstructs only Metal1 to TopMetal1. No such wire is
+routed today. If one appears, it will meet the partition's TopMetal2 fill,
+and the top's DRC will report it.
+
+Fill adds capacitance that extraction of the database does not see, because
+the fill lives only in the GDS. ``make fill-timing`` measures what it costs.
+``fill.py`` lists every metal fill piece in ``build/LEVEL/5_fill.txt``, and
+``flow/lib/fill_timing.tcl`` extracts the final database twice, once as it is
+and once with all fill pieces added as the wires of one grounded net. It then
+times both at each mode and corner, with the same corner scaling as the final
+parasitics. Grounded fill is an upper bound. Real fill floats, and a wire
+couples to ground through a floating piece in series with the piece's own
+capacitance, so the true cost lies between zero and the figure reported.
+Note that the partition's Liberty views, which the top times, are written
+from parasitics without fill.
+
 Stages
 ------
 

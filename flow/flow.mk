@@ -96,7 +96,9 @@ $(eval $(call layout_stage,prd_top,6_eco,flow/prd_top/eco.tcl,build/prd_top/5_fi
 
 # GDS
 # KLayout streams each level's final DEF with the kit's cell and SRAM
-# layouts, and the top with the partition's own GDS.
+# layouts, and the top with the partition's own GDS. Fill then goes into the
+# level's top cell. The partition keeps its TopMetal2 fill clear of the top's
+# straps, so it reads them from the top's floorplan.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -106,21 +108,43 @@ TOP_GDS_LEFS := $(CELL_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 TOP_GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
   build/prd_ant/5_final.gds
 
-build/prd_ant/stamps/gds: build/prd_ant/5_final.odb flow/lib/gds.py FORCE
+build/prd_ant/stamps/gds: build/prd_ant/5_final.odb build/prd_top/1_floorplan.odb flow/lib/gds.py flow/lib/fill.py FORCE
 	$(update_stamp)
 
 build/prd_ant/5_final.gds: build/prd_ant/stamps/gds
-	klayout -zz -rd routed=build/prd_ant/5_final.def -rd out=$@ -rd lefs="$(ANT_GDS_LEFS)" \
+	klayout -zz -rd routed=build/prd_ant/5_final.def -rd out=build/prd_ant/5_unfilled.gds -rd lefs="$(ANT_GDS_LEFS)" \
 	  -rd layouts="$(ANT_GDS_LAYOUTS)" -r flow/lib/gds.py > build/prd_ant/logs/gds.log 2>&1 || \
 	  (tail -20 build/prd_ant/logs/gds.log; false)
+	klayout -zz -rd gds=build/prd_ant/5_unfilled.gds -rd out=$@ -rd parent=build/prd_top/1_floorplan.def \
+	  -rd boxes=build/prd_ant/5_fill.txt -r flow/lib/fill.py > build/prd_ant/logs/fill.log 2>&1 || (tail -20 build/prd_ant/logs/fill.log; false)
 
-build/prd_top/stamps/gds: build/prd_top/5_final.odb build/prd_ant/5_final.gds flow/lib/gds.py FORCE
+build/prd_top/stamps/gds: build/prd_top/5_final.odb build/prd_ant/5_final.gds flow/lib/gds.py flow/lib/fill.py FORCE
 	$(update_stamp)
 
 build/prd_top/5_final.gds: build/prd_top/stamps/gds
-	klayout -zz -rd routed=build/prd_top/5_final.def -rd out=$@ -rd lefs="$(TOP_GDS_LEFS)" \
+	klayout -zz -rd routed=build/prd_top/5_final.def -rd out=build/prd_top/5_unfilled.gds -rd lefs="$(TOP_GDS_LEFS)" \
 	  -rd layouts="$(TOP_GDS_LAYOUTS)" -r flow/lib/gds.py > build/prd_top/logs/gds.log 2>&1 || \
 	  (tail -20 build/prd_top/logs/gds.log; false)
+	klayout -zz -rd gds=build/prd_top/5_unfilled.gds -rd out=$@ -rd blocks=prd_ant \
+	  -rd boxes=build/prd_top/5_fill.txt -r flow/lib/fill.py > build/prd_top/logs/fill.log 2>&1 || (tail -20 build/prd_top/logs/fill.log; false)
+
+# timing with fill
+# One session extracts each level without and with its fill, then one
+# session a mode and corner times both, as sign-off does.
+build/%/fill_timing/summary.txt: build/%/5_final.gds flow/lib/fill_timing.tcl
+	@mkdir -p build/$*/fill_timing
+	FLOW_LEVEL=$* $(LAYOUT) -log build/$*/logs/fill_extract.log flow/lib/fill_timing.tcl > /dev/null || \
+	  (tail -20 build/$*/logs/fill_extract.log; false)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLOW_LEVEL=$* FILL_MODE=$$mode FILL_CORNER=$$corner \
+	      $(LAYOUT) -log build/$*/logs/fill_$${mode}_$$corner.log flow/lib/fill_timing.tcl > /dev/null || \
+	      { tail -20 build/$*/logs/fill_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	grep -h "^fill_timing:" build/$*/logs/fill_extract.log build/$*/logs/fill_func_*.log build/$*/logs/fill_shift_*.log > $@.new
+	test $$(grep -c " setup " $@.new) -eq 8
+	mv $@.new $@
 
 # pictures
 doc/img/%_place.png: build/%/2_place.odb flow/lib/picture.tcl
@@ -129,7 +153,7 @@ doc/img/%_place.png: build/%/2_place.odb flow/lib/picture.tcl
 	  openroad -exit -no_splash -no_init flow/lib/picture.tcl > build/$*/logs/picture.log 2>&1
 
 # named targets
-.PHONY: flow FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) final-$(level) gds-$(level) eco-$(level)) abstract-prd_ant pictures check-floorplan
+.PHONY: flow FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) final-$(level) gds-$(level) eco-$(level)) abstract-prd_ant pictures check-floorplan fill-timing
 FORCE:
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
@@ -141,6 +165,7 @@ $(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/5_final.odb))
 $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/5_final.gds))
 $(foreach level,$(LEVELS),$(eval eco-$(level): build/$(level)/6_eco.odb))
 abstract-prd_ant: $(ANT_ABSTRACT)
+fill-timing: build/prd_ant/fill_timing/summary.txt build/prd_top/fill_timing/summary.txt
 pictures: doc/img/prd_ant_place.png doc/img/prd_top_place.png
 
 check-floorplan: build/prd_ant/2_place.odb build/prd_top/2_place.odb

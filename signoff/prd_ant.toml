@@ -59,3 +59,6 @@ reason = "the layout flow swaps flops for scan flops and stitches the chains aft
 # the report queue is outside the partition, but the top's bench runs it
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[decks]
+density = true

@@ -137,3 +137,6 @@ scheme = "qualified"
 from = ["u_apb.clk_error", "u_apb.clk_read_data"]
 to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
 reason = "held in the clk domain while the synchronized acknowledge is high"
+
+[decks]
+density = true
