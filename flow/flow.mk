@@ -152,6 +152,11 @@ doc/img/%_place.png: build/%/2_place.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$* PICTURE_STAGE=2_place PICTURE_FILE=$@ \
 	  openroad -exit -no_splash -no_init flow/lib/picture.tcl > build/$*/logs/picture.log 2>&1
 
+doc/img/%_routed.png: build/%/5_final.odb flow/lib/picture.tcl
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$* PICTURE_STAGE=5_final PICTURE_FILE=$@ \
+	  openroad -exit -no_splash -no_init flow/lib/picture.tcl > build/$*/logs/picture_routed.log 2>&1
+
 # named targets
 .PHONY: flow FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) final-$(level) gds-$(level) eco-$(level)) abstract-prd_ant pictures check-floorplan fill-timing
 FORCE:
@@ -166,7 +171,7 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/5_final.gds))
 $(foreach level,$(LEVELS),$(eval eco-$(level): build/$(level)/6_eco.odb))
 abstract-prd_ant: $(ANT_ABSTRACT)
 fill-timing: build/prd_ant/fill_timing/summary.txt build/prd_top/fill_timing/summary.txt
-pictures: doc/img/prd_ant_place.png doc/img/prd_top_place.png
+pictures: doc/img/prd_ant_place.png doc/img/prd_top_place.png doc/img/prd_ant_routed.png doc/img/prd_top_routed.png
 
 check-floorplan: build/prd_ant/2_place.odb build/prd_top/2_place.odb
 	python3 scripts/check_floorplan.py --selftest prd_ant build/prd_ant/2_place.def

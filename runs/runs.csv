@@ -16,3 +16,7 @@ r12,2026-12-22,prd_ant,signoff,0.496,0.000,0.087,0,0,1389839,whole sign-off on t
 r13,2026-12-22,prd_top,signoff,0.222,0.000,0.082,0,0,6900691,whole sign-off on the frozen RTL: 29 checks pass; rtl fails on 52 registers fed by the boxed partitions (listed as a fault of the command)
 r15,2026-12-22,prd_top,signoff-timing,0.359,0.000,0.080,0,0,6900691,partition views from each corner's extracted parasitics; top laid out again; sign-off timing subset and flat timing pass
 r18,2026-12-22,prd_top,rtl,,,,,,6900691,rtl check read again: the combiner's unpacked arrays are numbered in opposite orders by the two readings; the tool reason was wrong
+r14,2026-12-22,both,fill,,,,,0,,metal fill from whole rectangles in each level's GDS: partition DRC (density included) and LVS pass; grounded fill bound takes 0.20 ns of setup at the partition and 0.23 ns at the top
+r16,2026-12-22,prd_top,signoff-timing,0.139,0.000,0.062,,,6900691,clk trunk from the channel root to the four partition pins and the spine; deepest arrival 0.175 ns earlier
+r17,2026-12-22,prd_top,place,,,,,,6900691,top clk chains balanced with the partitions' through 16 lockup latches: 19 chains of 1519 to 1520 registers (2651 before)
+r19,2026-12-22,prd_top,signoff-timing,0.132,0.000,0.132,,,6900691,timing ECO on the extracted routes with 0.3 ns margin: setup 0.052 to 0.132 ns and hold 0.070 to 0.132 ns
