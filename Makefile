@@ -64,6 +64,11 @@ signoff: flow
 	$(SIGNOFF) run signoff/prd_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks trace check-floorplan
 
+# pin table of the integration notes, from the top's final DEF
+.PHONY: pin-table
+pin-table: build/prd_top/5_final.odb
+	$(PYTHON) scripts/pin_table.py build/prd_top/5_final.def --out doc/generated/prd_top_pins.rst
+
 # hand-off views for chip integration
 HANDOFF_LEVELS := prd_ant prd_top
 HANDOFF_MODES := func shift

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Pin table of a level for the integration notes, read from its final DEF."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+PIN_RE = re.compile(
+    r"^\s*- (?P<name>\S+) \+ NET \S+ \+ DIRECTION (?P<dir>\w+) \+ USE (?P<use>\w+)\s*"
+    r"\+ PORT\s*\+ LAYER (?P<layer>\S+) \( (?P<x0>-?\d+) (?P<y0>-?\d+) \) \( (?P<x1>-?\d+) (?P<y1>-?\d+) \)\s*"
+    r"\+ (?:PLACED|FIXED) \( (?P<x>-?\d+) (?P<y>-?\d+) \) (?P<orient>\S+) ;",
+    re.M,
+)
+EDGE_ORDER = ["west", "east", "south", "north"]
+DIRECTION = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    width = (int(die.group(3)) - int(die.group(1))) / units
+    height = (int(die.group(4)) - int(die.group(2))) / units
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    pins = []
+    for match in PIN_RE.finditer(section):
+        if match["use"] != "SIGNAL":
+            continue
+        x = (int(match["x"]) + (int(match["x0"]) + int(match["x1"])) / 2) / units
+        y = (int(match["y"]) + (int(match["y0"]) + int(match["y1"])) / 2) / units
+        if x < 1.0:
+            edge, position = "west", y
+        elif x > width - 1.0:
+            edge, position = "east", y
+        elif y < 1.0:
+            edge, position = "south", x
+        elif y > height - 1.0:
+            edge, position = "north", x
+        else:
+            raise SystemExit(f"pin {match['name']} at ({x}, {y}) is on no edge")
+        pins.append(dict(name=match["name"], direction=DIRECTION[match["dir"]],
+                         layer=match["layer"], edge=edge, position=position))
+    declared = int(re.search(r"\nPINS (\d+) ;", text).group(1))
+    supplies = len(re.findall(r"\+ USE (?:POWER|GROUND)", section))
+    if len(pins) + supplies != declared:
+        raise SystemExit(f"read {len(pins)} signal and {supplies} supply pins of {declared} in {path}")
+    return pins
+
+
+def split_name(name):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def layer_text(pins):
+    counts = defaultdict(int)
+    for pin in pins:
+        counts[pin["layer"]] += 1
+    if len(counts) == 1:
+        return next(iter(counts))
+    return ", ".join(f"{layer} ({count})" for layer, count in sorted(counts.items()))
+
+
+def span_text(positions):
+    low, high = min(positions), max(positions)
+    if len(positions) == 1 or low == high:
+        return f"{low:.2f}"
+    if len(positions) == 2:
+        return f"{low:.2f}, {high:.2f}"
+    return f"{low:.2f} to {high:.2f}"
+
+
+def rows_of(pins, gap):
+    buses = defaultdict(list)
+    for pin in pins:
+        base, bit = split_name(pin["name"])
+        buses[(base, bit is not None)].append((bit, pin))
+    rows = []
+    singles = defaultdict(list)
+    for (base, is_bus), members in buses.items():
+        if is_bus and len(members) > 1:
+            bits = [bit for bit, _ in members]
+            group = [pin for _, pin in members]
+            edges = {pin["edge"] for pin in group}
+            directions = {pin["direction"] for pin in group}
+            if len(edges) != 1 or len(directions) != 1:
+                raise SystemExit(f"bus {base} spans edges {edges} or directions {directions}")
+            rows.append(dict(names=[f"``{base}[{max(bits)}:{min(bits)}]``"], directions=[group[0]["direction"]],
+                             edge=group[0]["edge"], layer=layer_text(group),
+                             positions=[pin["position"] for pin in group]))
+        else:
+            for _, pin in members:
+                singles[pin["edge"]].append(pin)
+
+    # neighbouring single pins of one edge share a row
+    for edge, group in singles.items():
+        group.sort(key=lambda pin: pin["position"])
+        run = [group[0]]
+        for pin in group[1:]:
+            if pin["position"] - run[-1]["position"] <= gap:
+                run.append(pin)
+            else:
+                rows.append(single_row(run))
+                run = [pin]
+        rows.append(single_row(run))
+    rows.sort(key=lambda row: (EDGE_ORDER.index(row["edge"]), min(row["positions"])))
+    return rows
+
+
+def single_row(run):
+    directions = [pin["direction"] for pin in run]
+    layers = [pin["layer"] for pin in run]
+    return dict(names=[f"``{pin['name']}``" for pin in run],
+                directions=directions if len(set(directions)) > 1 else directions[:1],
+                edge=run[0]["edge"], layer=", ".join(layers if len(set(layers)) > 1 else layers[:1]),
+                positions=[pin["position"] for pin in run])
+
+
+def write_table(pins, rows, source, out):
+    counts = {edge: sum(1 for pin in pins if pin["edge"] == edge) for edge in EDGE_ORDER}
+    out.write(f".. Generated by scripts/pin_table.py from {source} (make pin-table). Do not edit.\n\n")
+    out.write(".. list-table::\n   :header-rows: 1\n   :widths: 26 10 10 20 18\n\n")
+    out.write("   * - pins\n     - direction\n     - edge\n     - layer\n     - position (um)\n")
+    for row in rows:
+        out.write(f"   * - {', '.join(row['names'])}\n")
+        out.write(f"     - {', '.join(row['directions'])}\n")
+        out.write(f"     - {row['edge']}\n")
+        out.write(f"     - {row['layer']}\n")
+        out.write(f"     - {span_text(row['positions'])}\n")
+    out.write(f"\nThat makes {counts['west']} pins on the west edge, {counts['east']} on the east, "
+              f"{counts['south']} on the south and {counts['north']} on the north.\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--gap", type=float, default=10.0, help="largest gap in um between singles of one row")
+    parser.add_argument("--out")
+    args = parser.parse_args()
+    pins = read_def(args.def_file)
+    rows = rows_of(pins, args.gap)
+    if args.out:
+        with open(args.out, "w") as out:
+            write_table(pins, rows, args.def_file, out)
+    else:
+        write_table(pins, rows, args.def_file, sys.stdout)
+
+
+if __name__ == "__main__":
+    main()
