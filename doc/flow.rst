@@ -87,6 +87,12 @@ less the macros, their keep-outs and the blocked share of the channels.
      - 1,159,984 um2
      - 63.8%
 
+The table is the derivation of the outline, from the synthesis before the
+last RTL change. The final top synthesis (balance table of review finding S3)
+has 32,078 cells, whose standard cells fill 65.4% of the top's rows at the
+floorplan and 70.0% once placed (r21, ``scripts/check_floorplan.py``). The
+outline was kept.
+
 The cell areas leave out the macros (six banks of 79,720 um2 in the
 partition, the 96,267 um2 FIFO in the top) and the four partitions, which the
 top synthesizes as black boxes. The scan swap adds 14.5 um2 to every
@@ -406,7 +412,7 @@ nominal extraction rules, which the flow's extraction uses as they are. On
 the top this cost the longest paths up to 0.36 ns between the flow's report
 and sign-off. The top's final stage therefore repairs timing once more on its
 extracted routes, aiming 0.3 ns beyond zero, and routes the changed nets
-again (r19). The partition keeps 0.4 ns of setup slack without it.
+again (r19). The partition keeps 0.476 ns of setup slack without it (r20).
 
 Metal fill
 ----------
