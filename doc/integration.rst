@@ -9,9 +9,9 @@ and no copy needs another to run. Inside, four copies of the antenna
 partition ``prd_ant`` sit in the quadrants and the top's own logic in a spine
 across the middle. The description of the layout flow shows the floorplan.
 
-Figures of the layout come from the top's run r13 and the partition's run
-r12, which the run table lists. They will move with later runs, and each one
-names its run so that it can be updated.
+Figures of the layout come from the top's run r21 and the partition's run
+r20, which the run table lists. Both are release sign-off runs of the final
+layouts. Each figure names its run so that it can be updated.
 
 Outline and placement
 ---------------------
@@ -36,145 +36,16 @@ Pins
 
 Every signal pin is a 0.2 x 0.72 um rectangle on the block's edge, 0.72 um deep.
 Positions are pin centres in um from the lower-left corner, along x on the
-south and north edges and along y on the west and east edges (r13, final DEF).
+south and north edges and along y on the west and east edges (r21, final DEF).
 The data buses (``smpK_data``, ``rpt_data``, ``apb_paddr``, ``apb_pwdata``
 and ``apb_prdata``) are in bit order, one track apart, with the most
 significant bit nearest the origin. The carrier tags, the scan ports and the
 single pins are placed without order, and some buses share their span with
 another on a different layer.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 10 10 20 18
+.. include:: generated/prd_top_pins.rst
 
-   * - pins
-     - direction
-     - edge
-     - layer
-     - position (um)
-   * - ``smp2_data[31:0]``
-     - in
-     - west
-     - Metal3
-     - 867.30 to 880.32
-   * - ``smp3_data[31:0]``
-     - in
-     - west
-     - Metal5
-     - 880.32 to 893.34
-   * - ``smp3_valid``, ``smp3_ready``
-     - in, out
-     - west
-     - Metal3
-     - 892.50, 894.60
-   * - ``smp3_carrier[3:0]``, ``smp3_frame``
-     - in
-     - west
-     - Metal3, Metal5 (``smp3_frame``)
-     - 903.84 to 906.78
-   * - ``smp2_carrier[3:0]``
-     - in
-     - west
-     - Metal3, Metal5 (bit 2)
-     - 906.78 to 913.08
-   * - ``smp2_ready``, ``smp2_frame``, ``frame_strobe``, ``smp2_valid``
-     - out, in, in, in
-     - west
-     - Metal3
-     - 908.04 to 916.02
-   * - ``smp0_valid``, ``smp0_frame``, ``smp0_ready``
-     - in, in, out
-     - west
-     - Metal3
-     - 1122.24 to 1131.06
-   * - ``smp0_carrier[3:0]``
-     - in
-     - west
-     - Metal3
-     - 1140.72 to 1150.38
-   * - ``smp1_frame``, ``smp1_carrier[3:0]``
-     - in
-     - west
-     - Metal3
-     - 1158.36 to 1173.06
-   * - ``smp1_ready``, ``smp1_valid``
-     - out, in
-     - west
-     - Metal3
-     - 1187.76, 1189.02
-   * - ``smp0_data[31:0]``
-     - in
-     - west
-     - Metal3
-     - 1190.28 to 1203.30
-   * - ``smp1_data[31:0]``
-     - in
-     - west
-     - Metal5
-     - 1197.00 to 1210.02
-   * - ``rpt_data[31:0]``
-     - out
-     - east
-     - Metal3
-     - 1001.28 to 1014.30
-   * - ``rpt_ready``, ``rpt_valid``
-     - in, out
-     - east
-     - Metal3
-     - 1049.16, 1051.68
-   * - ``apb_paddr[11:0]``
-     - in
-     - south
-     - Metal4
-     - 1651.20 to 1656.48
-   * - ``apb_pwdata[31:0]``
-     - in
-     - south
-     - Metal2
-     - 1651.20 to 1666.08
-   * - ``pclk``, ``apb_pwrite``
-     - in
-     - south
-     - Metal4
-     - 1656.96, 1661.76
-   * - ``apb_prdata[31:0]``
-     - out
-     - south
-     - Metal4
-     - 1663.20 to 1678.08
-   * - ``apb_penable``, ``rst_n``, ``presetn``, ``apb_psel``
-     - in
-     - south
-     - Metal2
-     - 1669.92 to 1674.24
-   * - ``clk``
-     - in
-     - south
-     - Metal2
-     - 1685.76
-   * - ``apb_pready``, ``apb_pslverr``
-     - out
-     - south
-     - Metal4, Metal2
-     - 1686.24
-   * - ``scan_in[19:0]``
-     - in
-     - north
-     - Metal2 (12), Metal4 (8)
-     - 1651.20 to 1686.24
-   * - ``scan_out[19:0]``
-     - out
-     - north
-     - Metal2 (12), Metal4 (8)
-     - 1653.12 to 1684.32
-   * - ``scan_en``, ``test_mode``
-     - in
-     - north
-     - Metal2
-     - 1655.04, 1672.80
-
-That makes 157 pins on the west edge, 34 on the east, 85 on the south and 42
-on the north. The south and north pins sit in the 35 um at the mouth of the
+The south and north pins sit in the 35 um at the mouth of the
 block's own channels, so the chip must bring the APB, clock, reset and test
 wires to the middle of those edges.
 
@@ -215,14 +86,15 @@ own grid. That split uses the whole 3%, so the budget of the specification
 leaves nothing for the chip's wiring up to the straps.
 
 The measured drops are far below their shares. On the testbench's workload at
-the typical corner, the partition drops 0.095% (r12) and the top 0.118% with
-the partitions' power included (r13), 0.21% together. That leaves 2.79% of the
-3%, about 33 mV of the typical 1.2 V, which we offer to the chip.
+the typical corner, the partition drops 0.090% (r20) and the top 0.075% (r21),
+0.17% together. The block draws 114.3 mW (r21), which counts each partition
+with the 22.51 mW of its own run. That leaves about 2.8% of the 3%, about
+34 mV of the typical 1.2 V, which we offer to the chip.
 
 Both figures hold the supply straps of their level at the supply over their
 whole length, since sign-off feeds a block at its pins on their top layer. Fed at its ends
-only, a strap adds its own drop, which we estimate from its resistance. The
-top draws 114.1 mW (r13), so each of the 27 ``VDD`` straps carries about
+only, a strap adds its own drop, which we estimate from its resistance. At
+114.3 mW for the block, each of the 27 ``VDD`` straps carries about
 3.5 mA. A strap of 3337.44 x 4.0 um at 0.0145 ohm per square has 12.1 ohm,
 and with the load spread evenly along it the drop at its middle is
 
@@ -261,8 +133,12 @@ Clocks and resets
      - asynchronous assertion, release synchronized to ``pclk``
      - passed straight to the registers
 
-Each clock has its own tree inside the block. The mean insertion delay from
-``clk`` to the registers is about 2.7 ns, with 0.41 ns of skew (r13). The
+Each clock has its own tree inside the block. A root buffer at the mouth of
+the south channel drives one buffer beside each partition's clock pin and a
+second root at the spine centre for the top's own registers. At the slow
+corner ``clk`` reaches the registers and SRAMs 1.949 to 2.342 ns after the
+pin, a spread of 0.393 ns (0.786 to 0.937 ns, 0.151 ns, at the fast corner),
+and ``pclk`` spreads 0.016 ns (r21, flat timing). The
 port budgets count from the mean clock arrival at the registers, not from the
 ``clk`` pin, and the Liberty views carry the insertion delay in their arcs, so
 a chip that times the block with those views balances its own clock to the
@@ -380,18 +256,22 @@ chain holds the registers of one clock. Every clock gate's test enable is
 
    * - chains
      - clock
-     - registers a chain (r12, r13)
+     - registers a chain (r20, r21)
    * - 0 to 2, top
      - ``clk``
-     - 2,651
+     - 1,519 to 1,520
    * - 3, top
      - ``pclk``
      - 120
    * - 4k + 4 to 4k + 7, through ``u_ant<k>``, k = 0 to 3
      - ``clk``
-     - 1,296 to 1,297
+     - 1,519 to 1,520 (1,296 to 1,297 in the partition, a lockup latch,
+       then 222 to 224 top registers)
 
-The longest chain sets the shift time, 2,651 x 40 ns = 106 us a load (r13).
+Each chain through a partition passes a lockup latch (``sg13g2_dllrq_1``,
+16 in all) between the partition's last register and the top's segment,
+because the top's registers are clocked later than the partition's. The
+longest chain sets the shift time, 1,520 x 40 ns = 60.8 us a load (r21).
 
 Blockages and fill
 ------------------
@@ -405,9 +285,18 @@ inside the east edge (y = 1087.75 to 1224.72), so chip shapes must keep the
 kit's spacing from the outline there. The chip's wires reach the pins from
 outside, on the pins' own layers.
 
-The top and the partitions carry their own metal fill in their GDS, so chip
+The flow draws metal fill at both levels, into each level's own GDS, so chip
 integration must not fill inside the block's outline. Density windows of the
 chip that overlap the block count the block's own fill.
+
+Sign-off DRC of both levels passes on the filled GDS, with the kit's
+density rules (r20, r21). The extraction that sign-off times does not see
+the fill. With every fill piece grounded, which bounds its coupling from
+above, the partition loses up to 0.20 ns of setup slack and the top
+0.19 ns, and the top's worst path then misses by 0.124 ns in the flow's own
+extraction (r21). Hold slack does not get worse. Real fill floats and
+couples less, but how much less has not been measured.
+
 
 Views
 -----
@@ -428,30 +317,30 @@ are instances of ``prd_ant``.
    * - GDS
      - ``gds/prd_top.gds``, the partitions merged in, and ``gds/prd_ant.gds``
      - each level's final DEF with the kit's cell and SRAM layouts
-     - r13, r12
+     - r21, r20
    * - LEF
      - ``lef/prd_top.lef``, ``lef/prd_ant.lef``
      - each level's final database
-     - r13, r12
+     - r21, r20
    * - Liberty
      - ``lib/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - each level's final database, one corner a session, with parasitics
-       estimated from global routing
-     - r13, r12
+     - each level's final database, one corner a session, with that corner's
+       extracted parasitics of the routed layout
+     - r21, r20
    * - routed netlist
      - ``netlist/prd_top.v``, ``netlist/prd_ant.v``
      - each level's final database
-     - r13, r12
+     - r21, r20
    * - SPEF
      - ``spef/LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - extraction of the final DEF with nominal rules, capacitance 11% up at
        slow and down at fast
-     - r13, r12
+     - r21, r20
    * - SDC
      - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
      - each level's constraints read on its final database with the SPEF
        loaded
-     - r13, r12
+     - r21, r20
    * - sky130 reference netlist
      - ``netlist/prd_top_sky130_reference.v``
      - synthesis of the frozen RTL at the typical corner
@@ -474,15 +363,17 @@ warning but the two resets' missing input delay, which is intended.
 What was not checked
 --------------------
 
-* The top is not signed off. r13 passes every check of the sign-off command
-  but the register comparison with the RTL, which is listed as a fault of the
-  command, and the equivalence check of the final netlist stands in for it.
-* The GDS of r12 and r13 carries no metal fill yet, and the density rules
-  have not been run on either level.
+* Release runs of the sign-off command leave out the kit's extra DRC rules
+  for a design of over 10,000 cells. They pass on the filled partition
+  (r22). At the top they last ran before the fill (r09).
+* Timing with the fill's own, floating coupling was not analysed. Only the
+  grounded bound above was run.
 * The drop with the straps fed at their ends only, and the chip's own drop,
   are estimated above and not analysed. Current density was not checked.
-* The Liberty views rest on parasitics estimated from global routing and have
-  not been compared with timing of the routed netlists.
+* The Liberty views were not compared arc by arc with timing of the routed
+  netlists. Flat timing of the top with its four partitions passes at both
+  corners (worst setup 0.069 ns and hold 0.080 ns in functional mode), which
+  the views were not used for.
 * The hand-off SDCs were read back against the project's own extraction, not
   the sign-off command's. They pick each reference register with both
   corners loaded, where sign-off picks it in one session for each corner,
