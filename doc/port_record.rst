@@ -67,10 +67,12 @@ runs below show no unknown value at any output.
 Clock cells
 -----------
 
-The clock cells were found by following ``clk`` and ``pclk`` from the ports
-through every cell up to the clock pins of registers and macros, in the final
-netlists of the partition (r12) and the top (r13) and in the sky130 reference
-netlist. No inverter and no multiplexer sits on a clock net in either build.
+The clock cells were traced by ``scripts/clock_cells.py``, which follows
+``clk`` and ``pclk`` from the ports through buffers, inverters and clock gates
+up to the clock pins of registers, latches, macros and partitions. It was run
+on the final netlists of the partition (r20) and the top (r21) and on the
+sky130 reference netlist. No inverter and no multiplexer sits on a clock net
+in either build.
 
 .. list-table::
    :header-rows: 1
@@ -78,14 +80,14 @@ netlist. No inverter and no multiplexer sits on a clock net in either build.
 
    * - function
      - sky130 reference
-     - IHP, per partition (r12)
-     - IHP, top (r13)
+     - IHP, per partition (r20)
+     - IHP, top (r21)
      - what the wrapper does
      - reason
    * - clock gate, ``prd_clkgate``
-     - ``sky130_fd_sc_hd__sdlclkp_1``, 457
+     - ``sky130_fd_sc_hd__sdlclkp_1``, 465
      - ``sg13g2_slgcp_1``, 67
-     - ``sg13g2_slgcp_1``, 189
+     - ``sg13g2_slgcp_1``, 197
      - Maps ``enable`` to ``GATE``, ``test_enable`` to ``SCE`` and
        ``gated_clk`` to ``GCLK`` in both kits. Every instance ties
        ``test_enable`` to ``scan_en``.
@@ -94,26 +96,36 @@ netlist. No inverter and no multiplexer sits on a clock net in either build.
        edge, so the gated registers load in the same cycles.
    * - clock tree buffers
      - none
-     - ``sg13g2_buf_2`` 1,244, ``sg13g2_buf_4`` 704, ``sg13g2_buf_8`` 262,
+     - ``sg13g2_buf_2`` 1,243, ``sg13g2_buf_4`` 603, ``sg13g2_buf_8`` 382,
        all on ``clk``
-     - ``clk``: ``sg13g2_buf_2`` 2,433, ``sg13g2_buf_4`` 466, ``sg13g2_buf_8``
-       405. ``pclk``: ``sg13g2_buf_4`` 16, ``sg13g2_buf_8`` 4.
+     - ``clk``: ``sg13g2_buf_2`` 2,650, ``sg13g2_buf_4`` 248, ``sg13g2_buf_8``
+       194, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_4`` 21,
+       ``sg13g2_buf_8`` 6.
      - none, the tree is built in layout
      - The reference is not laid out and keeps ideal clocks. The IHP tree
-       builder may use only these three buffers.
+       builder may use only these three buffers. The top's trunk adds two
+       ``sg13g2_buf_16`` roots, placed by the flow.
    * - synchronizer stages, ``prd_sync``
      - ``sky130_fd_sc_hd__dfrtp_1``, 10
      - none
-     - ``sg13g2_sdfrbpq_1`` 8, ``sg13g2_sdfrbpq_2`` 2
+     - ``sg13g2_sdfrbpq_1`` 9, ``sg13g2_sdfrbpq_2`` 1
      - none, plain RTL flip-flops with asynchronous reset
      - The IHP flip-flops are the scan twins that the layout flow swaps in.
        No clock cell is involved.
+   * - scan lockup latches
+     - none
+     - none
+     - ``sg13g2_dllrq_1``, 16, on ``clk``
+     - none, the layout flow inserts them when it stitches the chains
+     - Each partition chain runs on into a segment of the top's registers
+       through one latch, which holds the partition's last bit while ``clk``
+       is high. The reference has no scan chains.
    * - reset test multiplexer, ``prd_reset_sync``
-     - ``u_core_reset``: ``sky130_fd_sc_hd__mux2i_2`` and an
-       ``sky130_fd_sc_hd__inv_12``. ``u_apb_reset``:
+     - ``u_core_reset``: ``sky130_fd_sc_hd__mux2i_1`` and an
+       ``sky130_fd_sc_hd__inv_1``. ``u_apb_reset``:
        ``sky130_fd_sc_hd__mux2_1``.
      - none
-     - ``u_core_reset``: ``sg13g2_mux2_1``. ``u_apb_reset``:
+     - ``u_core_reset``: ``sg13g2_mux2_2``. ``u_apb_reset``:
        ``sg13g2_mux2_2``.
      - none, synthesis maps ``test_mode ? rst_n : released``
      - The multiplexer selects a reset, not a clock. Its cell is whatever
@@ -161,7 +173,7 @@ the same lines in both builds. The table lists where the two builds differ.
      - propagated through the built tree, port budgets counted from the mean
        clock arrival at the registers
      - ideal, port budgets counted from the clock edge
-     - The reference has no clock tree, so the sign-off helper gives the
+     - The reference has no clock tree, so the sign-off procedure gives the
        budgets without a reference register.
    * - SRAM read path
      - from the rising edge, 6.3 to 6.7 ns of macro access
@@ -208,31 +220,37 @@ routed.
 
    * - figure (typical corner, estimate)
      - value
-   * - cells, including 25 SRAM macros and 457 clock gates
-     - 95,425
+   * - cells, including 25 SRAM macros and 465 clock gates
+     - 96,578
    * - registers
-     - 28,802
+     - 28,975
    * - area of cells and macros
-     - 8.17 mm² (macros 7.02 mm², standard cells 1.16 mm²)
+     - 8.18 mm² (macros 7.02 mm², standard cells 1.16 mm²)
    * - worst setup slack at 8.0 ns, with the estimated layout
-     - +0.07 ns
+     - +0.12 ns
    * - worst slack of the SRAM read paths
      - +3.23 ns (512x32), +3.28 ns (256x32)
 
-Synthesis trades spare time for area, so the +0.07 ns means that the 8.0 ns
+Synthesis trades spare time for area, so the +0.12 ns means that the 8.0 ns
 clock is met at the typical corner, not that it is marginal. The slack counts
 the buffers that synthesis leaves to layout on 110 nets of high fanout. The
-netlist as written, without those buffers, shows -3.26 ns on such a net in the
+netlist as written, without those buffers, shows -3.41 ns on such a net in the
 scheduler, which is not a figure of the design.
 
-The IHP synthesis of the same RTL has 137,420 standard cells (26,607 per
-partition in r12 and 30,992 in the top in r13) and 28,821 registers. The
-difference in cells comes mostly from arithmetic, because the sky130 library
-has full adders and majority cells (7,438 and 251 of them in the reference)
-and the IHP library has neither. The reference has 19 registers fewer,
-because flat synthesis removes registers whose outputs the top never reads:
-the differencing job's carrier in every partition and ``rd_valid`` in three of
-the four partitions. The partition keeps them, since they drive its ports.
+The IHP synthesis of the same RTL has 138,506 standard cells (26,607 per
+partition in r20 and 32,078 in the top in r21). The difference in cells comes
+mostly from arithmetic, because the sky130 library has full adders and
+majority cells (7,424 and 241 of them in the reference) and the IHP library
+has neither.
+
+The registers of both builds were counted at the clock ends that
+``scripts/clock_cells.py`` reports. The IHP netlists hold 28,994 flip-flops,
+which are 5,187 in each partition (r20) and 8,246 in the top (r21), 120 of
+them on ``pclk``. The 16 lockup latches are not counted. The reference holds
+28,975, which is 19 fewer, because flat synthesis removes registers whose
+outputs the top never reads: the differencing job's carrier in every
+partition and ``rd_valid`` in three of the four partitions. The partition
+keeps them, since they drive its ports.
 
 Trace comparison
 ----------------
@@ -242,7 +260,7 @@ reference netlist and on the IHP sign-off netlists, then compares the two
 report traces cycle by cycle with ``scripts/trace_compare.py`` and fails on
 any difference. Both runs are functional and without cell delays, with the
 kits' own cell and SRAM models. The IHP run takes the top's routed netlist
-(r13) with the routed partition netlist (r12) for all four instances. A run
+(r21) with the routed partition netlist (r20) for all four instances. A run
 that does not end in ``BENCH PASS`` also fails the comparison.
 
 .. list-table::
@@ -257,26 +275,26 @@ that does not end in ``BENCH PASS`` also fails the comparison.
      - ``build/sky130/prd_top.v``
      - BENCH PASS
      - 8
-     - 34,582 to 34,589
+     - 34,584 to 34,591
    * - IHP
      - ``build/prd_top/5_final.v``, ``build/prd_ant/5_final.v``
      - BENCH PASS
      - 8
-     - 34,582 to 34,589
+     - 34,584 to 34,591
 
 The two traces are identical. The batch is one header, four detections and
 the trailers of the three slots::
 
-   TRACE 34582 57800a78
-   TRACE 34583 81022e0f
-   TRACE 34584 934563ab
-   TRACE 34585 98c9f602
-   TRACE 34586 aa417389
-   TRACE 34587 c5040000
-   TRACE 34588 d5080000
-   TRACE 34589 e5040000
+   TRACE 34584 57800a78
+   TRACE 34585 8102220f
+   TRACE 34586 934563ab
+   TRACE 34587 98c9f602
+   TRACE 34588 aa418309
+   TRACE 34589 c5040000
+   TRACE 34590 d5080000
+   TRACE 34591 e5040000
 
-Each run lasts 35,257 cycles. The words equal those of the RTL run and of the
+Each run lasts 35,258 cycles. The words equal those of the RTL run and of the
 reference model, and the header leaves exactly 384 cycles after its stamp in
 both netlists, which the testbench checks.
 
@@ -285,20 +303,20 @@ sky130 log. It feeds the comparison an unchanged copy and copies with one word
 changed, one cycle changed, the last word missing, no trace and a failed run.
 The unchanged copy passes and each of the others fails, for example::
 
-   traces differ at word 4: cycle 34586 word aa417389 in build/trace/sky130.log,
-   cycle 34587 word aa417389 in .../changed.log (8 and 8 words)
+   traces differ at word 4: cycle 34588 word aa418309 in build/trace/sky130.log,
+   cycle 34589 word aa418309 in .../changed.log (8 and 8 words)
 
-A copy of the sky130 netlist with one gate in front of ``rpt_data[3]``
-inverted failed with ``report word 3 is 98c9f60a, expected 98c9f602``, and the
+On the reference netlist of r13, before the last RTL change, a copy with
+one gate in front of ``rpt_data[3]`` inverted failed with ``report word 3 is 98c9f60a, expected 98c9f602``, and the
 comparison named the same word, so the runs do exercise the netlists.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 The runs carry no cell timing, so they check function and cycle behaviour
-only. Timing of the IHP netlists is left to sign-off. A sky130 run with a
-1 ns clock-to-output delay on every flip-flop and latch gave the same trace,
-which shows that the zero-delay run has no race at the SRAM inputs. The sky130
+only. Timing of the IHP netlists is left to sign-off. On the netlists of
+r13, a sky130 run with a 1 ns clock-to-output delay on every flip-flop and
+latch gave the same trace, which shows that the zero-delay run has no race at the SRAM inputs. The sky130
 reference has no hold analysis and no equivalence check against the RTL. The
 trace test is one case, in which one carrier's three slots complete in the
 same burst.
