@@ -109,10 +109,10 @@ partition's SPEF, the annotation report and the slack did not change.
 Loads are counted on the flat net. A partition output's own net ends at the
 partition's port, so a count on that net alone would take every partition
 output for an open one. Drivers with neither a load nor parasitics pass, and
-their names go to ``build/flat/unloaded_drivers.txt``. There are 36 of them,
-none with a wire in the layout: the 32 read-data outputs of the report FIFO's
-write port, and in each partition one buffer (``rebuffer26``) whose output
-timing repair left open. The 19 partition outputs that the top leaves open
+their names go to ``build/flat/unloaded_drivers.txt``. On the layouts of
+r20 and r21 there are 32 of them, none with a wire in the layout: the
+read-data outputs of the report FIFO's write port. r15 also found one open
+buffer in each partition, which the later layouts no longer have. The 19 partition outputs that the top leaves open
 (``job_carrier`` of every copy and ``rd_valid`` of ``u_ant1`` to ``u_ant3``)
 are routed inside the partition and carry its parasitics.
 
@@ -156,8 +156,8 @@ Self-tests
 Last results
 ------------
 
-On the final layouts built from commit ``89d6513`` with the partition outline
-of 1648.80 by 842.94 um, on 22 December 2026.
+On the layouts of the release runs r20 and r21 (build of commit ``7689ee9``),
+``make own-checks`` gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -172,17 +172,17 @@ of 1648.80 by 842.94 um, on 22 December 2026.
      - 0.6 s
    * - scan shift
      - ``prd_top``
-     - 20 chains: 3 of 2,651 on ``clk``, 1 of 120 on ``pclk``, 16 through the
-       partitions; pass
-     - 2.2 s
+     - 20 chains: 3 of 1,519 to 1,520 on ``clk``, 1 of 120 on ``pclk``, 16
+       through the partitions and their lockup latches; pass
+     - 1.4 s
    * - four-state reset
      - ``prd_ant``
      - RTL and netlist pass
-     - 0.1 s, 0.2 s
+     - 0.1 s, 0.1 s
    * - four-state reset
      - ``prd_top``
      - RTL and netlist pass
-     - 0.1 s, 0.4 s
+     - 0.1 s, 0.3 s
 
 .. list-table::
    :header-rows: 1
@@ -195,30 +195,30 @@ of 1648.80 by 842.94 um, on 22 December 2026.
      - worst hold path
    * - func
      - slow
-     - 0.107
-     - ``u_combine`` into a clock gate of ``u_regs``
-     - 0.204
-     - ``u_combine`` into the report FIFO
+     - 0.069
+     - ``u_combine.record_back`` into ``u_regs.access_read_data``
+     - 0.222
+     - an SRAM read register into its bank's macro, in ``u_ant1``
    * - func
      - fast
-     - 2.585
+     - 2.439
      - ``rpt_ready`` into the report skid buffer
-     - 0.077
-     - ``smp2_frame`` into ``u_link[2]``
+     - 0.080
+     - ``u_flush`` into a tone bank's macro, in ``u_ant2``
    * - shift
      - slow
-     - 0.388
+     - 0.428
      - ``pclk`` to ``clk`` bound into ``u_regs``
-     - 0.204
-     - ``u_combine`` into the report FIFO
+     - 0.222
+     - an SRAM read register into its bank's macro, in ``u_ant0``
    * - shift
      - fast
-     - 4.954
-     - ``pclk`` to ``clk`` bound into ``u_sched``
-     - 0.077
-     - ``smp2_frame`` into ``u_link[2]``
+     - 5.004
+     - ``pclk`` to ``clk`` bound into ``u_regs``
+     - 0.080
+     - ``u_flush`` into a tone bank's macro, in ``u_ant2``
 
-The four flat sessions take 11 to 15 s each and run side by side. The SPEF
+The four flat sessions take 10 to 11 s each and run side by side. The SPEF
 writer takes 5 s for the partition and 7 s for the top.
 
 Some things are not covered. The scan run checks shift only, not capture.
