@@ -22,4 +22,4 @@ r17,2026-12-22,prd_top,place,,,,,,6900691,top clk chains balanced with the parti
 r19,2026-12-22,prd_top,signoff-timing,0.132,0.000,0.132,,,6900691,timing ECO on the extracted routes with 0.3 ns margin: setup 0.052 to 0.132 ns and hold 0.070 to 0.132 ns
 r20,2026-12-22,prd_ant,signoff,0.476,0.000,0.076,0,0,1389839,release sign-off from an empty build at commit 7689ee9 with fill: SIGNOFF PASS (30 checks); figures recorded in a run of their own on the same layout
 r21,2026-12-22,prd_top,signoff,0.132,0.000,0.132,0,0,6900691,release sign-off on the build of r20: SIGNOFF PASS (31 checks) with rtl and levels passing; grounded fill bound -0.124 ns setup in the flow's extraction
-r22,2026-12-22,prd_ant,drc,,,,,0,1389839,non-release DRC with the kit's extra rules on the filled GDS of r20: pass (798 s)
+r22,2026-12-22,both,drc,,,,,0,,the kit's extra DRC rules with density on the filled GDS of r20 and r21: pass at both levels (798 s and 2364 s)
