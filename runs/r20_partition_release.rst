@@ -67,8 +67,8 @@ The mutant that survives in all logic (22, bit 0 of the sample count in
 ``prd_ant_input``) is new. r12 killed every mutant of its draw on the same
 RTL, and the testbench has changed since (the review's S1 reset test and the
 faster bench). The two control survivors (105, ``burst_copy`` never reset;
-106, ``sequence_last`` inverted) have not been traced to a cause. The bars
-passed in both runs, and all three stay listed as open.
+106, ``sequence_last`` inverted) had not been traced to a cause. The bars
+passed in both runs. r23 adds a test for the first and traces the other two.
 
 What the release run did not cover
 ----------------------------------

@@ -23,3 +23,4 @@ r19,2026-12-22,prd_top,signoff-timing,0.132,0.000,0.132,,,6900691,timing ECO on 
 r20,2026-12-22,prd_ant,signoff,0.476,0.000,0.076,0,0,1389839,release sign-off from an empty build at commit 7689ee9 with fill: SIGNOFF PASS (30 checks); figures recorded in a run of their own on the same layout
 r21,2026-12-22,prd_top,signoff,0.132,0.000,0.132,0,0,6900691,release sign-off on the build of r20: SIGNOFF PASS (31 checks) with rtl and levels passing; grounded fill bound -0.124 ns setup in the flow's extraction
 r22,2026-12-22,both,drc,,,,,0,,the kit's extra DRC rules with density on the filled GDS of r20 and r21: pass at both levels (798 s and 2364 s)
+r23,2026-12-22,both,signoff,,,,,0,,reset_apb staggers burst gaps across links and catches partition mutant 22; release sign-off of both levels again on the layouts of r20 and r21: SIGNOFF PASS at both (partition mutants 30 of 30); survivors 105 and 106 traced as unobservable
