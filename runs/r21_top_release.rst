@@ -127,6 +127,5 @@ What was not run
 * The sign-off command leaves the kit's extra DRC rules out of a release run
   of over 10,000 cells. They ran on the same GDS of both levels in r22, and
   passed.
-* ``make signoff`` as one target was not run in this form. Its steps were
-  run one by one on the same build: the flow, the two sign-off runs with
-  release bars in place of plain ones, and the own scripts.
+* ``make signoff`` as one target was not run with this run. It ran later on
+  the same build (r24).

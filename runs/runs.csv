@@ -24,3 +24,4 @@ r20,2026-12-22,prd_ant,signoff,0.476,0.000,0.076,0,0,1389839,release sign-off fr
 r21,2026-12-22,prd_top,signoff,0.132,0.000,0.132,0,0,6900691,release sign-off on the build of r20: SIGNOFF PASS (31 checks) with rtl and levels passing; grounded fill bound -0.124 ns setup in the flow's extraction
 r22,2026-12-22,both,drc,,,,,0,,the kit's extra DRC rules with density on the filled GDS of r20 and r21: pass at both levels (798 s and 2364 s)
 r23,2026-12-22,both,signoff,,,,,0,,reset_apb staggers burst gaps across links and catches partition mutant 22; release sign-off of both levels again on the layouts of r20 and r21: SIGNOFF PASS at both (partition mutants 30 of 30); survivors 105 and 106 traced as unobservable
+r24,2026-12-22,both,signoff,,,,0,0,,make signoff at commit 79a6fad: SIGNOFF PASS at both levels with the kit's extra DRC rules and every own script passing
