@@ -70,9 +70,9 @@ proc write_constraints {file} {
 }
 
 # write
-# The project's constraints take the port budgets from the sign-off helper,
-# which measures the clock tree. The written file keeps each budget as a
-# number against the register that the helper picked.
+# The project's constraints take the port budgets from a procedure of the
+# sign-off installation, which measures the clock tree. The written file keeps
+# each budget as a number against the register that the procedure picked.
 if {$step eq "write"} {
   set ::clock_tree_built 1
   set ::SIGNOFF_MODE $mode
