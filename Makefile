@@ -69,6 +69,13 @@ signoff: flow
 pin-table: build/prd_top/5_final.odb
 	$(PYTHON) scripts/pin_table.py build/prd_top/5_final.def --out doc/generated/prd_top_pins.rst
 
+# top's standard-cell area by unit and cell class, at the floorplan
+.PHONY: area-table
+area-table: build/prd_top/1_floorplan.odb
+	$(PYTHON) scripts/area_table.py prd_top build/prd_top/1_floorplan.def --detail u_combine \
+	  --title "Top area at the floorplan" > build/prd_top/reports/area.rst
+	cat build/prd_top/reports/area.rst
+
 # hand-off views for chip integration
 HANDOFF_LEVELS := prd_ant prd_top
 HANDOFF_MODES := func shift
