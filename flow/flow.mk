@@ -1,6 +1,9 @@
 # Layout flow targets for both levels
 
 FLOW_THREADS ?= 8
+
+# Parasitics come from OpenROAD's extractor, which sign-off also uses.
+EXTRACT ?= openroad -exit -no_splash -threads 4
 LEVELS := prd_ant prd_top
 
 # Each level synthesizes the RTL files of its own design description, so a
@@ -133,7 +136,7 @@ build/prd_top/5_final.gds: build/prd_top/stamps/gds
 # session a mode and corner times both, as sign-off does.
 build/%/fill_timing/summary.txt: build/%/5_final.gds flow/lib/fill_timing.tcl
 	@mkdir -p build/$*/fill_timing
-	FLOW_LEVEL=$* $(LAYOUT) -log build/$*/logs/fill_extract.log flow/lib/fill_timing.tcl > /dev/null || \
+	FLOW_LEVEL=$* $(EXTRACT) -log build/$*/logs/fill_extract.log flow/lib/fill_timing.tcl > /dev/null || \
 	  (tail -20 build/$*/logs/fill_extract.log; false)
 	for mode in func shift; do \
 	  for corner in slow fast; do \

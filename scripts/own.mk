@@ -35,7 +35,7 @@ SPEF_CORNERS := slow typ fast
 define own_spef
 $(foreach corner,$(SPEF_CORNERS),build/$(1)/5_final_$(corner).spef) &: build/$(1)/5_final.odb flow/lib/spef.tcl flow/lib/common.tcl
 	@mkdir -p build/own
-	FLOW_LEVEL=$(1) $$(OWN_LAYOUT) flow/lib/spef.tcl > build/own/spef_$(1).log 2>&1 || \
+	FLOW_LEVEL=$(1) $$(EXTRACT) flow/lib/spef.tcl > build/own/spef_$(1).log 2>&1 || \
 	  (tail -20 build/own/spef_$(1).log; false)
 endef
 $(foreach level,$(OWN_LEVELS),$(eval $(call own_spef,$(level))))

@@ -24,8 +24,9 @@ proc write_corners {nominal name} {
 
 if {![info exists ::env(FILL_MODE)]} {
   set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  # extraction as for the final SPEFs, on the DEF
   read_views
-  read_db $build_dir/5_final.odb
+  read_def $build_dir/5_final.def
 
   extract_parasitics -ext_model_file $rules
   write_spef $out/bare.spef

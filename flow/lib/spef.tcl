@@ -2,10 +2,13 @@
 
 source flow/lib/common.tcl
 
-# The platform's setRC.tcl is not sourced, so the vias keep the technology
-# LEF's resistance, as in sign-off's extraction.
+# OpenROAD's extractor runs on the final DEF, as in sign-off. The router's own
+# extraction of the same layout and rules gave about 5% more capacitance on
+# signal nets and 10% on clock nets, so flat timing read the top's worst path
+# 0.063 ns below sign-off. The platform's setRC.tcl is not sourced, so the
+# vias keep the technology LEF's resistance.
 read_views
-read_db $build_dir/5_final.odb
+read_def $build_dir/5_final.def
 
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set nominal $build_dir/5_final_typ.spef
