@@ -54,7 +54,9 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
-set hold_margin 0.10
+# Sign-off read 0.121 ns of hold at the fast corner with a margin of 0.10,
+# below release 1.0's 0.132, on an APB data input.
+set hold_margin 0.15
 
 # routing
 set routed_setup_margin 0.3
