@@ -76,8 +76,9 @@ Flat timing
 -----------
 
 The final stage of the flow extracts parasitics for its own report but writes
-no SPEF. ``flow/lib/spef.tcl`` does that from ``build/LEVEL/5_final.odb``
-with the flow's extraction rules and writes ``5_final_slow.spef``,
+no SPEF. ``flow/lib/spef.tcl`` does that in OpenROAD from
+``build/LEVEL/5_final.def`` with the flow's extraction rules and writes
+``5_final_slow.spef``,
 ``5_final_typ.spef`` and ``5_final_fast.spef`` beside it. The rules are
 nominal and give the typical SPEF as they stand. The kit's maximum and minimum
 sets lie 11% above and below them on capacitance, so the slow SPEF states its
@@ -85,6 +86,14 @@ capacitance unit as 1.11 pF and the fast one as 0.89 pF. Resistance stays
 nominal, and the vias keep the technology LEF's values. The partition's
 Liberty views for the top are written from the same three files, each in a
 session that loads its own corner alone.
+
+The router's own extraction gave 5.3% more capacitance on signal nets and
+9.4% on clock nets than sign-off's on the same layout and rules (median over
+37,185 nets of 1.0's top, r26). Flat setup slack then read 0.063 ns below the
+top's sign-off figure. OpenROAD's extractor on the DEF gives the same
+values as sign-off's SPEF net for net, so the SPEFs now come from it. What
+remains is the corner scaling, since sign-off's slow SPEF states 1.12 pF and
+its fast one 0.88 pF.
 
 Each mode and corner is timed in a session of its own. The session links the
 top's netlist with the partition's from Liberty alone, so ``prd_ant`` is its
