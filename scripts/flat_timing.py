@@ -84,12 +84,14 @@ def spef_ports(path):
 def port_faults(text, files):
     """Ports of each level whose net its own SPEF lacks."""
     faults = []
+    # An input of the top that nothing reads has no wire, and no SPEF net.
+    unloaded = {pin for pin, loads in re.findall(r"^flat: unannotated (\S+) (\S+)$", text, re.M) if loads == "0"}
     for level in ("prd_top", "prd_ant"):
         ports = re.findall(rf"^flat: port {level} (\S+)$", text, re.M)
         if not ports:
             faults.append(f"no ports of {level} listed")
             continue
-        missing = sorted(set(ports) - spef_ports(str(files[level])))
+        missing = sorted(set(ports) - spef_ports(str(files[level])) - (unloaded if level == "prd_top" else set()))
         if missing:
             faults.append(f"{len(missing)} ports of {level} whose net is missing from {files[level]}, first {missing[0]}")
     return faults
