@@ -89,9 +89,11 @@ less the macros, their keep-outs and the blocked share of the channels.
 
 The table is the derivation of the outline, from the synthesis before the
 last RTL change. The final top synthesis (balance table of review finding S3)
-has 32,078 cells, whose standard cells fill 65.4% of the top's rows at the
+had 32,078 cells, whose standard cells filled 65.4% of the top's rows at the
 floorplan and 70.0% once placed (r21, ``scripts/check_floorplan.py``). The
-outline was kept.
+outline was kept. Release 1.1 brought the top back under its target with a
+smaller CORDIC (r25): 30,493 cells, 63.5% at the floorplan and 67.2% placed
+(r27).
 
 The cell areas leave out the macros (six banks of 79,720 um2 in the
 partition, the 96,267 um2 FIFO in the top) and the four partitions, which the
@@ -369,7 +371,7 @@ shifts the right bit. It adds no shift cycle.
    * - ``prd_top``
      - 0 to 2
      - ``clk``
-     - 1,519 to 1,520
+     - 1,513 to 1,514
    * - ``prd_top``
      - 3
      - ``pclk``
@@ -377,9 +379,9 @@ shifts the right bit. It adds no shift cycle.
    * - ``prd_top``
      - 4k + 4 to 4k + 7 through ``u_ant<k>``, k = 0 to 3
      - ``clk``
-     - 1,519 to 1,520 (partition chain, lockup latch, 222 to 224 top registers)
+     - 1,513 to 1,514 (partition chain, lockup latch, 216 to 218 top registers)
 
-The longest chain sets test time at 1,520 shift cycles, about 17% above the
+The longest chain sets test time at 1,514 shift cycles, about 17% above the
 partition's own chains. Shorter chains would need more scan ports or
 partition chains of a different length, and neither is planned.
 ``scripts/check_floorplan.py`` walks every chain in the placed DEF, and
@@ -407,6 +409,9 @@ that a partition output drives (817 diodes), and then repairs the remaining
 antenna faults with a 30% margin on the ratio. Fill cells follow before the
 detailed route, plain fill only, since IHP's decap cells break rule M1.b.
 
+The SPEFs of the final layouts come from OpenROAD's extractor on the final
+DEF, which gives the same values as sign-off's (r26). The router's own
+extraction, which the flow's reports use, reads about 5% more capacitance.
 Sign-off reads the slow corner's wires with 1.12 times the capacitance of the
 nominal extraction rules, which the flow's extraction uses as they are. On
 the top this cost the longest paths up to 0.36 ns between the flow's report
@@ -525,6 +530,58 @@ couples to ground through a floating piece in series with the piece's own
 capacitance, so the true cost lies between zero and the figure reported.
 Note that the partition's Liberty views, which the top times, are written
 from parasitics without fill.
+
+The clearances in the table were kept for release 1.1. On 1.0's top the
+bound missed setup by 0.124 ns on a path from ``u_combine.record_back``
+through the register file's shared carrier port. That path ran 1,880 um on
+Metal5, and 675 um of it lay under TopMetal1 fill or over Metal4 fill, while
+only 2 um ran beside Metal5 fill (``scripts/fill_beside.py``, r26). A wider
+clearance on Metal5 itself would therefore have gained little. A trial that
+kept Metal4 and TopMetal1 fill 1.5 um clear of every Metal5 signal wire cut
+their fill from 31.2% to 8.5% and from 31.6% to 5.8% of the top's own area,
+which leaves 19.2% on Metal4 and 14.8% on TopMetal1 there, against the kit's
+minimum of 25% for Metal4 in any 800 um window and for TopMetal1 over the
+die. We changed the path instead. The combiner now holds the batch's carrier
+in a register before it asks for the port, and the grounded bound is
++0.058 ns at the top and +0.320 ns in the partition (r26).
+
+The fill leaves these densities, drawn metal and fill together as a share of
+each level's own area (outside the partitions at the top), from
+``build/LEVEL/logs/fill.log`` of r26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition drawn + fill
+     - top drawn + fill
+   * - Metal1
+     - 33.6% + 5.0%
+     - 32.9% + 5.7%
+   * - Metal2
+     - 18.8% + 18.8%
+     - 11.6% + 25.8%
+   * - Metal3
+     - 22.4% + 16.8%
+     - 17.5% + 19.8%
+   * - Metal4
+     - 21.5% + 21.4%
+     - 10.7% + 31.2%
+   * - Metal5
+     - 19.4% + 19.8%
+     - 14.5% + 17.7%
+   * - TopMetal1
+     - 6.5% + 43.2%
+     - 9.0% + 31.6%
+   * - TopMetal2
+     - 0.0% + 26.1%
+     - 14.5% + 31.6%
+   * - Activ (fill only)
+     - 0.74%
+     - 2.07%
+
+Sign-off's DRC, which includes the kit's density rules over the whole die,
+passes on both levels (r27 and r28).
 
 Stages
 ------

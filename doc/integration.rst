@@ -9,8 +9,8 @@ and no copy needs another to run. Inside, four copies of the antenna
 partition ``prd_ant`` sit in the quadrants and the top's own logic in a spine
 across the middle. The description of the layout flow shows the floorplan.
 
-Figures of the layout come from the top's run r21 and the partition's run
-r20, which the run table lists. Both are release sign-off runs of the final
+Figures of the layout come from the top's run r27 (release 1.1) and the
+partition's run r20, whose layout release 1.1 keeps, which the run table lists. Both are release sign-off runs of the final
 layouts. Each figure names its run so that it can be updated.
 
 Outline and placement
@@ -36,7 +36,7 @@ Pins
 
 Every signal pin is a 0.2 x 0.72 um rectangle on the block's edge, 0.72 um deep.
 Positions are pin centres in um from the lower-left corner, along x on the
-south and north edges and along y on the west and east edges (r21, final DEF).
+south and north edges and along y on the west and east edges (r27, final DEF).
 The data buses (``smpK_data``, ``rpt_data``, ``apb_paddr``, ``apb_pwdata``
 and ``apb_prdata``) are in bit order, one track apart, with the most
 significant bit nearest the origin. The carrier tags, the scan ports and the
@@ -86,8 +86,8 @@ own grid. That split uses the whole 3%, so the budget of the specification
 leaves nothing for the chip's wiring up to the straps.
 
 The measured drops are far below their shares. On the testbench's workload at
-the typical corner, the partition drops 0.090% (r20) and the top 0.075% (r21),
-0.17% together. The block draws 114.3 mW (r21), which counts each partition
+the typical corner, the partition drops 0.090% (r20) and the top 0.095% (r27),
+0.19% together. The block draws 114.3 mW (r27), which counts each partition
 with the 22.51 mW of its own run. That leaves about 2.8% of the 3%, about
 34 mV of the typical 1.2 V, which we offer to the chip.
 
@@ -136,9 +136,9 @@ Clocks and resets
 Each clock has its own tree inside the block. A root buffer at the mouth of
 the south channel drives one buffer beside each partition's clock pin and a
 second root at the spine centre for the top's own registers. At the slow
-corner ``clk`` reaches the registers and SRAMs 1.949 to 2.342 ns after the
-pin, a spread of 0.393 ns (0.786 to 0.937 ns, 0.151 ns, at the fast corner),
-and ``pclk`` spreads 0.016 ns (r21, flat timing). The
+corner ``clk`` reaches the registers and SRAMs 1.908 to 2.316 ns after the
+pin, a spread of 0.408 ns (0.776 to 0.964 ns, 0.188 ns, at the fast corner),
+and ``pclk`` spreads 0.025 ns (r27, flat timing). The
 port budgets count from the mean clock arrival at the registers, not from the
 ``clk`` pin, and the Liberty views carry the insertion delay in their arcs, so
 a chip that times the block with those views balances its own clock to the
@@ -256,22 +256,22 @@ chain holds the registers of one clock. Every clock gate's test enable is
 
    * - chains
      - clock
-     - registers a chain (r20, r21)
+     - registers a chain (r20, r27)
    * - 0 to 2, top
      - ``clk``
-     - 1,519 to 1,520
+     - 1,513 to 1,514
    * - 3, top
      - ``pclk``
      - 120
    * - 4k + 4 to 4k + 7, through ``u_ant<k>``, k = 0 to 3
      - ``clk``
-     - 1,519 to 1,520 (1,296 to 1,297 in the partition, a lockup latch,
-       then 222 to 224 top registers)
+     - 1,513 to 1,514 (1,296 to 1,297 in the partition, a lockup latch,
+       then 216 to 218 top registers)
 
 Each chain through a partition passes a lockup latch (``sg13g2_dllrq_1``,
 16 in all) between the partition's last register and the top's segment,
 because the top's registers are clocked later than the partition's. The
-longest chain sets the shift time, 1,520 x 40 ns = 60.8 us a load (r21).
+longest chain sets the shift time, 1,514 x 40 ns = 60.6 us a load (r27).
 
 Blockages and fill
 ------------------
@@ -290,12 +290,13 @@ integration must not fill inside the block's outline. Density windows of the
 chip that overlap the block count the block's own fill.
 
 Sign-off DRC of both levels passes on the filled GDS, with the kit's
-density rules (r20, r21) and its extra rules (r22). The extraction that sign-off times does not see
+density rules (r20, r27), and with the kit's extra rules (r22 for the
+partition, r28 for the top). The extraction that sign-off times does not see
 the fill. With every fill piece grounded, which bounds its coupling from
-above, the partition loses up to 0.20 ns of setup slack and the top
-0.19 ns, and the top's worst path then misses by 0.124 ns in the flow's own
-extraction (r21). Hold slack does not get worse. Real fill floats and
-couples less, but how much less has not been measured.
+above, the partition loses up to 0.17 ns of setup slack and the top 0.20 ns,
+and both keep positive slack, +0.320 ns and +0.058 ns (r26). Hold slack does
+not get worse. Real fill floats and couples less, but how much less has not
+been measured.
 
 
 Views
@@ -317,33 +318,33 @@ are instances of ``prd_ant``.
    * - GDS
      - ``gds/prd_top.gds``, the partitions merged in, and ``gds/prd_ant.gds``
      - each level's final DEF with the kit's cell and SRAM layouts
-     - r21, r20
+     - r27, r20
    * - LEF
      - ``lef/prd_top.lef``, ``lef/prd_ant.lef``
      - each level's final database
-     - r21, r20
+     - r27, r20
    * - Liberty
      - ``lib/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - each level's final database, one corner a session, with that corner's
        extracted parasitics of the routed layout
-     - r21, r20
+     - r27, r20
    * - routed netlist
      - ``netlist/prd_top.v``, ``netlist/prd_ant.v``
      - each level's final database
-     - r21, r20
+     - r27, r20
    * - SPEF
      - ``spef/LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - extraction of the final DEF with nominal rules, capacitance 11% up at
-       slow and down at fast
-     - r21, r20
+     - OpenROAD's extraction of the final DEF with nominal rules, capacitance
+       11% up at slow and down at fast
+     - r27, r20
    * - SDC
      - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
      - each level's constraints read on its final database with the SPEF
        loaded
-     - r21, r20
+     - r27, r20
    * - sky130 reference netlist
      - ``netlist/prd_top_sky130_reference.v``
-     - synthesis of the frozen RTL at the typical corner
+     - synthesis of the RTL of release 1.1 at the typical corner
      - reference synthesis
 
 The SDCs stand alone. Each holds the clocks, uncertainties, derates,
@@ -354,7 +355,7 @@ suits the routed netlist with its SPEF and not the Liberty view. For each
 level and mode, the make target reads the SDC back in a fresh session without
 any other file and requires the same constraints and the same setup and hold
 slack at every endpoint at both corners as the project's own constraints give
-(84,522 endpoint checks for the top in functional mode, 43,668 for the
+(85,430 endpoint checks for the top in functional mode, 43,668 for the
 partition). An SDC that fails this is removed. The top's functional SDC was
 also read into OpenSTA with the top's routed netlist, its SPEF and the
 Liberty views of one corner at a time, the partition's included. It raised no
@@ -369,10 +370,11 @@ What was not checked
   are estimated above and not analysed. Current density was not checked.
 * The Liberty views were not compared arc by arc with timing of the routed
   netlists. Flat timing of the top with its four partitions passes at both
-  corners (worst setup 0.069 ns and hold 0.080 ns in functional mode), which
+  corners (worst setup 0.253 ns and hold 0.077 ns in functional mode, r27), which
   the views were not used for.
-* The hand-off SDCs were read back against the project's own extraction, not
-  the sign-off command's. They pick each reference register with both
+* The hand-off SDCs were read back against the project's own SPEFs, which
+  OpenROAD extracts as sign-off does, not against the sign-off command's own
+  files. They pick each reference register with both
   corners loaded, where sign-off picks it in one session for each corner,
   so the register can differ between the two.
 * The typical SPEF is the nominal extraction. Typical is not a sign-off corner.

@@ -849,8 +849,18 @@ The table is of the frozen RTL. The balance table of the outer hops and the
 choice between the fine and the coarse timing advance (review finding S3)
 came after it and added about a thousand cells, mostly in ``prd_hop_table``
 and ``prd_combine``. The top's synthesis then gave 32,078 cells (sign-off
-``size`` check, r18), and its standard cells fill 65.4% of the top's own area
-at the floorplan, above the 64% planned. The outline was kept.
+``size`` check, r18), and its standard cells filled 65.4% of the top's own
+area at the floorplan, above the 64% planned. The outline was kept.
+
+Release 1.1 recovered the area in the combiner (r25). Each CORDIC stage had
+carried a 16-bit angle word beside its vector and added a constant to it in
+both of its iterations. The stages now carry one direction bit for each
+iteration done, and the phase is summed from the fourteen bits after the last
+stage, as 18,181 plus 32,768 for the half turn, less twice the angle of each
+clockwise iteration, modulo 65,536. This is the same integer as the
+definition above, and the stages and latency are unchanged. It removed 122
+flip-flops and 22,990 um2 at the floorplan, and the top's standard cells now
+fill 63.5% of its own area there (30,493 cells, r27).
 
 Verification plan
 -----------------

@@ -70,8 +70,8 @@ Clock cells
 The clock cells were traced by ``scripts/clock_cells.py``, which follows
 ``clk`` and ``pclk`` from the ports through buffers, inverters and clock gates
 up to the clock pins of registers, latches, macros and partitions. It was run
-on the final netlists of the partition (r20) and the top (r21) and on the
-sky130 reference netlist. No inverter and no multiplexer sits on a clock net
+on the final netlists of the partition (r20, unchanged in release 1.1) and
+the top (r27) and on the sky130 reference netlist of release 1.1. No inverter and no multiplexer sits on a clock net
 in either build.
 
 .. list-table::
@@ -81,7 +81,7 @@ in either build.
    * - function
      - sky130 reference
      - IHP, per partition (r20)
-     - IHP, top (r21)
+     - IHP, top (r27)
      - what the wrapper does
      - reason
    * - clock gate, ``prd_clkgate``
@@ -98,9 +98,8 @@ in either build.
      - none
      - ``sg13g2_buf_2`` 1,243, ``sg13g2_buf_4`` 603, ``sg13g2_buf_8`` 382,
        all on ``clk``
-     - ``clk``: ``sg13g2_buf_2`` 2,650, ``sg13g2_buf_4`` 248, ``sg13g2_buf_8``
-       194, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_4`` 21,
-       ``sg13g2_buf_8`` 6.
+     - ``clk``: ``sg13g2_buf_2`` 2,115, ``sg13g2_buf_4`` 623, ``sg13g2_buf_8``
+       175, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_8`` 24.
      - none, the tree is built in layout
      - The reference is not laid out and keeps ideal clocks. The IHP tree
        builder may use only these three buffers. The top's trunk adds two
@@ -211,7 +210,7 @@ sky130 reference figures
 ------------------------
 
 ``make sky130-ref`` synthesizes the top with the sky130 wrappers into
-``build/sky130``. Every figure below comes from that run on the frozen RTL, at
+``build/sky130``. Every figure below comes from that run on the RTL of release 1.1, at
 the typical corner, and is an estimate. The reference is not placed or
 routed.
 
@@ -221,33 +220,33 @@ routed.
    * - figure (typical corner, estimate)
      - value
    * - cells, including 25 SRAM macros and 465 clock gates
-     - 96,578
+     - 96,444
    * - registers
-     - 28,975
+     - 28,853
    * - area of cells and macros
      - 8.18 mm² (macros 7.02 mm², standard cells 1.16 mm²)
    * - worst setup slack at 8.0 ns, with the estimated layout
-     - +0.12 ns
+     - +0.01 ns
    * - worst slack of the SRAM read paths
      - +3.23 ns (512x32), +3.28 ns (256x32)
 
-Synthesis trades spare time for area, so the +0.12 ns means that the 8.0 ns
+Synthesis trades spare time for area, so the +0.01 ns means that the 8.0 ns
 clock is met at the typical corner, not that it is marginal. The slack counts
-the buffers that synthesis leaves to layout on 110 nets of high fanout. The
-netlist as written, without those buffers, shows -3.41 ns on such a net in the
-scheduler, which is not a figure of the design.
+the buffers that synthesis leaves to layout on 109 nets of high fanout. The
+netlist as written, without those buffers and with wires by fan-out alone,
+shows -2.77 ns, which is not a figure of the design.
 
-The IHP synthesis of the same RTL has 138,506 standard cells (26,607 per
-partition in r20 and 32,078 in the top in r21). The difference in cells comes
+The IHP synthesis of the same RTL has 136,921 standard cells (26,607 per
+partition in r20 and 30,493 in the top in r27). The difference in cells comes
 mostly from arithmetic, because the sky130 library has full adders and
 majority cells (7,424 and 241 of them in the reference) and the IHP library
 has neither.
 
 The registers of both builds were counted at the clock ends that
-``scripts/clock_cells.py`` reports. The IHP netlists hold 28,994 flip-flops,
-which are 5,187 in each partition (r20) and 8,246 in the top (r21), 120 of
+``scripts/clock_cells.py`` reports. The IHP netlists hold 28,872 flip-flops,
+which are 5,187 in each partition (r20) and 8,124 in the top (r27), 120 of
 them on ``pclk``. The 16 lockup latches are not counted. The reference holds
-28,975, which is 19 fewer, because flat synthesis removes registers whose
+28,853, which is 19 fewer, because flat synthesis removes registers whose
 outputs the top never reads: the differencing job's carrier in every
 partition and ``rd_valid`` in three of the four partitions. The partition
 keeps them, since they drive its ports.
@@ -260,7 +259,7 @@ reference netlist and on the IHP sign-off netlists, then compares the two
 report traces cycle by cycle with ``scripts/trace_compare.py`` and fails on
 any difference. Both runs are functional and without cell delays, with the
 kits' own cell and SRAM models. The IHP run takes the top's routed netlist
-(r21) with the routed partition netlist (r20) for all four instances. A run
+(r27) with the routed partition netlist (r20) for all four instances. A run
 that does not end in ``BENCH PASS`` also fails the comparison.
 
 .. list-table::

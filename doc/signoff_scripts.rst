@@ -119,8 +119,10 @@ Loads are counted on the flat net. A partition output's own net ends at the
 partition's port, so a count on that net alone would take every partition
 output for an open one. Drivers with neither a load nor parasitics pass, and
 their names go to ``build/flat/unloaded_drivers.txt``. On the layouts of
-r20 and r21 there are 32 of them, none with a wire in the layout: the
-read-data outputs of the report FIFO's write port. r15 also found one open
+r27 there are 40 of them, none with a wire in the layout: the 32 read-data
+outputs of the report FIFO's write port and the eight APB inputs that the
+register file does not read (``apb_paddr[1:0]``, ``apb_pwdata[31:26]``),
+which OpenROAD's extractor writes no net for. r15 also found one open
 buffer in each partition, which the later layouts no longer have. The 19 partition outputs that the top leaves open
 (``job_carrier`` of every copy and ``rd_valid`` of ``u_ant1`` to ``u_ant3``)
 are routed inside the partition and carry its parasitics.
@@ -165,7 +167,7 @@ Self-tests
 Last results
 ------------
 
-On the layouts of the release runs r20 and r21 (build of commit ``7689ee9``),
+On the layouts of the release runs of r27 (build of commit ``c0ccd8c``),
 ``make own-checks`` gave these results.
 
 .. list-table::
@@ -178,20 +180,20 @@ On the layouts of the release runs r20 and r21 (build of commit ``7689ee9``),
    * - scan shift
      - ``prd_ant``
      - 4 chains of 1,296 to 1,297 registers, pass
-     - 0.6 s
+     - 0.8 s
    * - scan shift
      - ``prd_top``
-     - 20 chains: 3 of 1,519 to 1,520 on ``clk``, 1 of 120 on ``pclk``, 16
+     - 20 chains: 3 of 1,513 to 1,514 on ``clk``, 1 of 120 on ``pclk``, 16
        through the partitions and their lockup latches; pass
-     - 1.4 s
+     - 2.3 s
    * - four-state reset
      - ``prd_ant``
      - RTL and netlist pass
-     - 0.1 s, 0.1 s
+     - 0.1 s, 0.2 s
    * - four-state reset
      - ``prd_top``
      - RTL and netlist pass
-     - 0.1 s, 0.3 s
+     - 0.2 s, 0.3 s
 
 .. list-table::
    :header-rows: 1
@@ -204,31 +206,32 @@ On the layouts of the release runs r20 and r21 (build of commit ``7689ee9``),
      - worst hold path
    * - func
      - slow
-     - 0.069
-     - ``u_combine.record_back`` into ``u_regs.access_read_data``
-     - 0.222
-     - an SRAM read register into its bank's macro, in ``u_ant1``
+     - 0.253
+     - ``u_combine.back_carrier`` into a slot register's clock gate in
+       ``u_regs``
+     - 0.216
+     - an SRAM read register into its bank's macro, in ``u_ant3``
    * - func
      - fast
-     - 2.439
+     - 2.564
      - ``rpt_ready`` into the report skid buffer
-     - 0.080
-     - ``u_flush`` into a tone bank's macro, in ``u_ant2``
+     - 0.077
+     - ``u_flush`` into a tone bank's macro, in ``u_ant0``
    * - shift
      - slow
-     - 0.428
-     - ``pclk`` to ``clk`` bound into ``u_regs``
-     - 0.222
-     - an SRAM read register into its bank's macro, in ``u_ant0``
+     - 0.533
+     - ``rst_n`` recovery into ``u_ant3``
+     - 0.216
+     - an SRAM read register into its bank's macro, in ``u_ant3``
    * - shift
      - fast
-     - 5.004
-     - ``pclk`` to ``clk`` bound into ``u_regs``
-     - 0.080
-     - ``u_flush`` into a tone bank's macro, in ``u_ant2``
+     - 4.932
+     - ``rst_n`` recovery into ``u_ant3``
+     - 0.077
+     - ``u_flush`` into a tone bank's macro, in ``u_ant0``
 
-The four flat sessions take 10 to 11 s each and run side by side. The SPEF
-writer takes 5 s for the partition and 7 s for the top.
+The four flat sessions take 11 to 14 s each and run side by side. OpenROAD's
+extraction takes about 20 s for the top.
 
 Some things are not covered. The scan run checks shift only, not capture.
 The reset run holds every input idle, so a control output that goes unknown

@@ -25,3 +25,6 @@ r21,2026-12-22,prd_top,signoff,0.132,0.000,0.132,0,0,6900691,release sign-off on
 r22,2026-12-22,both,drc,,,,,0,,the kit's extra DRC rules with density on the filled GDS of r20 and r21: pass at both levels (798 s and 2364 s)
 r23,2026-12-22,both,signoff,,,,,0,,reset_apb staggers burst gaps across links and catches partition mutant 22; release sign-off of both levels again on the layouts of r20 and r21: SIGNOFF PASS at both (partition mutants 30 of 30); survivors 105 and 106 traced as unobservable
 r24,2026-12-22,both,signoff,,,,0,0,,make signoff at commit 79a6fad: SIGNOFF PASS at both levels with the kit's extra DRC rules and every own script passing
+r25,2026-12-23,prd_top,floorplan,,,,,,736476,CORDIC stages carry direction bits in place of an angle word: top standard cells 758918 to 736476 um2 at the floorplan (65.4% to 63.5%); 8246 to 8124 registers
+r26,2026-12-23,prd_top,signoff-timing,0.233,0.000,0.148,,,6900691,SPEFs from OpenROAD's extractor as in sign-off (flow's own read 5% more capacitance); back_carrier register before the carrier port; hold margin 0.15; grounded fill bound +0.058 top and +0.320 partition
+r27,2026-12-23,both,signoff,0.233,0.000,0.148,0,0,6900691,release 1.1 from an empty build at commit c0ccd8c: release sign-off SIGNOFF PASS for prd_ant (30 checks) and prd_top (31 checks); top 30493 cells at 63.5%; 114.27 mW; drop 0.095%; mutant 24 survives as a new draw

@@ -25,17 +25,17 @@ prd_top,bench_report_latency_min,384
 prd_top,bench_ta_error_slot0_preamble24,-4
 prd_top,bench_ta_error_slot1_preamble14,-1
 prd_top,bench_ta_error_slot1_preamble4,-4
-prd_top,cell_area_um2,869894
+prd_top,cell_area_um2,862851
 prd_top,core_area_um2,6.85568e+06
 prd_top,die_area_um2,6.90069e+06
 prd_top,excepted_endpoints,23688
 prd_top,exceptions,10
-prd_top,hold_slack_ns,0.132281
+prd_top,hold_slack_ns,0.147841
 prd_top,max_delays_ns,8
 prd_top,period_ns,8
-prd_top,power_mw,114.33
+prd_top,power_mw,114.271
 prd_top,report_latency_spread,0
-prd_top,setup_slack_ns,0.132176
-prd_top,synth_cells,32078
-prd_top,timed_endpoints,43951
-prd_top,wire_length_um,2.79854e+06
+prd_top,setup_slack_ns,0.232539
+prd_top,synth_cells,30493
+prd_top,timed_endpoints,43523
+prd_top,wire_length_um,2.72824e+06
