@@ -81,9 +81,10 @@ Latency stays 384 cycles with minimum equal to maximum, and the rate
 Its worst path lies inside the partition, from ``u_flush.increment[92]`` to
 the tone bank SRAM of ``u_ant0``, on the partition's unchanged layout, whose
 own sign-off reads +0.076 ns. The 1.0 figure was taken on the same
-partition layout with the router's extraction (r26), so the 3 ps come from
-the extraction, not from a change of design. The partition was left as it
-is.
+partition layout with the router's extraction (r26). Flat timing of 1.0's
+top netlist and partition at the fast corner, with both SPEFs from
+OpenROAD's extractor, also reads +0.077 ns, so the 3 ps come from the
+extraction, not from a change of design. The partition was left as it is.
 
 Notes of the top's run
 ----------------------
