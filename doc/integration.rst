@@ -18,7 +18,9 @@ Outline and placement
 
 The block is a rectangle of 3337.44 x 2067.66 um (6.90 mm², 1.61:1) with its
 origin at the lower-left corner. Both sizes are whole sites and rows of the
-IHP core library (6,953 sites of 0.48 um and 547 rows of 3.78 um). Each copy
+IHP core library (6,953 sites of 0.48 um and 547 rows of 3.78 um). Inside it
+the top's own standard cells take 63.5% of its rows at the floorplan and
+67.2% once placed, and the partitions 62.0% and 65.4% of theirs (r27). Each copy
 should be placed with its origin on that grid, so that the pins stay on the
 Metal2 to Metal5 tracks, which run at 0.48 um across the rows and 0.42 um
 along them.
