@@ -96,9 +96,9 @@ is ``runs/tables/prd_top_area_1_1.rst``. There the CORDICs come to 105,439
 um2, 24,999 less, while the rest of the combiner gains 2,852 um2, since the
 gates of the final phase sums feed the turn registers and count with them.
 
-Synthesis with ``-effort high`` was also tried on the 1.0 RTL: 3,908 um2 less
-at synthesis, not enough alone, and not taken. A goal of area gave the same
-netlist as the default.
+A synthesis at a higher effort was also tried on the 1.0 RTL: 3,908 um2 less
+at synthesis, not enough alone, and not taken. Aiming synthesis at area
+gave the same netlist as the default setting.
 
 Not checked here
 ----------------
