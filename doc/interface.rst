@@ -236,6 +236,11 @@ read 0 and are ignored on write. Any address not listed completes with
      - RO
      - 384
      - [9:0] report release count ``L`` in cycles
+   * - 0x028
+     - ``REVISION``
+     - RO
+     - 0x00000102
+     - [15:8] major and [7:0] minor release of the layout (1.2)
    * - 0x100 + 0x30 c + 0x10 s
      - ``SLOT_ENABLE``
      - RW
@@ -260,8 +265,13 @@ read 0 and are ignored on write. Any address not listed completes with
      - [15:0] detection threshold on the metric
 
 Slot ``s`` is 0 to 2 and carrier ``c`` 0 to 15, so the slot registers fill
-0x100 to 0x3FF without gaps. Addresses 0x028 to 0x0FC and 0x400 to 0xFFF are
+0x100 to 0x3FF without gaps. Addresses 0x02C to 0x0FC and 0x400 to 0xFFF are
 unmapped.
+
+``REVISION`` reads 0x00000102 in release 1.2. Each of its low 16 bits is the
+output of a tie cell in the layout, so a release that changes only metal layers
+also changes this value (release 1.3 would read 0x00000103). A write to it
+completes with ``apb_pslverr``, as for ``ID``.
 
 Where requests meet
 -------------------
