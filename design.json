@@ -3,6 +3,7 @@
   "files": [
     "rtl/prd_pkg.sv",
     "rtl/kit/ihp/prd_clkgate.sv",
+    "rtl/kit/ihp/prd_revision_bit.sv",
     "rtl/kit/ihp/prd_sram_1p512x32.sv",
     "rtl/kit/ihp/prd_sram_2p256x32.sv",
     "rtl/prd_action_queue.sv",

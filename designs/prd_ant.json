@@ -28,6 +28,7 @@
   "bench": {
     "top": "prd_tb",
     "files": [
+      "rtl/kit/ihp/prd_revision_bit.sv",
       "rtl/kit/ihp/prd_sram_2p256x32.sv",
       "rtl/prd_action_queue.sv",
       "rtl/prd_apb.sv",
