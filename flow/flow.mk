@@ -111,6 +111,9 @@ TOP_GDS_LEFS := $(CELL_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 TOP_GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
   build/prd_ant/5_final.gds
 
+FILL_OPTIONS_prd_ant := -rd parent=build/prd_top/1_floorplan.def
+FILL_OPTIONS_prd_top := -rd blocks=prd_ant
+
 build/prd_ant/stamps/gds: build/prd_ant/5_final.odb build/prd_top/1_floorplan.odb flow/lib/gds.py flow/lib/fill.py FORCE
 	$(update_stamp)
 
@@ -118,7 +121,7 @@ build/prd_ant/5_final.gds: build/prd_ant/stamps/gds
 	klayout -zz -rd routed=build/prd_ant/5_final.def -rd out=build/prd_ant/5_unfilled.gds -rd lefs="$(ANT_GDS_LEFS)" \
 	  -rd layouts="$(ANT_GDS_LAYOUTS)" -r flow/lib/gds.py > build/prd_ant/logs/gds.log 2>&1 || \
 	  (tail -20 build/prd_ant/logs/gds.log; false)
-	klayout -zz -rd gds=build/prd_ant/5_unfilled.gds -rd out=$@ -rd parent=build/prd_top/1_floorplan.def \
+	klayout -zz -rd gds=build/prd_ant/5_unfilled.gds -rd out=$@ $(FILL_OPTIONS_prd_ant) \
 	  -rd boxes=build/prd_ant/5_fill.txt -r flow/lib/fill.py > build/prd_ant/logs/fill.log 2>&1 || (tail -20 build/prd_ant/logs/fill.log; false)
 
 build/prd_top/stamps/gds: build/prd_top/5_final.odb build/prd_ant/5_final.gds flow/lib/gds.py flow/lib/fill.py FORCE
@@ -128,8 +131,23 @@ build/prd_top/5_final.gds: build/prd_top/stamps/gds
 	klayout -zz -rd routed=build/prd_top/5_final.def -rd out=build/prd_top/5_unfilled.gds -rd lefs="$(TOP_GDS_LEFS)" \
 	  -rd layouts="$(TOP_GDS_LAYOUTS)" -r flow/lib/gds.py > build/prd_top/logs/gds.log 2>&1 || \
 	  (tail -20 build/prd_top/logs/gds.log; false)
-	klayout -zz -rd gds=build/prd_top/5_unfilled.gds -rd out=$@ -rd blocks=prd_ant \
+	klayout -zz -rd gds=build/prd_top/5_unfilled.gds -rd out=$@ $(FILL_OPTIONS_prd_top) \
 	  -rd boxes=build/prd_top/5_fill.txt -r flow/lib/fill.py > build/prd_top/logs/fill.log 2>&1 || (tail -20 build/prd_top/logs/fill.log; false)
+
+# Activ fill without the routing
+# The level's unfilled layout loses its routing and is filled again, and its
+# Activ fill must equal the release layout's, so that a metal-only change
+# keeps every layer below Metal1.
+build/%/activ/check.txt: build/%/5_final.gds flow/lib/activ_check.py flow/lib/fill.py
+	@mkdir -p build/$*/activ
+	klayout -zz -rd unfilled=build/$*/5_unfilled.gds -rd stripped=build/$*/activ/bare_unfilled.gds \
+	  $(FILL_OPTIONS_$*) -r flow/lib/activ_check.py > build/$*/logs/activ_strip.log 2>&1 || (cat build/$*/logs/activ_strip.log; false)
+	klayout -zz -rd gds=build/$*/activ/bare_unfilled.gds -rd out=build/$*/activ/bare.gds $(FILL_OPTIONS_$*) \
+	  -r flow/lib/fill.py > build/$*/logs/activ_fill.log 2>&1 || (tail -20 build/$*/logs/activ_fill.log; false)
+	klayout -zz -rd filled=build/$*/5_final.gds -rd compare=build/$*/activ/bare.gds -r flow/lib/activ_check.py > $@.new 2>&1 || \
+	  (cat $@.new; false)
+	cat build/$*/logs/activ_strip.log $@.new
+	mv $@.new $@
 
 # timing with fill
 # One session extracts each level without and with its fill, then one
@@ -161,7 +179,7 @@ doc/img/%_routed.png: build/%/5_final.odb flow/lib/picture.tcl
 	  openroad -exit -no_splash -no_init flow/lib/picture.tcl > build/$*/logs/picture_routed.log 2>&1
 
 # named targets
-.PHONY: flow FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) final-$(level) gds-$(level) eco-$(level)) abstract-prd_ant pictures check-floorplan fill-timing
+.PHONY: flow activ-check FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) clock-$(level) route-$(level) final-$(level) gds-$(level) eco-$(level)) abstract-prd_ant pictures check-floorplan fill-timing
 FORCE:
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
@@ -174,6 +192,7 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/5_final.gds))
 $(foreach level,$(LEVELS),$(eval eco-$(level): build/$(level)/6_eco.odb))
 abstract-prd_ant: $(ANT_ABSTRACT)
 fill-timing: build/prd_ant/fill_timing/summary.txt build/prd_top/fill_timing/summary.txt
+activ-check: build/prd_ant/activ/check.txt build/prd_top/activ/check.txt
 pictures: doc/img/prd_ant_place.png doc/img/prd_top_place.png doc/img/prd_ant_routed.png doc/img/prd_top_routed.png
 
 check-floorplan: build/prd_ant/2_place.odb build/prd_top/2_place.odb

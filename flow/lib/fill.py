@@ -27,13 +27,19 @@ block_names = set(globals().get("blocks", "").split())
 cells = pya.Region()
 macros = pya.Region()
 hardened = pya.Region()
+# Only cells, macros and blocks count. The DEF reader makes every routing
+# via an instance too, and a keep-out around those would make the Activ
+# fill follow the routing, which a metal-only change must not touch.
 for instance in top.each_inst():
+    name = instance.cell.name
     box = instance.bbox()
-    cells.insert(box)
-    if instance.cell.name in block_names:
+    if name in block_names:
         hardened.insert(box)
-    elif instance.cell.name.startswith("RM_IHPSG13_"):
+    elif name.startswith("RM_IHPSG13_"):
         macros.insert(box)
+    elif not name.startswith("sg13g2_"):
+        continue
+    cells.insert(box)
 cells.merge()
 
 # The parent's TopMetal2 straps cross this block, in whatever orientation it
