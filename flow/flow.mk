@@ -89,9 +89,14 @@ $(ANT_ABSTRACT) &: build/prd_ant/stamps/abstract
 	    { tail -30 build/prd_ant/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
+# The top's stitch counts the partition's chains in its routed netlist.
+build/prd_ant/scan_chains.txt: build/prd_ant/5_final.odb scripts/chain_lengths.py
+	$(PYTHON) scripts/chain_lengths.py build/prd_ant/5_final.v > $@.new
+	mv $@.new $@
+
 # top
 $(eval $(call layout_stage,prd_top,1_floorplan,flow/prd_top/floorplan.tcl,build/prd_top/synth.v flow/prd_top/pdn.tcl))
-$(eval $(call layout_stage,prd_top,2_place,flow/prd_top/place.tcl,build/prd_top/1_floorplan.odb flow/prd_top/scan.tcl))
+$(eval $(call layout_stage,prd_top,2_place,flow/prd_top/place.tcl,build/prd_top/1_floorplan.odb flow/prd_top/scan.tcl build/prd_ant/scan_chains.txt))
 $(eval $(call layout_stage,prd_top,3_clock,flow/prd_top/clock.tcl,build/prd_top/2_place.odb))
 $(eval $(call layout_stage,prd_top,4_route,flow/lib/route.tcl,build/prd_top/3_clock.odb))
 $(eval $(call layout_stage,prd_top,5_final,flow/lib/final.tcl,build/prd_top/4_route.odb))

@@ -1,8 +1,21 @@
 # Top scan chains
 
-# The partition's own stitch cuts its 5,187 registers into chains of these
-# lengths, scan_in[k] to scan_out[k].
-set partition_chain_lengths {1296 1297 1297 1297}
+# The partition's chains, scan_in[k] to scan_out[k], as its routed netlist
+# holds them.
+set partition_chain_lengths {}
+set chain_file [open build/prd_ant/scan_chains.txt]
+foreach line [split [string trim [read $chain_file]] \n] {
+  lassign $line word chain length
+  if {$word ne "chain" || $chain != [llength $partition_chain_lengths] || ![string is integer -strict $length]} {
+    error "scan: unreadable line '$line' in build/prd_ant/scan_chains.txt"
+  }
+  lappend partition_chain_lengths $length
+}
+close $chain_file
+if {[llength $partition_chain_lengths] != 4} {
+  error "scan: [llength $partition_chain_lengths] partition chains in build/prd_ant/scan_chains.txt"
+}
+puts "scan: partition chains of $partition_chain_lengths registers"
 set lockup_cell sg13g2_dllrq_1
 set tie_cell sg13g2_tiehi
 
