@@ -50,6 +50,13 @@ if {$source_stage eq "5_final"} {
   foreach line [lrange [split $annotation \n] 1 end] {
     set pin [string trim $line]
     if {$pin eq "" || [string match Found* $pin]} continue
+    # open outputs of the spare cells
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} continue
+    }
     sta::redirect_string_begin
     report_net $pin
     set connections [sta::redirect_string_end]

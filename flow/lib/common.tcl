@@ -190,7 +190,11 @@ proc protect_block_pins {block_master diode_master} {
     set diode [odb::dbInst_create $block $master "block_diode_$count"]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # The spare pins' nets are held, but take their diodes like any other.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     incr count
   }
   puts "antenna: $count diodes beside the pins of $block_master"

@@ -54,6 +54,55 @@ place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distan
 
 scan_swap $scan_enable
 
+# spare islands
+# Four columns of two islands over the band between the bank rows, and four
+# islands up the strip at the inner end, the lowest beside the pin field.
+source flow/lib/spares.tcl
+set band_left $core_left
+set band_right 0
+set band_bottom 0
+set band_top $core_top
+foreach inst [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
+  set box [$inst getBBox]
+  set band_right [expr {max($band_right, [microns [$box xMax]] + [lindex $bank_halo 0])}]
+  if {[string match *acc* [$inst getName]]} {
+    set band_bottom [expr {max($band_bottom, [microns [$box yMax]] + [lindex $bank_halo 1])}]
+  } else {
+    set band_top [expr {min($band_top, [microns [$box yMin]] - [lindex $bank_halo 1])}]
+  }
+}
+set centres {}
+foreach row {0.25 0.75} {
+  foreach column {0.125 0.375 0.625 0.875} {
+    lappend centres [expr {$band_left + $column * ($band_right - $band_left)}] \
+      [expr {$band_bottom + $row * ($band_top - $band_bottom)}]
+  }
+}
+set strip_centre [expr {($band_right + $core_right) / 2}]
+set pin_field_centre [expr {([lindex $pin_field 0] + [lindex $pin_field 1]) / 2}]
+lappend centres $pin_field_centre [expr {$core_bottom + $spare_pin_island_height}]
+foreach row {0.35 0.6 0.85} {
+  lappend centres $strip_centre [expr {$core_bottom + $row * ($core_top - $core_bottom)}]
+}
+set enable [port_net $scan_enable]
+set index 0
+foreach {x y} $centres {
+  spare_island spare_$index [expr {$x - $spare_island_width / 2}] $y $spare_island_width clk $enable
+  incr index
+}
+puts "spares: $index islands"
+
+# spare pins
+# The spare inputs end on the island beside the pin field, and its tie-low
+# cell drives the spare outputs.
+set pin_island spare_8
+end_on_island $pin_island [lmap bit {0 1 2 3} { port_net "spare_in\[$bit\]" }]
+set low [[ord::get_db_block] findNet ${pin_island}_low]
+foreach bit {0 1 2 3} {
+  connect_output "spare_out\[$bit\]" $low
+}
+puts "spares: [hold_spare_nets] nets held"
+
 source flow/prd_ant/pdn.tcl
 
 save_stage 1_floorplan

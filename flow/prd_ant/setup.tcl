@@ -21,6 +21,12 @@ set bank_halo {2.88 7.56}
 set pin_layer Metal4
 set pin_field [list [expr {$die_width - 300.0}] [expr {$die_width - 10.0}]]
 
+# spare cells
+# An island packs its 19 cells into two rows of at most 40 um. The one beside
+# the pin field stands this far above the lowest row.
+set spare_island_width 40.0
+set spare_pin_island_height 15.0
+
 # power grid
 set rail_width 0.44
 set strap_layer TopMetal1

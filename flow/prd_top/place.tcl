@@ -13,6 +13,10 @@ global_placement -density $place_density -timing_driven
 source flow/prd_top/scan.tcl
 global_placement -incremental -density $place_density
 
+# revision cells
+source flow/lib/spares.tcl
+place_revision_cells $revision_block_width
+
 # repair and legalization
 estimate_parasitics -placement
 buffer_ports

@@ -32,6 +32,19 @@ set partition_halo {0.48 3.78}
 set fifo_halo {2.88 7.56}
 set channel_density 20
 
+# spare cells
+# Islands pack their 19 cells into rows at most 40 um wide. Those below the
+# FIFO keep this clearance from its keep-out, and the partitions' spare-pin
+# ties stand this far inside the spine.
+set spare_island_width 40.0
+set spare_island_clearance 20.0
+set spare_tie_inset 10.0
+# A channel island takes three rows, and the channel's blockage leaves four
+# rows free for it.
+set channel_island_height 15.12
+# Four revision bits, each a tie-high and a tie-low cell, to a row
+set revision_block_width 15.36
+
 # power grid
 set rail_width 0.44
 set strap_width 2.20
