@@ -468,6 +468,29 @@ def check_chains(check, design, cells, plan, first_stages, inner_lengths=None):
     return lengths
 
 
+def check_spares(check, level, design, cells):
+    """Every island whole, and at the top every revision bit's pair of tie cells."""
+    from spare_report import report
+
+    figures, faults = report(level, design, cells)
+    for fault in faults:
+        check.fail(fault)
+    check.note(f"{figures['islands']} spare islands, {figures['spare cells']} spare cells, "
+               f"{figures['spare area um2']:.0f} um2")
+    if level != "prd_top":
+        return
+    bits = {}
+    for name, component in design["components"].items():
+        match = re.search(r"u_revision\\?\[(\d+)\\?\]\.u_bit\.u_tie_(high|low)$", name)
+        if match:
+            bits.setdefault(int(match[1]), {})[match[2]] = component["master"]
+    for bit in range(16):
+        for side, master in (("high", "sg13g2_tiehi"), ("low", "sg13g2_tielo")):
+            if bits.get(bit, {}).get(side) != master:
+                check.fail(f"revision bit {bit} has no {master} (u_regs.u_revision[{bit}].u_bit.u_tie_{side})")
+    check.note(f"{sum(len(pair) for pair in bits.values())} revision cells")
+
+
 def run_checks(level, settings, placed, floorplan, cells, limits, inner_lengths=None):
     check = Check()
     target = TARGETS[level]
@@ -477,7 +500,7 @@ def run_checks(level, settings, placed, floorplan, cells, limits, inner_lengths=
     # utilization
     if floorplan is not None:
         check_utilization(check, floorplan, cells, target["utilization"], "floorplan",
-                          (target["utilization"] - 2.0, target["utilization"] + 2.0))
+                          (target["utilization"] - 2.0, target["utilization"]))
     else:
         check.fail("no floorplan DEF beside the placed one")
     check_utilization(check, placed, cells, target["utilization"], "placed", (0.0, target["utilization"] + 10.0))
@@ -500,6 +523,7 @@ def run_checks(level, settings, placed, floorplan, cells, limits, inner_lengths=
         check_channels(check, boxes, 40.0)
 
     check_layers(check, settings, placed, top_layer)
+    check_spares(check, level, placed, cells)
     check_chains(check, placed, cells, target["chains"], settings["scan_first_stages"].split(), inner_lengths)
     return check
 
@@ -556,6 +580,17 @@ def planted_faults(level, placed, settings, cells):
         bypassed["nets"][data] += [member for member in bypassed["nets"][output] if member[0] != latches[0]]
         bypassed["nets"][output] = [member for member in bypassed["nets"][output] if member[0] == latches[0]]
         faults.append(("lockup latch bypassed", bypassed, settings))
+
+    stripped = copy.deepcopy(placed)
+    island_cell = sorted(name for name in stripped["components"] if name.startswith("spare_0_"))
+    if island_cell:
+        del stripped["components"][island_cell[0]]
+        faults.append(("spare cell removed", stripped, settings))
+    revision = sorted(name for name in placed["components"] if "u_revision" in name)
+    if revision:
+        unrevised = copy.deepcopy(placed)
+        del unrevised["components"][revision[0]]
+        faults.append(("revision cell removed", unrevised, settings))
 
     raised = dict(settings)
     raised["signal_layers"] = "Metal2-TopMetal2" if level == "prd_ant" else "Metal2-TopMetal1"
