@@ -41,12 +41,14 @@ set_timing_derate -late 1.05
 # boundary budgets
 # Both sides of every boundary port are registered, so each side gets half
 # of the period. The top's register and its wire to the pin field use the
-# outer half, the partition's input or output register the inner half.
+# outer half, the partition's input or output register the inner half. The
+# spare pins get the same budget, which a metal-only change that uses one
+# must meet.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set boundary_delay [expr {0.5 * $clk_period}]
-set boundary_inputs [get_ports {rst_n in_* rd_req rd_carrier* cfg_*}]
-set boundary_outputs [get_ports {job_* rd_valid rd_data*}]
+set boundary_inputs [get_ports {rst_n in_* rd_req rd_carrier* cfg_* spare_in*}]
+set boundary_outputs [get_ports {job_* rd_valid rd_data* spare_out*}]
 set_input_delay {*}$outside -max $boundary_delay $boundary_inputs
 set_input_delay {*}$outside -min 0.0 $boundary_inputs
 set_output_delay {*}$outside -max $boundary_delay $boundary_outputs

@@ -62,3 +62,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [decks]
 density = true
+
+# spare pins for a metal-only change
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare outputs for a metal-only change, driven by the tie-low cell of the spare island beside the pin field until a change uses one"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare inputs for a metal-only change; they end on inputs of the spare island beside the pin field, whose outputs are open"

@@ -45,9 +45,13 @@ cut_rows -halo_width_x [lindex $bank_halo 0] -halo_width_y [lindex $bank_halo 1]
 # pin field
 # Every port sits in one field at the inner end of the spine edge, which the
 # top turns to face the die centre. Buses keep their bit order.
+# The spare pins take the field's inner end, nearest the die centre, where
+# the top's spare-pin ties and the island that their outputs end on stand.
 set field "bottom:[join $pin_field -]"
-set_io_pin_constraint -region $field -pin_names [get_ports *]
-foreach bus {in_data in_action rd_carrier rd_data job_carrier cfg_flush_shift cfg_product_shift scan_in scan_out} {
+set spare_field "bottom:[expr {[lindex $pin_field 1] - $spare_pin_span}]-[lindex $pin_field 1]"
+set_io_pin_constraint -region $spare_field -pin_names [get_ports {spare_in* spare_out*}]
+set_io_pin_constraint -region $field -pin_names [lsearch -all -inline -not -glob [lmap port [get_ports *] { get_name $port }] spare_*]
+foreach bus {in_data in_action rd_carrier rd_data job_carrier cfg_flush_shift cfg_product_shift scan_in scan_out spare_in spare_out} {
   set_io_pin_constraint -group -order -pin_names [get_ports $bus*]
 }
 place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
@@ -79,8 +83,8 @@ foreach row {0.25 0.75} {
   }
 }
 set strip_centre [expr {($band_right + $core_right) / 2}]
-set pin_field_centre [expr {([lindex $pin_field 0] + [lindex $pin_field 1]) / 2}]
-lappend centres $pin_field_centre [expr {$core_bottom + $spare_pin_island_height}]
+set pin_island_centre [expr {[lindex $pin_field 1] - $spare_pin_span - $spare_island_width / 2}]
+lappend centres $pin_island_centre [expr {$core_bottom + $spare_pin_island_height}]
 foreach row {0.35 0.6 0.85} {
   lappend centres $strip_centre [expr {$core_bottom + $row * ($core_top - $core_bottom)}]
 }
@@ -93,10 +97,23 @@ foreach {x y} $centres {
 puts "spares: $index islands"
 
 # spare pins
-# The spare inputs end on the island beside the pin field, and its tie-low
+# The spare inputs end on the island beside the pin field, each through a
+# port buffer of its own in a row above the island, and the island's tie-low
 # cell drives the spare outputs.
 set pin_island spare_8
-end_on_island $pin_island [lmap bit {0 1 2 3} { port_net "spare_in\[$bit\]" }]
+set buffers [pack_fixed [concat {*}[lmap bit {0 1 2 3} { list spare_pin_buffer_$bit sg13g2_buf_1 }]] \
+  [expr {$pin_island_centre - $spare_island_width / 2}] [expr {$core_bottom + $spare_pin_island_height + 3 * 3.78}] \
+  $spare_island_width]
+set buffered {}
+foreach bit {0 1 2 3} {
+  set buffer [dict get $buffers spare_pin_buffer_$bit]
+  [$buffer findITerm A] connect [port_net "spare_in\[$bit\]"]
+  set net [odb::dbNet_create [ord::get_db_block] spare_pin_buffer_${bit}_out]
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
+  lappend buffered $net
+}
+end_on_island $pin_island $buffered
 set low [[ord::get_db_block] findNet ${pin_island}_low]
 foreach bit {0 1 2 3} {
   connect_output "spare_out\[$bit\]" $low

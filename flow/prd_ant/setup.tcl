@@ -26,6 +26,8 @@ set pin_field [list [expr {$die_width - 300.0}] [expr {$die_width - 10.0}]]
 # the pin field stands this far above the lowest row.
 set spare_island_width 40.0
 set spare_pin_island_height 15.0
+# The spare pins take this much of the pin field's inner end.
+set spare_pin_span 30.0
 
 # power grid
 set rail_width 0.44
