@@ -249,6 +249,75 @@ are not conformance figures.
      -
      -
 
+Review of release 1.2
+---------------------
+
+The spare cells, spare pins and the ``REVISION`` register of release 1.2 change
+the architecture, so one reviewer who had no part in them read the plan of the
+change with the specification, interface, flow description, scripts and
+testbench of release 1.1, and worked cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``REVISION`` at 0x028 collides with the tests. The testbench's APB run
+       and the model's error case read 0x028 as an unmapped address and
+       expect ``apb_pslverr``, so ``test=apb`` fails at both levels.
+     - blocks sign-off
+     - The unmapped probes move off 0x028 (0x02C and the others stay), and
+       the testbench reads ``REVISION`` and expects 0x0102. The interface
+       gives 0x02C to 0x0FC as unmapped.
+     - ``test=apb`` at both levels, on the RTL and in sign-off's gate-level
+       runs of the final netlists
+   * - E2
+     - The placement's dead-logic sweep removes every combinational cell
+       whose output reaches no pin. The unused partner of each revision bit,
+       and every spare gate, would be removed, so a metal-only release could
+       not flip a bit.
+     - makes the metal-only change impossible
+     - Spare, tie and revision cells are dont_touch from the moment they are
+       in the database. The floorplan check fails if any of the 32 revision
+       cells or any island cell is missing.
+     - ``make check-floorplan`` on the release layout (passes) and its planted
+       faults with one revision cell and one spare cell removed (caught)
+   * - E3
+     - The Activ fill kept clear of every instance of the streamed top cell,
+       and the DEF reader makes each routing via an instance, so the Activ
+       fill followed the routing. A metal-only change would then change the
+       Activ mask.
+     - makes the metal-only change impossible
+     - The Activ fill keeps clear of standard cells, macros and blocks only.
+     - ``make activ-check`` at both levels (equal fill with the routing
+       removed), and the same check on release 1.1's partition (1,356
+       differing shapes, fails)
+   * - E4
+     - The partition had no spare pins. A metal-only fix that needs a new
+       signal between the top and a partition cannot add a pin to a macro
+       that is placed four times.
+     - makes a class of metal-only changes impossible
+     - Four spare inputs and four spare outputs in the partition's pin field,
+       declared in its RTL. Inside, the inputs end on the island beside the
+       pin field and its tie-low cell drives the outputs. The top ties the
+       inputs beside each copy and ends the outputs on the nearest island.
+     - sign-off's ``structure``, ``rtl`` and ``levels`` checks with the spare
+       pins, and the pin table
+   * - E5
+     - The partition had 6 um2 of room under 62.0%, and the plan let it take
+       fewer islands, down to none, if the area recovery fell short. The
+       partition holds 78% of the block's cells.
+     - leaves most of the block without spares
+     - The partition's area is recovered first, at cause and largest share
+       first, and it keeps its 12 islands.
+     - the partition's area table before and after, and the floorplan check
+       at most 62.0% with the islands counted
+
 Found during design
 -------------------
 

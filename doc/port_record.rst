@@ -3,7 +3,8 @@ Port record, sky130 to IHP SG13G2
 
 Greigite-PRD keeps one RTL for both kits. Every SRAM and clock gate is
 instantiated through a wrapper whose module name is the same for both kits
-(``prd_sram_1p512x32``, ``prd_sram_2p256x32``, ``prd_clkgate``), and the file
+(``prd_sram_1p512x32``, ``prd_sram_2p256x32``, ``prd_clkgate``,
+``prd_revision_bit``), and the file
 list picks ``rtl/kit/ihp`` or ``rtl/kit/sky130``. Nothing else in the RTL
 depends on the kit. The IHP build is the one that is laid out and signed off.
 The sky130 build is synthesized only and serves as the reference that the IHP
@@ -63,6 +64,31 @@ arrives, while the IHP model holds the last data read. In a sky130 netlist run
 ``read_data`` is therefore unknown after any cycle without a read. The banks
 and the FIFO use ``read_data`` only in the cycle after a read, and the trace
 runs below show no unknown value at any output.
+
+Revision cells
+--------------
+
+From release 1.2 each bit of ``REVISION`` comes from a kit wrapper of its own,
+``prd_revision_bit``, so that a metal-only release can change the value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 24 30
+
+   * - wrapper
+     - instances
+     - sky130
+     - IHP SG13G2
+     - reason
+   * - ``prd_revision_bit``
+     - 16: ``u_regs.u_revision[0]`` to ``[15]``
+     - ``sky130_fd_sc_hd__conb_1``, one a bit, the bit on ``HI`` or ``LO``
+     - ``sg13g2_tiehi`` and ``sg13g2_tielo`` side by side, the bit on one of
+       them
+     - The sky130 cell has both outputs, the IHP kit one cell for each value.
+       Both cells are dont_touch in synthesis and layout, so the constant is
+       not folded into the read multiplexer and a change of metal moves the
+       bit from one output to the other.
 
 Clock cells
 -----------
