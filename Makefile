@@ -76,6 +76,14 @@ area-table: build/prd_top/1_floorplan.odb
 	  --title "Top area at the floorplan" > build/prd_top/reports/area.rst
 	cat build/prd_top/reports/area.rst
 
+# partition's standard-cell area by unit and cell class, at the floorplan
+.PHONY: area-table-prd_ant
+area-table-prd_ant: build/prd_ant/1_floorplan.odb
+	@mkdir -p build/prd_ant/reports
+	$(PYTHON) scripts/area_table.py prd_ant build/prd_ant/1_floorplan.def \
+	  --title "Partition area at the floorplan" > build/prd_ant/reports/area.rst
+	cat build/prd_ant/reports/area.rst
+
 # hand-off views for chip integration
 HANDOFF_LEVELS := prd_ant prd_top
 HANDOFF_MODES := func shift

@@ -17,7 +17,8 @@ CLASS_ORDER = ["flop, reset, enable", "flop, reset, free", "flop, reset, gated c
 
 # Combinational cells carry no module name in a flat netlist, so each one is
 # shared equally among the units of the registers, gates and ports that it
-# feeds.
+# feeds. Logic into an SRAM counts to the unit that holds the macro (the
+# report queue in the top, each bank's wrapper in the partition).
 FEEDBACK_DEPTH = 4
 
 
@@ -107,7 +108,9 @@ def main():
             return unit_bit(unit_of(inst, arguments.detail) or "top level")
         master = components[inst]["master"]
         if cells[master]["block"]:
-            return unit_bit("u_report" if master.startswith("RM_IHPSG13") else "partition inputs")
+            if master.startswith("RM_IHPSG13"):
+                return unit_bit(unit_of(inst, arguments.detail) or "top level")
+            return unit_bit("partition inputs")
         return 0
 
     # reach of each logic cell, outputs first
