@@ -216,6 +216,38 @@ edges, but its rows stop one row and one site short of the partitions and one
 row and ten sites short of the die edge. The partition abstracts block Metal1
 over their whole outline, and the top's rails would otherwise touch them.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 both levels hold islands of spare cells for metal-only
+changes, placed and fixed in the floorplan stage before the power grid, so
+that the rails reach them like any row. An island is 19 cells in rows at most
+40 um wide (doc/eco.rst lists them). The partition's islands are laid out by
+query from the banks: four columns and two rows at a quarter and three
+quarters of the band's height, and four up the strip at the inner end, the
+lowest (``spare_8``) beside the pin field. The spare pins take the inner 30 um
+of the pin field, nearest the die centre, and each spare input reaches
+``spare_8`` through a port buffer of its own, because sign-off wants a buffer
+between every port and logic. In the top the islands stand in two rows along
+the spine, seven to a row at a seventh of the die width apart, and one half
+way along each channel in a gap of the channel's blockage. Northern islands
+that would reach the FIFO's keep-out move 20 um below it.
+
+Every spare cell but the flops is dont_touch from the step that creates it,
+and so are the revision cells, from the netlist's first reading, and the
+islands' nets once they are wired. The dead-logic sweep, repair and port
+buffering therefore leave them alone. The spare flops are left free, and the
+tree builder connects them to the nearest branch. The scan stitch takes them
+like every other register, so each level's chains stay balanced with them.
+After the first global placement the 32 revision cells are moved into one
+fixed block of four pairs a row at the centre of the cells that read them,
+which is the register read multiplexer.
+
+The islands, the spare-pin buffers and ties and the revision cells are all
+in the floorplan database, so the utilization that ``scripts/check_floorplan.py``
+reads from the floorplan DEF counts them. Its limits are now upper bounds, at
+most 62.0% in the partition and 64.0% in the top.
+
 Power grid
 ----------
 
