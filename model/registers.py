@@ -11,6 +11,7 @@ PERIOD_FRAMES = [4, 8, 16, 24, 32, 64, 128, 256]
 
 ID_VALUE = 0x50524431
 LATENCY = 384
+REVISION_VALUE = 0x00000102
 
 # addresses
 ID = 0x000
@@ -23,6 +24,7 @@ FRAME_NUMBER = 0x018
 GAIN = 0x01C
 CARRIER_FORMAT = 0x020
 LATENCY_REGISTER = 0x024
+REVISION = 0x028
 SLOT_BASE = 0x100
 SLOT_END = SLOT_BASE + 0x30 * CARRIERS
 
@@ -100,7 +102,7 @@ class Registers:
     def write(self, address, data):
         """Apply one APB write; False means the write is refused (pslverr)."""
         address &= 0xFFC
-        if address in (ID, STATUS, DROP_COUNT, FRAME_NUMBER, LATENCY_REGISTER):
+        if address in (ID, STATUS, DROP_COUNT, FRAME_NUMBER, LATENCY_REGISTER, REVISION):
             return False
         if address == STATUS_CLEAR:
             return True

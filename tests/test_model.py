@@ -12,8 +12,8 @@ from model import arith, gen_cases, hopping  # noqa: E402
 from model.prd_model import (Detector, Partition, UninitializedRead, combine,  # noqa: E402
                              partial_sums)
 from model.registers import (CARRIER_FORMAT, CELL_ID, FRAME_LOAD, GAIN, ID,  # noqa: E402
-                             SLOT_ENABLE, SLOT_SET, SLOT_THRESHOLD, SLOT_TIMING, Registers,
-                             SlotConfig, slot_address)
+                             REVISION, SLOT_ENABLE, SLOT_SET, SLOT_THRESHOLD, SLOT_TIMING,
+                             Registers, SlotConfig, slot_address)
 from model.scheduler import (IDLE_FIELDS, Scheduler, decode_action, encode_action,  # noqa: E402
                              occurrence_fields)
 from model.stimulus import Preamble, Stream  # noqa: E402
@@ -366,6 +366,14 @@ def test_r10_case():
             assert abs(advance_error(old, advance)) > bound or result.fine
             kinds.add((reps, result.fine))
     assert kinds == {(0, False), (1, False), (1, True)}
+
+
+def test_revision_is_read_only():
+    registers = Registers()
+    assert not registers.write(REVISION, 0x0103)
+    assert not registers.write(REVISION | 0x3, 0x0103)
+    assert not registers.write(REVISION + 4, 0x1)
+    assert registers.write(CELL_ID, 5)
 
 
 def test_fine_always_register():
