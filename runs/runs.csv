@@ -29,3 +29,4 @@ r25,2026-12-23,prd_top,floorplan,,,,,,736476,CORDIC stages carry direction bits 
 r26,2026-12-23,prd_top,signoff-timing,0.233,0.000,0.148,,,6900691,SPEFs from OpenROAD's extractor as in sign-off (flow's own read 5% more capacitance); back_carrier register before the carrier port; hold margin 0.15; grounded fill bound +0.058 top and +0.320 partition
 r27,2026-12-23,both,signoff,0.233,0.000,0.148,0,0,6900691,release 1.1 from an empty build at commit c0ccd8c: release sign-off SIGNOFF PASS for prd_ant (30 checks) and prd_top (31 checks); top 30493 cells at 63.5%; 114.27 mW; drop 0.095%; mutant 24 survives as a new draw
 r28,2026-12-23,both,signoff,0.233,0.000,0.148,0,0,6900691,make signoff from a clean checkout: first at 5181775 failed record (figures of r27 not yet committed); again at a5084a5 SIGNOFF PASS at both levels with the kit's extra DRC rules and every own script passing (67 min)
+r30,2026-12-23,both,function,,,,,,,bench reads REVISION (0x00000102) and probes 0x02C in place of 0x028; test=apb passes on the merged RTL at both levels; top mutant 24 (!issue_fetch held at 1) argued unobservable in functional mode and kept as a survivor (top 27 of 30 and 18 of 20; partition 30 of 30 and 18 of 20)
