@@ -62,7 +62,18 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks trace check-floorplan
+	$(MAKE) own-checks trace check-floorplan spares activ-check checksums
+
+# spare islands and revision cells of both final layouts
+.PHONY: spares checksums
+spares: build/prd_ant/5_final.odb build/prd_top/5_final.odb
+	$(PYTHON) scripts/spare_report.py prd_ant build/prd_ant/5_final.def
+	$(PYTHON) scripts/spare_report.py prd_top build/prd_top/5_final.def
+
+# The release's final DEF and GDS must come out of every rebuild unchanged.
+RELEASE_CHECKSUMS := runs/checksums_1_2.txt
+checksums: gds-prd_ant gds-prd_top
+	$(PYTHON) scripts/checksums.py $(RELEASE_CHECKSUMS)
 
 # pin table of the integration notes, from the top's final DEF
 .PHONY: pin-table

@@ -48,6 +48,12 @@ foreach line [split $annotation \n] {
   } elseif {[regexp {^Found (\d+) partially unannotated drivers} $name -> count]} {
     puts "flat: partial_drivers $count"
   } elseif {$name ne ""} {
+    # An open output of a spare cell has no net at all.
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq "" || $net eq "NULL"} {
+      puts "flat: unannotated $name 0"
+      continue
+    }
     sta::redirect_string_begin
     report_net $name
     set connections [sta::redirect_string_end]

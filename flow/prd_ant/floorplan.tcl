@@ -97,27 +97,37 @@ foreach {x y} $centres {
 puts "spares: $index islands"
 
 # spare pins
-# The spare inputs end on the island beside the pin field, each through a
-# port buffer of its own in a row above the island, and the island's tie-low
-# cell drives the spare outputs.
+# The spare inputs end on the island beside the pin field, and the island's
+# tie-low cell drives the spare outputs. Each pin has a port buffer of its own
+# in a row above the island. On the outputs the buffers also keep the tie
+# net's load out of the partition's output capacitance.
 set pin_island spare_8
-set buffers [pack_fixed [concat {*}[lmap bit {0 1 2 3} { list spare_pin_buffer_$bit sg13g2_buf_1 }]] \
-  [expr {$pin_island_centre - $spare_island_width / 2}] [expr {$core_bottom + $spare_pin_island_height + 3 * 3.78}] \
-  $spare_island_width]
+set cells {}
+foreach bit {0 1 2 3} {
+  lappend cells spare_in_buffer_$bit sg13g2_buf_1 spare_out_buffer_$bit sg13g2_buf_1
+}
+set buffers [pack_fixed $cells [expr {$pin_island_centre - $spare_island_width / 2}] \
+  [expr {$core_bottom + $spare_pin_island_height + 3 * 3.78}] $spare_island_width]
+set block [ord::get_db_block]
+set low [$block findNet ${pin_island}_low]
 set buffered {}
 foreach bit {0 1 2 3} {
-  set buffer [dict get $buffers spare_pin_buffer_$bit]
+  set buffer [dict get $buffers spare_in_buffer_$bit]
   [$buffer findITerm A] connect [port_net "spare_in\[$bit\]"]
-  set net [odb::dbNet_create [ord::get_db_block] spare_pin_buffer_${bit}_out]
+  set net [odb::dbNet_create $block spare_in_buffer_${bit}_out]
   [$buffer findITerm X] connect $net
-  $buffer setDoNotTouch 1
   lappend buffered $net
+
+  set buffer [dict get $buffers spare_out_buffer_$bit]
+  [$buffer findITerm A] connect $low
+  set net [odb::dbNet_create $block spare_out_buffer_${bit}_out]
+  [$buffer findITerm X] connect $net
+  connect_output "spare_out\[$bit\]" $net
+}
+dict for {name buffer} $buffers {
+  $buffer setDoNotTouch 1
 }
 end_on_island $pin_island $buffered
-set low [[ord::get_db_block] findNet ${pin_island}_low]
-foreach bit {0 1 2 3} {
-  connect_output "spare_out\[$bit\]" $low
-}
 puts "spares: [hold_spare_nets] nets held"
 
 source flow/prd_ant/pdn.tcl

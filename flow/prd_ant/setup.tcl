@@ -54,6 +54,11 @@ set cts_max_skew 0.15
 set hold_margin 0.10
 
 # routing
+# Release 1.2's islands moved the lanes, and sign-off then read a lane's
+# multiplier path at 0.333 ns and a bank's write-data hold at 0.071 ns. The
+# partition is therefore repaired once more on its extracted routes, as the
+# top is, to these margins in the repair's own view.
+set routed_setup_margin 0.55
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -72,7 +72,10 @@ set cts_max_skew 0.15
 set hold_margin 0.15
 
 # routing
-set routed_setup_margin 0.3
+# The routed repair's own extraction read the combiner's longest path (the
+# register file's shared carrier port, across the spine and back) 0.24 ns
+# better than sign-off in release 1.2's first layout, so it repairs to 0.5.
+set routed_setup_margin 0.5
 set signal_layers Metal2-TopMetal2
 set clock_layers Metal2-TopMetal2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
