@@ -149,7 +149,7 @@ build/%/activ/check.txt: build/%/5_final.gds flow/lib/activ_check.py flow/lib/fi
 	  $(FILL_OPTIONS_$*) -r flow/lib/activ_check.py > build/$*/logs/activ_strip.log 2>&1 || (cat build/$*/logs/activ_strip.log; false)
 	klayout -zz -rd gds=build/$*/activ/bare_unfilled.gds -rd out=build/$*/activ/bare.gds $(FILL_OPTIONS_$*) \
 	  -r flow/lib/fill.py > build/$*/logs/activ_fill.log 2>&1 || (tail -20 build/$*/logs/activ_fill.log; false)
-	klayout -zz -rd filled=build/$*/5_final.gds -rd compare=build/$*/activ/bare.gds -r flow/lib/activ_check.py > $@.new 2>&1 || \
+	klayout -zz -rd filled=build/$*/5_final.gds -rd compare=build/$*/activ/bare.gds $(FILL_OPTIONS_$*) -r flow/lib/activ_check.py > $@.new 2>&1 || \
 	  (cat $@.new; false)
 	cat build/$*/logs/activ_strip.log $@.new
 	mv $@.new $@
