@@ -75,10 +75,11 @@ RELEASE_CHECKSUMS := runs/checksums_1_2.txt
 checksums: gds-prd_ant gds-prd_top
 	$(PYTHON) scripts/checksums.py $(RELEASE_CHECKSUMS)
 
-# pin table of the integration notes, from the top's final DEF
+# pin tables of the integration notes, from the final DEFs
 .PHONY: pin-table
-pin-table: build/prd_top/5_final.odb
+pin-table: build/prd_top/5_final.odb build/prd_ant/5_final.odb
 	$(PYTHON) scripts/pin_table.py build/prd_top/5_final.def --out doc/generated/prd_top_pins.rst
+	$(PYTHON) scripts/pin_table.py build/prd_ant/5_final.def --out doc/generated/prd_ant_pins.rst
 
 # top's standard-cell area by unit and cell class, at the floorplan
 .PHONY: area-table
