@@ -9,9 +9,9 @@ and no copy needs another to run. Inside, four copies of the antenna
 partition ``prd_ant`` sit in the quadrants and the top's own logic in a spine
 across the middle. The description of the layout flow shows the floorplan.
 
-Figures of the layout come from the top's run r27 (release 1.1) and the
-partition's run r20, whose layout release 1.1 keeps, which the run table lists. Both are release sign-off runs of the final
-layouts. Each figure names its run so that it can be updated.
+Figures of the layout come from the release sign-off runs of release 1.2
+(r32) at both levels, which the run table lists. Each figure names its run so
+that it can be updated.
 
 Outline and placement
 ---------------------
@@ -19,8 +19,9 @@ Outline and placement
 The block is a rectangle of 3337.44 x 2067.66 um (6.90 mm², 1.61:1) with its
 origin at the lower-left corner. Both sizes are whole sites and rows of the
 IHP core library (6,953 sites of 0.48 um and 547 rows of 3.78 um). Inside it
-the top's own standard cells take 63.5% of its rows at the floorplan and
-67.2% once placed, and the partitions 62.0% and 65.4% of theirs (r27). Each copy
+the top's own standard cells take 63.8% of its rows at the floorplan and
+67.8% once placed, and the partitions 61.8% and 65.0% of theirs (r32), with
+the spare cells counted. Each copy
 should be placed with its origin on that grid, so that the pins stay on the
 Metal2 to Metal5 tracks, which run at 0.48 um across the rows and 0.42 um
 along them.
@@ -50,6 +51,14 @@ another on a different layer.
 The south and north pins sit in the 35 um at the mouth of the
 block's own channels, so the chip must bring the APB, clock, reset and test
 wires to the middle of those edges.
+
+The partition's pins lie in one field on its own south edge, which each copy
+turns towards the die centre. They are inside the block and the chip never
+sees them, but a metal-only change of the block may use the spare pins
+(``spare_in[3:0]`` and ``spare_out[3:0]`` at the inner end of the field). In
+the partition's own R0 view:
+
+.. include:: generated/prd_ant_pins.rst
 
 Power
 -----
@@ -258,22 +267,24 @@ chain holds the registers of one clock. Every clock gate's test enable is
 
    * - chains
      - clock
-     - registers a chain (r20, r27)
+     - registers a chain (r32)
    * - 0 to 2, top
      - ``clk``
-     - 1,513 to 1,514
+     - 1,502
    * - 3, top
      - ``pclk``
-     - 120
+     - 124
    * - 4k + 4 to 4k + 7, through ``u_ant<k>``, k = 0 to 3
      - ``clk``
-     - 1,513 to 1,514 (1,296 to 1,297 in the partition, a lockup latch,
-       then 216 to 218 top registers)
+     - 1,502 to 1,503 (1,282 in the partition, a lockup latch, then 220 to
+       221 top registers)
 
 Each chain through a partition passes a lockup latch (``sg13g2_dllrq_1``,
 16 in all) between the partition's last register and the top's segment,
 because the top's registers are clocked later than the partition's. The
-longest chain sets the shift time, 1,514 x 40 ns = 60.6 us a load (r27).
+longest chain sets the shift time, 1,503 x 40 ns = 60.1 us a load (r32).
+The counts include the spare flops, 6 in each partition chain and 32 in the
+top's own chains.
 
 Blockages and fill
 ------------------
@@ -300,6 +311,41 @@ and both keep positive slack, +0.320 ns and +0.058 ns (r26). Hold slack does
 not get worse. Real fill floats and couples less, but how much less has not
 been measured.
 
+
+Spare cells and revision
+------------------------
+
+The block carries spare logic for metal-only changes (doc/eco.rst): 12
+islands in each partition and 16 in the top, each of 19 cells (two each of
+nand2, nor2, inv, a21oi, o21ai, scan flop and antenna diode, one mux2, xor2
+and buf_4, and a tie-low and a tie-high cell).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - spare cells
+     - spare area (um2)
+     - spare flops
+     - largest distance from a cell to an island (um)
+   * - ``prd_ant``, each copy
+     - 12
+     - 228, and 8 buffers on the spare pins
+     - 3,310
+     - 24 on ``clk``
+     - 322
+   * - ``prd_top``
+     - 16
+     - 304, 4 spare-pin ties, 32 revision cells (232 um2)
+     - 4,413
+     - 28 on ``clk``, 4 on ``pclk``
+     - 264
+
+The spare flops are in the scan chains like every other register, and their
+resets sit on their island's tie-high cell, so they hold 0 in functional
+operation. ``REVISION`` (0x028) reads 0x0102 in release 1.2. The figures come
+from ``make spares`` on the release layouts (r32).
 
 Views
 -----

@@ -66,6 +66,17 @@ Every SRAM and clock gate is instantiated through a wrapper with the same
 module name for both kits (``prd_sram_1p512x32``, ``prd_sram_2p256x32``,
 ``prd_clkgate``), and the file list picks ``rtl/kit/ihp`` or
 ``rtl/kit/sky130``. Synchronizers are ``prd_sync`` and ``prd_reset_sync``.
+Each bit of the ``REVISION`` register comes from a wrapper of its own,
+``prd_revision_bit``, whose IHP version is a tie-high and a tie-low cell, so
+that a later release can change the value in metal alone.
+
+From release 1.2 the partition also has four spare inputs ``spare_in[3:0]``
+and four spare outputs ``spare_out[3:0]``. They do nothing in this release:
+the top ties the inputs low and leaves the outputs open, and the partition
+drives its outputs low. They exist so that a metal-only change can carry a
+new signal across the boundary of a partition that is placed four times.
+Both levels also hold islands of spare cells, which the layout adds and which
+doc/eco.rst describes.
 
 Sample format and timing
 ------------------------

@@ -138,6 +138,40 @@ functional sessions, with the earliest and latest sink by name.
 ``build/flat/summary.txt`` holds the slack table below, and
 ``build/flat/MODE_CORNER.log`` the worst path of each group.
 
+Release scripts
+---------------
+
+Release 1.2 adds four small scripts that hold a release's layout to what a
+metal-only change needs. ``make signoff`` runs the first three after the own
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - passes when
+   * - ``spares``
+     - ``scripts/spare_report.py`` on each final DEF
+     - every island holds its 19 cells, the level has its 12 or 16 islands;
+       it also gives the spare area and the largest distance from a placed
+       cell to an island
+   * - ``activ-check``
+     - ``flow/lib/activ_check.py`` and ``flow/lib/fill.py`` on each GDS
+     - the layers below Metal1 of the release layout equal those of the
+       same layout filled again without its routing
+   * - ``checksums``
+     - ``scripts/checksums.py`` with ``runs/checksums_1_2.txt``
+     - each level's final DEF and GDS equal the release's byte for byte
+   * - (the top's scan stitch)
+     - ``scripts/chain_lengths.py`` on the partition's routed netlist
+     - every partition chain runs from ``scan_in[k]`` to ``scan_out[k]``
+       through registers, buffers and inverters alone
+
+The floorplan check (``scripts/check_floorplan.py``) also counts the island
+cells and the 32 revision cells, and plants the removal of one of each in its
+self-test.
+
 Self-tests
 ----------
 
