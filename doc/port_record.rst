@@ -96,9 +96,9 @@ Clock cells
 The clock cells were traced by ``scripts/clock_cells.py``, which follows
 ``clk`` and ``pclk`` from the ports through buffers, inverters and clock gates
 up to the clock pins of registers, latches, macros and partitions. It was run
-on the final netlists of the partition (r20, unchanged in release 1.1) and
-the top (r27) and on the sky130 reference netlist of release 1.1. No inverter and no multiplexer sits on a clock net
-in either build.
+on the final netlists of both levels of release 1.2 (r32) and on the sky130
+reference netlist. No inverter and no multiplexer sits on a clock net in
+either build.
 
 .. list-table::
    :header-rows: 1
@@ -106,13 +106,13 @@ in either build.
 
    * - function
      - sky130 reference
-     - IHP, per partition (r20)
-     - IHP, top (r27)
+     - IHP, per partition (r32)
+     - IHP, top (r32)
      - what the wrapper does
      - reason
    * - clock gate, ``prd_clkgate``
-     - ``sky130_fd_sc_hd__sdlclkp_1``, 465
-     - ``sg13g2_slgcp_1``, 67
+     - ``sky130_fd_sc_hd__sdlclkp_1``, 461
+     - ``sg13g2_slgcp_1``, 66
      - ``sg13g2_slgcp_1``, 197
      - Maps ``enable`` to ``GATE``, ``test_enable`` to ``SCE`` and
        ``gated_clk`` to ``GCLK`` in both kits. Every instance ties
@@ -122,10 +122,11 @@ in either build.
        edge, so the gated registers load in the same cycles.
    * - clock tree buffers
      - none
-     - ``sg13g2_buf_2`` 1,243, ``sg13g2_buf_4`` 603, ``sg13g2_buf_8`` 382,
+     - ``sg13g2_buf_2`` 1,340, ``sg13g2_buf_4`` 783, ``sg13g2_buf_8`` 189,
        all on ``clk``
-     - ``clk``: ``sg13g2_buf_2`` 2,115, ``sg13g2_buf_4`` 623, ``sg13g2_buf_8``
-       175, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_8`` 24.
+     - ``clk``: ``sg13g2_buf_2`` 2,594, ``sg13g2_buf_4`` 425, ``sg13g2_buf_8``
+       176, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_2`` 2,
+       ``sg13g2_buf_4`` 2, ``sg13g2_buf_8`` 23.
      - none, the tree is built in layout
      - The reference is not laid out and keeps ideal clocks. The IHP tree
        builder may use only these three buffers. The top's trunk adds two

@@ -6,18 +6,18 @@ prd_ant,bench_report_latency_min,384
 prd_ant,bench_ta_error_slot0_preamble24,-4
 prd_ant,bench_ta_error_slot1_preamble14,-1
 prd_ant,bench_ta_error_slot1_preamble4,-4
-prd_ant,cell_area_um2,605146
+prd_ant,cell_area_um2,603854
 prd_ant,core_area_um2,1.36935e+06
 prd_ant,die_area_um2,1.38984e+06
 prd_ant,excepted_endpoints,0
 prd_ant,exceptions,2
-prd_ant,hold_slack_ns,0.075732
+prd_ant,hold_slack_ns,0.116246
 prd_ant,period_ns,8
-prd_ant,power_mw,22.5054
-prd_ant,setup_slack_ns,0.475512
-prd_ant,synth_cells,26607
-prd_ant,timed_endpoints,21834
-prd_ant,wire_length_um,1.67834e+06
+prd_ant,power_mw,22.3791
+prd_ant,setup_slack_ns,0.531073
+prd_ant,synth_cells,26525
+prd_ant,timed_endpoints,21548
+prd_ant,wire_length_um,1.66615e+06
 prd_top,bench_cycles,503543
 prd_top,bench_ksps_per_antenna,10859
 prd_top,bench_report_latency_max,384
@@ -25,17 +25,17 @@ prd_top,bench_report_latency_min,384
 prd_top,bench_ta_error_slot0_preamble24,-4
 prd_top,bench_ta_error_slot1_preamble14,-1
 prd_top,bench_ta_error_slot1_preamble4,-4
-prd_top,cell_area_um2,862851
+prd_top,cell_area_um2,868579
 prd_top,core_area_um2,6.85568e+06
 prd_top,die_area_um2,6.90069e+06
 prd_top,excepted_endpoints,23688
 prd_top,exceptions,10
-prd_top,hold_slack_ns,0.147841
+prd_top,hold_slack_ns,0.158428
 prd_top,max_delays_ns,8
 prd_top,period_ns,8
-prd_top,power_mw,114.271
+prd_top,power_mw,113.574
 prd_top,report_latency_spread,0
-prd_top,setup_slack_ns,0.232539
-prd_top,synth_cells,30493
-prd_top,timed_endpoints,43523
-prd_top,wire_length_um,2.72824e+06
+prd_top,setup_slack_ns,0.462393
+prd_top,synth_cells,30479
+prd_top,timed_endpoints,43587
+prd_top,wire_length_um,2.77209e+06
