@@ -39,7 +39,7 @@ Pins
 
 Every signal pin is a 0.2 x 0.72 um rectangle on the block's edge, 0.72 um deep.
 Positions are pin centres in um from the lower-left corner, along x on the
-south and north edges and along y on the west and east edges (r27, final DEF).
+south and north edges and along y on the west and east edges (r32, final DEF).
 The data buses (``smpK_data``, ``rpt_data``, ``apb_paddr``, ``apb_pwdata``
 and ``apb_prdata``) are in bit order, one track apart, with the most
 significant bit nearest the origin. The carrier tags, the scan ports and the
@@ -147,9 +147,9 @@ Clocks and resets
 Each clock has its own tree inside the block. A root buffer at the mouth of
 the south channel drives one buffer beside each partition's clock pin and a
 second root at the spine centre for the top's own registers. At the slow
-corner ``clk`` reaches the registers and SRAMs 1.908 to 2.316 ns after the
-pin, a spread of 0.408 ns (0.776 to 0.964 ns, 0.188 ns, at the fast corner),
-and ``pclk`` spreads 0.025 ns (r27, flat timing). The
+corner ``clk`` reaches the registers and SRAMs 1.999 to 2.434 ns after the
+pin, a spread of 0.435 ns (0.795 to 0.978 ns, 0.183 ns, at the fast corner),
+and ``pclk`` spreads 0.029 ns (r32, flat timing). The
 port budgets count from the mean clock arrival at the registers, not from the
 ``clk`` pin, and the Liberty views carry the insertion delay in their arcs, so
 a chip that times the block with those views balances its own clock to the
@@ -303,11 +303,11 @@ integration must not fill inside the block's outline. Density windows of the
 chip that overlap the block count the block's own fill.
 
 Sign-off DRC of both levels passes on the filled GDS, with the kit's
-density rules (r20, r27), and with the kit's extra rules (r22 for the
-partition, r28 for the top). The extraction that sign-off times does not see
-the fill. With every fill piece grounded, which bounds its coupling from
-above, the partition loses up to 0.17 ns of setup slack and the top 0.20 ns,
-and both keep positive slack, +0.320 ns and +0.058 ns (r26). Hold slack does
+density rules (r32), and with the kit's extra rules in ``make signoff``
+(r33). The extraction that sign-off times does not see the fill. With every
+fill piece grounded, which bounds its coupling from above, the partition
+loses up to 0.32 ns of setup slack and the top 0.14 ns, and both keep
+positive slack, +0.214 ns and +0.366 ns (r32, ``make fill-timing``). Hold slack does
 not get worse. Real fill floats and couples less, but how much less has not
 been measured.
 
@@ -366,33 +366,33 @@ are instances of ``prd_ant``.
    * - GDS
      - ``gds/prd_top.gds``, the partitions merged in, and ``gds/prd_ant.gds``
      - each level's final DEF with the kit's cell and SRAM layouts
-     - r27, r20
+     - r32
    * - LEF
      - ``lef/prd_top.lef``, ``lef/prd_ant.lef``
      - each level's final database
-     - r27, r20
+     - r32
    * - Liberty
      - ``lib/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - each level's final database, one corner a session, with that corner's
        extracted parasitics of the routed layout
-     - r27, r20
+     - r32
    * - routed netlist
      - ``netlist/prd_top.v``, ``netlist/prd_ant.v``
      - each level's final database
-     - r27, r20
+     - r32
    * - SPEF
      - ``spef/LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - OpenROAD's extraction of the final DEF with nominal rules, capacitance
        11% up at slow and down at fast
-     - r27, r20
+     - r32
    * - SDC
      - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
      - each level's constraints read on its final database with the SPEF
        loaded
-     - r27, r20
+     - r32
    * - sky130 reference netlist
      - ``netlist/prd_top_sky130_reference.v``
-     - synthesis of the RTL of release 1.1 at the typical corner
+     - synthesis of the RTL of release 1.2 at the typical corner
      - reference synthesis
 
 The SDCs stand alone. Each holds the clocks, uncertainties, derates,
@@ -403,7 +403,7 @@ suits the routed netlist with its SPEF and not the Liberty view. For each
 level and mode, the make target reads the SDC back in a fresh session without
 any other file and requires the same constraints and the same setup and hold
 slack at every endpoint at both corners as the project's own constraints give
-(85,430 endpoint checks for the top in functional mode, 43,668 for the
+(85,558 endpoint checks for the top in functional mode, 43,096 for the
 partition). An SDC that fails this is removed. The top's functional SDC was
 also read into OpenSTA with the top's routed netlist, its SPEF and the
 Liberty views of one corner at a time, the partition's included. It raised no
@@ -418,7 +418,7 @@ What was not checked
   are estimated above and not analysed. Current density was not checked.
 * The Liberty views were not compared arc by arc with timing of the routed
   netlists. Flat timing of the top with its four partitions passes at both
-  corners (worst setup 0.253 ns and hold 0.077 ns in functional mode, r27), which
+  corners (worst setup 0.503 ns and hold 0.117 ns in functional mode, r32), which
   the views were not used for.
 * The hand-off SDCs were read back against the project's own SPEFs, which
   OpenROAD extracts as sign-off does, not against the sign-off command's own
