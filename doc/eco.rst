@@ -76,15 +76,18 @@ dont_touch on what it uses.
 Spare partition pins
 ~~~~~~~~~~~~~~~~~~~~
 
-The partition has ``spare_in[3:0]`` and ``spare_out[3:0]`` in its pin field.
-Inside, the inputs end on the two NAND gates of ``spare_8`` and the outputs are
-driven by its tie-low cell. In the top, the tie-low cell ``spare_tie_u_antK``
+The partition has ``spare_in[3:0]`` and ``spare_out[3:0]`` at the inner end
+of its pin field. Inside, each input passes a port buffer
+(``spare_in_buffer_K``) and ends on the two NAND gates of ``spare_8``, and each
+output is driven by a port buffer (``spare_out_buffer_K``) from that island's
+tie-low cell. In the top, the tie-low cell ``spare_tie_u_antK``
 just inside the spine beside each copy's pin field drives the copy's spare
 inputs, and its spare outputs end on inputs of the nearest island
 (``spare_10`` for ``u_ant0`` and ``u_ant1``, ``spare_3`` for ``u_ant2`` and
 ``u_ant3``). A new signal from the top into a partition therefore moves a
-spare input off the tie cell onto the signal in the top, and off the NAND gate
-onto its loads inside the partition. The partition is placed four times, so
+spare input off the tie cell onto the signal in the top, and the output of its
+port buffer off the NAND gate onto its loads inside the partition. A new
+signal out of the partition moves a port buffer's input off the tie-low net. The partition is placed four times, so
 such a change is made once in the partition and serves all four copies.
 
 Revision cells
