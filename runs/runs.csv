@@ -33,3 +33,4 @@ r29,2026-12-23,prd_ant,final,0.481,0.000,0.079,1,0,530765,area recovery for the 
 r30,2026-12-23,both,function,,,,,,,bench reads REVISION (0x00000102) and probes 0x02C in place of 0x028; test=apb passes on the merged RTL at both levels; top mutant 24 (!issue_fetch held at 1) argued unobservable in functional mode and kept as a survivor (top 27 of 30 and 18 of 20; partition 30 of 30 and 18 of 20)
 r31,2026-12-23,both,signoff-partial,0.462,0.000,0.158,1,0,6900691,spare islands (12 partition and 16 top) spare pins revision cells and an Activ fill clear of the routing: trial sign-off failed structure electrical constrained and capacitance on the spare pins until allowed and buffered; top setup 0.191 and partition 0.333/0.071 until both levels were repaired on their routes (0.5 and 0.55); activ-check equal at both levels and 1356 shapes off on release 1.1
 r32,2026-12-23,both,signoff,0.462,0.000,0.158,1,0,6900691,release 1.2 from an empty build at commit 7560ce2: release sign-off SIGNOFF PASS for prd_ant (30 checks; +0.531/+0.116 ns; 22.38 mW) and prd_top (31 checks; 113.57 mW; drop 0.091%); floorplan 61.8% and 63.8% with the spares; flat +0.503/+0.117 ns; partition survivors 104 105 107 in a new draw
+r33,2026-12-23,both,signoff,0.462,0.000,0.158,1,0,6900691,make signoff from a clean checkout at 4fc8ca4: SIGNOFF PASS at both levels with the kit's extra DRC rules; every own script passes; spares activ-check and checksums pass; final DEF and GDS equal to r32's (58 min)
