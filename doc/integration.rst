@@ -97,15 +97,15 @@ own grid. That split uses the whole 3%, so the budget of the specification
 leaves nothing for the chip's wiring up to the straps.
 
 The measured drops are far below their shares. On the testbench's workload at
-the typical corner, the partition drops 0.090% (r20) and the top 0.095% (r27),
-0.19% together. The block draws 114.3 mW (r27), which counts each partition
-with the 22.51 mW of its own run. That leaves about 2.8% of the 3%, about
-34 mV of the typical 1.2 V, which we offer to the chip.
+the typical corner, the partition drops 0.125% and the top 0.091% (r32),
+0.22% together. The block draws 113.6 mW (r32), which counts each partition
+with the 22.38 mW of its own run. That leaves about 2.8% of the 3%, about
+33 mV of the typical 1.2 V, which we offer to the chip.
 
 Both figures hold the supply straps of their level at the supply over their
 whole length, since sign-off feeds a block at its pins on their top layer. Fed at its ends
 only, a strap adds its own drop, which we estimate from its resistance. At
-114.3 mW for the block, each of the 27 ``VDD`` straps carries about
+113.6 mW for the block, each of the 27 ``VDD`` straps carries about
 3.5 mA. A strap of 3337.44 x 4.0 um at 0.0145 ohm per square has 12.1 ohm,
 and with the load spread evenly along it the drop at its middle is
 
