@@ -201,8 +201,9 @@ Self-tests
 Last results
 ------------
 
-On the layouts of the release runs of r27 (build of commit ``c0ccd8c``),
-``make own-checks`` gave these results.
+On the layouts of the release runs of r32 (build of commit ``7560ce2``),
+``make own-checks`` gave these results, and ``make signoff`` gave the same in
+r33.
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +214,13 @@ On the layouts of the release runs of r27 (build of commit ``c0ccd8c``),
      - time
    * - scan shift
      - ``prd_ant``
-     - 4 chains of 1,296 to 1,297 registers, pass
+     - 4 chains of 1,282 registers, 6 spare flops in each, pass
      - 0.8 s
    * - scan shift
      - ``prd_top``
-     - 20 chains: 3 of 1,513 to 1,514 on ``clk``, 1 of 120 on ``pclk``, 16
-       through the partitions and their lockup latches; pass
-     - 2.3 s
+     - 20 chains: 3 of 1,502 on ``clk``, 1 of 124 on ``pclk``, 16 of 1,502
+       to 1,503 through the partitions and their lockup latches; pass
+     - 2.0 s
    * - four-state reset
      - ``prd_ant``
      - RTL and netlist pass
@@ -227,7 +228,7 @@ On the layouts of the release runs of r27 (build of commit ``c0ccd8c``),
    * - four-state reset
      - ``prd_top``
      - RTL and netlist pass
-     - 0.2 s, 0.3 s
+     - 0.2 s, 0.4 s
 
 .. list-table::
    :header-rows: 1
@@ -240,29 +241,29 @@ On the layouts of the release runs of r27 (build of commit ``c0ccd8c``),
      - worst hold path
    * - func
      - slow
-     - 0.253
-     - ``u_combine.back_carrier`` into a slot register's clock gate in
-       ``u_regs``
-     - 0.216
-     - an SRAM read register into its bank's macro, in ``u_ant3``
+     - 0.503
+     - ``u_apb.access_address`` into the register read data in ``u_regs``
+     - 0.314
+     - a differencing increment into an accumulator bank's macro, in
+       ``u_ant2``
    * - func
      - fast
-     - 2.564
+     - 2.542
      - ``rpt_ready`` into the report skid buffer
-     - 0.077
-     - ``u_flush`` into a tone bank's macro, in ``u_ant0``
+     - 0.117
+     - an accumulator bank select into its macro, in ``u_ant1``
    * - shift
      - slow
-     - 0.533
-     - ``rst_n`` recovery into ``u_ant3``
-     - 0.216
-     - an SRAM read register into its bank's macro, in ``u_ant3``
+     - 0.503
+     - ``u_apb.access_address`` into the register read data in ``u_regs``
+     - 0.314
+     - as in func mode
    * - shift
      - fast
-     - 4.932
-     - ``rst_n`` recovery into ``u_ant3``
-     - 0.077
-     - ``u_flush`` into a tone bank's macro, in ``u_ant0``
+     - 5.142
+     - ``u_apb.access_address`` into a slot enable register
+     - 0.117
+     - as in func mode
 
 The four flat sessions take 11 to 14 s each and run side by side. OpenROAD's
 extraction takes about 20 s for the top.
