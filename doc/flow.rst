@@ -93,7 +93,9 @@ had 32,078 cells, whose standard cells filled 65.4% of the top's rows at the
 floorplan and 70.0% once placed (r21, ``scripts/check_floorplan.py``). The
 outline was kept. Release 1.1 brought the top back under its target with a
 smaller CORDIC (r25): 30,493 cells, 63.5% at the floorplan and 67.2% placed
-(r27).
+(r27). Release 1.2 recovered 5,575 um2 in the partition (r29) and added the
+spare cells at both levels, which leaves 61.8% in the partition and 63.8% in
+the top at the floorplan, with the spares counted (r32).
 
 The cell areas leave out the macros (six banks of 79,720 um2 in the
 partition, the 96,267 um2 FIFO in the top) and the four partitions, which the
