@@ -7,8 +7,10 @@ baseband samples from four receive antennas for sixteen NB-IoT carriers at
 the differential products of the frequency hops of every preamble, and reports
 each detected preamble with its timing advance to the L2 engine. Every carrier
 runs up to three resources (coverage levels), each with its own period, start,
-repetition count and subcarrier set. The block runs at 125 MHz on IHP SG13G2,
-and a sky130 build of the same RTL is kept as a synthesized reference.
+repetition count and subcarrier set. Software can take a failed receive path
+out of detection with the antenna mask, without stopping the sector. The block
+runs at 125 MHz on IHP SG13G2, and a sky130 build of the same RTL is kept as a
+synthesized reference.
 
 This page is the specification. The ports and registers are given in the
 interface description, the review results in the design review, and the layout
@@ -32,7 +34,8 @@ else. The partition has no parameter that the top overrides. The lane count
      - top
      - registers a sample link at the die edge, finds frames and bursts,
        checks the carrier tag, paces the link and forwards samples with
-       their burst action to the partition
+       their burst action to the partition, as zero while its antenna is
+       masked
    * - ``prd_sched``
      - top
      - per carrier and slot, tracks frame, repetition and symbol group,
@@ -76,7 +79,20 @@ the top ties the inputs low and leaves the outputs open, and the partition
 drives its outputs low. They exist so that a metal-only change can carry a
 new signal across the boundary of a partition that is placed four times.
 Both levels also hold islands of spare cells, which the layout adds and which
-doc/eco.rst describes.
+the description of metal-only changes covers.
+
+Releases
+~~~~~~~~
+
+This page describes release 1.3. It is release 1.2 with one register added,
+``ANTENNA_MASK`` at 0x02C (see Antenna mask), and ``REVISION`` reading 0x0103.
+The change is made in metal alone on release 1.2's routed top, from spare
+cells and the revision cells, so the partition, the outline, the ports, the
+clocks and every other function are the same in both releases.
+
+Release 1.2 has no ``ANTENNA_MASK``. There, an access to 0x02C completes with
+``apb_pslverr`` like every unmapped address from 0x02C on, ``REVISION`` reads
+0x0102, and a link zeroes a sample only for a wrong carrier tag.
 
 Sample format and timing
 ------------------------
@@ -484,6 +500,98 @@ to the occurrences being reported. The report does not mark the estimate. L2
 can tell which one a detection carries from ``CELL_ID``, the slot's ``REPS``
 and ``FINE_ALWAYS`` and the preamble by the rule above.
 
+Masked antennas and the rounding offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounding offsets stay ``4R`` and ``2R`` whatever ``ANTENNA_MASK`` holds.
+They put back what the floor loses in four antennas' products, but a masked
+antenna's products are exactly zero and lose nothing. Each masked antenna
+therefore leaves ``R(1 + j)`` on ``I`` and ``R/2 (1 + j)`` on ``O``, and ``m``
+masked antennas leave ``mR(1 + j)`` and ``mR/2 (1 + j)``. The offset is a
+constant shifted by the ``REPS`` code inside the adder, so the metal-only
+change cannot make it follow the mask, and the bias is part of this
+specification.
+
+With all four antennas masked, every preamble of the slot gets exactly ``I =
+4R(1 + j)`` and ``O = 2R(1 + j)``. With fewer masked, the bias adds to the
+sum of the other antennas. It can lift a weak sum over the threshold, and it
+pulls the phase of a weak sum towards 45 degrees, which moves its coarse
+timing advance towards 3,072 units.
+
+The metric that the bias alone gives, ``metric`` of ``I = mR(1 + j)`` through
+the CORDIC above, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REPS`` code (``R``)
+     - m = 1
+     - m = 2
+     - m = 3
+     - m = 4
+   * - 0 (1)
+     - 3
+     - 4
+     - 4
+     - 5
+   * - 1 (2)
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 2 (4)
+     - 5
+     - 7
+     - 9
+     - 11
+   * - 3 (8)
+     - 7
+     - 11
+     - 16
+     - 19
+   * - 4 (16)
+     - 11
+     - 19
+     - 30
+     - 37
+   * - 5 (32)
+     - 19
+     - 37
+     - 56
+     - 75
+   * - 6 (64)
+     - 37
+     - 75
+     - 112
+     - 149
+   * - 7 (128)
+     - 75
+     - 149
+     - 224
+     - 298
+
+The table is generated with the model's arithmetic, run from the top folder
+of the repository:
+
+.. code-block:: shell
+
+   python3 -c "from model.arith import cordic, metric; [print(k, 1 << k,
+     *(metric(cordic(m << k, m << k)[0]) for m in range(1, 5))) for k in range(8)]"
+
+From code 5 on each entry is within one of ``0.582 mR``, the magnitude of
+``mR(1 + j)`` times the CORDIC's gain of 1.647, divided by four. Below that
+the entries are larger, because the floor shift of a small negative ``y``
+stays at -1 and adds one to ``x`` in every remaining iteration.
+
+A slot's ``THRESHOLD`` must lie above the entry for its ``REPS`` code and the
+largest number of antennas that may be masked while it is enabled, and a
+threshold above the m = 4 entry holds for any mask. At or below the entry the
+bias alone can make a detection. With all four antennas masked at ``REPS``
+code 7 and a threshold of 298 or less, every preamble of the slot's set is
+reported with metric 298 (0 in the detection word's metric field) and a timing
+advance of 3,072 (coarse) or 4,608 (fine). With a threshold of 299 or more
+that slot reports no detection.
+
 Report batches
 --------------
 
@@ -694,6 +802,47 @@ At four lanes a correlated burst takes 96 cycles and at most four more at its
 start, so a link carries at least 8 samples in 100 cycles, 10.0 Msps, against
 the 7.68 Msps of sixteen carriers.
 
+Antenna mask
+~~~~~~~~~~~~
+
+``ANTENNA_MASK`` holds one bit for each antenna. While bit ``k`` is set, link
+``k`` passes every sample on to its partition as zero, through the same gate
+that zeroes a sample with a wrong carrier tag. Nothing else in the link
+changes. It still paces the port, takes its burst actions, checks tags and
+frame markers, and sets ``TAG_ERROR``, ``MARKER_ERROR`` and ``SYNCED`` as
+before, so partition ``k`` sees the same bursts and actions in the same
+cycles. The bank schedule, the report format and the latency ``L`` are
+therefore unchanged. A masked antenna's tone sums, products and accumulator
+words are exactly zero, and the only trace it leaves in a report is a bias
+from the combiner's rounding offset (see Masked antennas and the rounding
+offset).
+
+The register is read-write. It resets to 0 with the core (``rst_n``) and keeps
+its value through an APB reset alone. A write is accepted whenever the core is
+out of reset, also while slots are enabled or have reports pending, unlike
+``CELL_ID``, ``GAIN`` and ``CARRIER_FORMAT``.
+
+Let ``P`` be the ``clk`` cycle in which the register file performs the write.
+The mask bits load at the end of cycle ``P``. A sample taken at the port in
+cycle ``P`` (valid and ready both high) sits in the port register in cycle
+``P + 1`` and is loaded into the link stage as zero at the end of that cycle.
+It is the first sample that the write affects. Every later sample follows the
+new bit, and every sample taken up to cycle ``P - 1`` has entered the link
+stage with the old bit by the end of cycle ``P``. Clearing a bit works the
+same way, so the first sample passed on with its value is the one taken in
+cycle ``P``. For example, in a CP burst taken at one sample a cycle from cycle
+``P - 3`` on, samples 0 to 2 keep their values and samples 3 to 7 are zero.
+
+The write completes on APB 93 to 101 ns after the end of cycle ``P``,
+depending on the phase between ``pclk`` and ``clk``. Against the APB
+completion only a window can be given, and the interface description gives it
+with the other requests that meet.
+
+A bit that changes in mid-occurrence leaves the antenna's signal in part of
+that occurrence's groups. An occurrence whose first sample is taken after the
+write is the first one that the antenna leaves wholly zero (or wholly its own,
+after a clear).
+
 Clocks, resets and modes
 ------------------------
 
@@ -726,15 +875,17 @@ their port straight through.
      - what it does
    * - ``rst_n`` alone
      - Links are not ready, ``rpt_valid`` is low, the FIFO is emptied, every
-       register returns to its reset value, and the hop and balance tables
-       are built again for ``CELL_ID = 0``.
+       register returns to its reset value (``ANTENNA_MASK`` to 0, so every
+       link passes its samples on again), and the hop and balance tables are
+       built again for ``CELL_ID = 0``.
        APB accesses complete with ``apb_pslverr`` until the reset has ended.
        After the reset, links discard samples up to the first marker after the
        first strobe.
    * - ``presetn`` alone
      - The APB bridge is reset and ``apb_pready`` is low. An access in
        flight is abandoned and never performed twice. No core state is
-       lost, and traffic and reports carry on.
+       lost (``ANTENNA_MASK`` keeps its value), and traffic and reports
+       carry on.
 
 The only clock crossings are the APB request and acknowledge (a four-phase
 handshake with held data) and the two resets.
@@ -895,3 +1046,14 @@ which shifts the acceptance phase against the wheel. A trace test of under
 offered as fast as it is accepted, and prints every report word with its cycle.
 It runs on the sky130 reference netlist and on the IHP sign-off netlists, and
 the two traces must be identical.
+
+The antenna mask is checked inside the existing runs, since the top's bench
+has little room for more. The APB and reset runs read and write
+``ANTENNA_MASK`` at reset, with ignored bits, while slots are enabled, in the
+first cycle after each reset, after a core reset in mid-traffic (cleared) and
+after an APB reset alone (kept). The errors run replays a short case twice
+more, once with one antenna masked from a pause of its offers longer than the
+window of the interface description and a wrong tag on it (``TAG_ERROR``
+still set), and once with all four masked from the start at ``REPS`` code 7
+and a threshold below 298. The model zeroes the same samples and predicts
+every report word and its cycle.
