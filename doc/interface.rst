@@ -1,9 +1,10 @@
 Greigite-PRD interface
 ======================
 
-This page gives what is seen at the ports and registers of ``prd_top``, and
-what happens wherever two requests can meet on one address or resource. The
-arithmetic and the timing rules behind it are in the specification.
+This page gives what is seen at the ports and registers of ``prd_top`` in
+release 1.3, and what happens wherever two requests can meet on one address or
+resource. The arithmetic and the timing rules behind it are in the
+specification.
 
 Ports
 -----
@@ -163,9 +164,19 @@ APB
 
 Accesses follow APB (AMBA 3): a setup phase with ``apb_psel`` high and
 ``apb_penable`` low, then an access phase that lasts until ``apb_pready`` is
-high. An access takes about five ``pclk`` cycles, because it is carried out in
-the ``clk`` domain. ``apb_pslverr`` reports a refused access. A refused write
-changes nothing, and a refused read returns 0.
+high. An access to a global register takes eight ``pclk`` cycles, the setup
+phase and seven cycles of access phase, because it is carried out in the
+``clk`` domain. The bridge sees the access phase on the second ``pclk`` edge
+after it starts and raises its request. The request crosses into ``clk``
+through a two-stage synchronizer, the register file performs the access in
+the third ``clk`` cycle after the request is captured, and the acknowledge
+crosses back through another synchronizer, so ``apb_pready`` rises on the
+fourth ``pclk`` edge after the request. The figures hold with ``clk`` at
+8.0 ns and ``pclk`` at 25.0 ns. A slot register access can take a cycle more
+while the scheduler or the combiner holds the carrier port, and an access
+made while the core is in reset takes four cycles.
+``apb_pslverr`` reports a refused access. A refused write changes nothing,
+and a refused read returns 0.
 
 Registers
 ---------
@@ -239,8 +250,13 @@ read 0 and are ignored on write. Any address not listed completes with
    * - 0x028
      - ``REVISION``
      - RO
-     - 0x00000102
-     - [15:8] major and [7:0] minor release of the layout (1.2)
+     - 0x00000103
+     - [15:8] major and [7:0] minor release of the layout (1.3)
+   * - 0x02C
+     - ``ANTENNA_MASK``
+     - RW
+     - 0
+     - [3:0] bit k set: link k passes every sample on as zero
    * - 0x100 + 0x30 c + 0x10 s
      - ``SLOT_ENABLE``
      - RW
@@ -265,13 +281,29 @@ read 0 and are ignored on write. Any address not listed completes with
      - [15:0] detection threshold on the metric
 
 Slot ``s`` is 0 to 2 and carrier ``c`` 0 to 15, so the slot registers fill
-0x100 to 0x3FF without gaps. Addresses 0x02C to 0x0FC and 0x400 to 0xFFF are
+0x100 to 0x3FF without gaps. Addresses 0x030 to 0x0FC and 0x400 to 0xFFF are
 unmapped.
 
-``REVISION`` reads 0x00000102 in release 1.2. Each of its low 16 bits is the
+``REVISION`` reads 0x00000103 in release 1.3. Each of its low 16 bits is the
 output of a tie cell in the layout, so a release that changes only metal layers
-also changes this value (release 1.3 would read 0x00000103). A write to it
-completes with ``apb_pslverr``, as for ``ID``.
+also changes this value. A write to it completes with ``apb_pslverr``, as for
+``ID``.
+
+``ANTENNA_MASK`` is reset to 0 by ``rst_n`` and keeps its value through an APB
+reset alone. Writes are accepted whenever the core is out of reset, also while
+slots are enabled or have reports pending. A masked link still paces its
+port, checks tags and frame markers and sets ``TAG_ERROR``, ``MARKER_ERROR``
+and ``SYNCED`` as before. The first affected sample is the one taken at the
+port in the ``clk`` cycle in which the register file performs the write, and
+the specification (Antenna mask) gives the rule. Masked antennas bias the
+metric through the combiner's rounding offset, so every slot's
+``SLOT_THRESHOLD`` must lie above the metric that the specification gives for
+its ``REPS`` code and the number of masked antennas (298 with all four masked
+at ``REPS`` code 7).
+
+Release 1.2 has no ``ANTENNA_MASK``. Its ``REVISION`` reads 0x00000102, and
+every address from 0x02C to 0x0FC, 0x02C included, completes with
+``apb_pslverr``.
 
 Where requests meet
 -------------------
@@ -352,3 +384,26 @@ Where requests meet
      - It is held not ready until the slowest link has started its burst.
    * - a carrier tag that differs from the action's carrier
      - ``TAG_ERROR`` for the antenna, the sample counts as zero.
+   * - writing ``ANTENNA_MASK`` while a slot is enabled or has a report
+       pending
+     - Accepted. The running occurrences keep their slots and report as
+       usual, with the antenna's samples zero from the write on.
+   * - a wrong carrier tag on a masked link
+     - ``TAG_ERROR`` for the antenna, as without the mask. The sample is zero
+       either way.
+   * - an ``ANTENNA_MASK`` write that changes bit k, and the samples of
+       link k around its APB completion
+     - The register file performs the write in one ``clk`` cycle, and a
+       sample taken at the port in that cycle or later follows the new bit.
+       ``apb_pready`` rises on the ``pclk`` edge 68 to 76 ns (8.5 to 9.5
+       ``clk`` cycles) after the end of that cycle, depending on the phase
+       between the clocks, and the access completes on the next ``pclk``
+       edge. A sample taken on a ``clk`` edge 76 ns or more before the
+       ``pclk`` edge that raises ``apb_pready`` keeps the old bit, and one
+       taken 68 ns or less before it, or later, gets the new bit. A sample
+       taken in between (at most one ``clk`` edge) may get either. Software
+       that must know the outcome for each sample writes the mask while the
+       link takes no sample.
+   * - an APB reset during an ``ANTENNA_MASK`` write
+     - The write is performed once or not at all, as for any access, and a
+       mask written earlier is kept.
