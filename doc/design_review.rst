@@ -318,6 +318,124 @@ testbench of release 1.1, and worked cases through them.
      - the partition's area table before and after, and the floorplan check
        at most 62.0% with the islands counted
 
+Review of release 1.3
+---------------------
+
+Release 1.3 adds ``ANTENNA_MASK`` at 0x02C to release 1.2's routed top in
+metal alone and makes ``REVISION`` read 0x0103. Release 1.2 has neither (its
+0x02C is refused and its ``REVISION`` reads 0x0102). The plan of the change
+was reviewed by reading, by two reviewers working apart, who read the
+requirements, the plan and the design of release 1.2 (the description of
+metal-only changes, the interface, the register file, the sample link, the
+combiner, the APB bridge, the testbench and the sign-off configuration). Each
+finding was checked against those files. Each row names the bench run or the
+check of the release 1.3 sign-off that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A masked antenna still enters the metric through the combiner's
+       rounding offset. The offset (``4R`` on ``I``, ``2R`` on ``O``) puts
+       back the floor's loss in four antennas' products, but a masked
+       antenna's products are exactly zero. With all four masked at
+       ``REPS`` code 7 (R = 128), ``I`` = 512 + 512j and the metric is 298,
+       so every preamble of a slot whose threshold is 298 or less is
+       reported. With one masked, a weak detection's coarse timing advance
+       is pulled towards 45 degrees. The workload runs at ``REPS`` code 0,
+       where the bias is too small to show.
+     - wrong function
+     - None in the datapath, because the offset is a constant shifted
+       inside the adder and metal alone cannot make it follow the mask. The
+       specification states the bias of ``m`` masked antennas (``mR(1 +
+       j)`` on ``I``, ``mR/2 (1 + j)`` on ``O``), the metric of the bias
+       alone for m = 1 to 4 at every ``REPS`` code, and the rule that a
+       slot's threshold lies above it. It makes no promise of batches
+       without detections under the mask.
+     - bench ``test=errors``, the replay with all four antennas masked from
+       the start at ``REPS`` code 7 and a threshold below 298, every word
+       and its cycle against the model
+   * - F2
+     - No net feeds only the 32 data gates of a link. ``tag_match`` drives
+       both the zeroing and the tag-error flop, and repair buffered it
+       without regard to which loads are which. A mask gate at the input of
+       a shared buffer would set ``TAG_ERROR`` on every forwarded sample
+       while the mask is set.
+     - wrong function
+     - The data gates' pins, or buffer branches that feed only data gates,
+       move onto the new gate, and the tag-error logic stays on the old net.
+       The spare flops have Q only, so the polarity costs an inverter or the
+       island's mux2, about two cells a link.
+     - sign-off's equivalence check of the 1.3 top against the
+       resynthesized patched RTL, and bench ``test=errors``, the replay
+       with one antenna masked and a wrong tag on it (``TAG_ERROR`` still
+       set)
+   * - F3
+     - The first affected sample cannot be stated against the APB
+       completion. The mask loads on the ``clk`` edge that ends the
+       register file's perform, and the acknowledge then crosses into
+       ``pclk``, so ``apb_pready`` rises a varying time later with the
+       phase between the clocks. A bench at one fixed phase hides the
+       sample that goes either way.
+     - test passes only at one phase
+     - The specification states the first affected sample against the
+       perform cycle (the sample taken at the port in that cycle). The
+       interface gives the window against ``apb_pready`` among the requests
+       that meet. The bridge puts ``apb_pready`` 68 to 76 ns (8.5 to 9.5
+       ``clk`` cycles) after the perform, narrower than the 6 to 10 cycles
+       first estimated, so at most one sample is free. The bench writes the
+       mask in a pause of that antenna's offers longer than the window.
+     - bench ``test=apb`` and ``test=errors``
+   * - F4
+     - The change lands on the top's most critical paths, and metal cannot
+       repair them. The read-back terms lengthen the register read
+       multiplexer into ``access_read_data``, the top's worst path in
+       release 1.1, and the refusal change lengthens a net that gates all
+       32 read bits, the error flag and the write enable. Spare gates are
+       single-drive cells up to about 400 um away, and no cell may be added
+       or resized.
+     - blocks sign-off
+     - Release 1.2's slack is read at every pin the change breaks into,
+       and the cells needed are counted against the islands within reach
+       before the mapping is fixed. Insertion points and islands are chosen
+       where the slack covers a spare gate and its wire, and loaded nets go
+       through an island's buf_4. Every path the change creates or
+       lengthens keeps positive slack, and each loss against release 1.2
+       (+0.462 / +0.158 ns at the top, +0.503 / +0.117 ns flat) is stated
+       with its path.
+     - timing of the change at global route, before detailed routing, then
+       the setup and hold checks of the 1.3 sign-off and flat timing with
+       the four partitions
+   * - F5
+     - The new runs break the bench's limits. The top's bench has 11 of its
+       12 runs and takes 31.3 s of its 40 s, the workload alone about
+       12.6 s. Two more runs fail the design check, one more run of the
+       workload's length exceeds the time, and a second workload run would
+       compete for the power activity.
+     - blocks sign-off
+     - The mask is tested inside the existing runs, with register checks in
+       the APB and reset runs and two short replays in the errors run. The
+       1.3 configuration names the workload run for power.
+     - sign-off's design and bench checks of the 1.3 configuration
+       (``rtl_simulation_s`` under 40 s)
+
+Lesser points were taken into the plan as well. The mask flops take their
+reset from the nearest leaf of the core reset tree, and they drive long loads
+through an island's buf_4. The patched bench drops 0x02C from its unmapped
+probes, because its write of 0xFFFFFFFF there would mask every antenna, and
+its runs read the patched cases, since release 1.2's ``apb_errors`` case
+expects 0x02C to be refused. Writes to the mask are accepted whenever the
+core is out of reset, and an APB reset alone keeps it. The write decode of
+word 0x00B taps existing decode nets where it can. Mutants cannot be a pass
+criterion for the new logic alone, so its line and branch coverage must be
+complete and a drawn mutant that lands in it must be killed.
+
 Found during design
 -------------------
 
