@@ -344,8 +344,42 @@ and buf_4, and a tie-low and a tie-high cell).
 
 The spare flops are in the scan chains like every other register, and their
 resets sit on their island's tie-high cell, so they hold 0 in functional
-operation. ``REVISION`` (0x028) reads 0x0102 in release 1.2. The figures come
-from ``make spares`` on the release layouts (r32).
+operation. ``REVISION`` (0x028) reads 0x0102 in release 1.2 and 0x0103 in
+release 1.3. The figures come from ``make spares`` on the release 1.2 layouts
+(r32).
+
+Antenna mask
+------------
+
+Release 1.3 adds ``ANTENNA_MASK`` (0x02C, bits 3:0, one for each antenna), so
+that software can take a failed receive path (a cable, a low-noise amplifier)
+out of detection without stopping the sector. While bit ``k`` is set, link
+``k`` takes its samples at the same pace as before and the block passes them
+on as zero. The DFE must keep offering that antenna's samples with their
+carrier tags and frame markers, because the link still takes part in the skew
+rule and still reports ``TAG_ERROR`` and ``MARKER_ERROR``. A link that stops
+holds the other three once they are eight bursts ahead.
+
+The register resets to 0 with ``rst_n`` and keeps its value through
+``presetn`` alone, so software must write it again after every core reset.
+Writes are accepted at any time while the core is out of reset, slots enabled
+or not. The interface description gives the first sample that a write affects
+and the window against the APB completion. An occurrence that is running when
+the mask changes reports from part of the antenna's samples.
+
+The combiner's rounding offset does not follow the mask, and each masked
+antenna adds a fixed bias to the metric of every preamble. Every enabled
+slot's ``SLOT_THRESHOLD`` must lie above the metric that the specification
+gives for its ``REPS`` code and the number of antennas that may be masked
+(75, 149, 224 and 298 for one to four antennas at ``REPS`` code 7). A
+threshold above the four-antenna entry holds whatever is masked. A slot's
+threshold can be written only while the slot is disabled and has no report
+pending, so it should be chosen with the mask in mind when the slot is
+configured.
+
+Release 1.2 has no ``ANTENNA_MASK``. An access to 0x02C completes with
+``apb_pslverr`` there, so software can read ``REVISION`` and use the mask
+only from 0x0103 on.
 
 Views
 -----
