@@ -377,9 +377,9 @@ threshold can be written only while the slot is disabled and has no report
 pending, so it should be chosen with the mask in mind when the slot is
 configured.
 
-Release 1.2 has no ``ANTENNA_MASK``. An access to 0x02C completes with
-``apb_pslverr`` there, so software can read ``REVISION`` and use the mask
-only from 0x0103 on.
+Release 1.2 has no ``ANTENNA_MASK``, and an access to 0x02C completes with
+``apb_pslverr`` there. Software should use the mask only where ``REVISION``
+reads 0x0103 or later.
 
 Views
 -----

@@ -302,8 +302,7 @@ its ``REPS`` code and the number of masked antennas (298 with all four masked
 at ``REPS`` code 7).
 
 Release 1.2 has no ``ANTENNA_MASK``. Its ``REVISION`` reads 0x00000102, and
-every address from 0x02C to 0x0FC, 0x02C included, completes with
-``apb_pslverr``.
+every address from 0x02C to 0x0FC completes with ``apb_pslverr``.
 
 Where requests meet
 -------------------
@@ -386,8 +385,8 @@ Where requests meet
      - ``TAG_ERROR`` for the antenna, the sample counts as zero.
    * - writing ``ANTENNA_MASK`` while a slot is enabled or has a report
        pending
-     - Accepted. The running occurrences keep their slots and report as
-       usual, with the antenna's samples zero from the write on.
+     - Accepted. The running occurrences go on and report as usual, with
+       the new mask applied from the write on.
    * - a wrong carrier tag on a masked link
      - ``TAG_ERROR`` for the antenna, as without the mask. The sample is zero
        either way.
