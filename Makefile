@@ -144,3 +144,6 @@ handoff: gds-prd_ant gds-prd_top $(ANT_ABSTRACT) $(TOP_VIEWS) spef $(HANDOFF_SDC
 	cp $(SKY130_BUILD)/prd_top.v build/handoff/netlist/prd_top_sky130_reference.v
 	cd build/handoff && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	ls -lR build/handoff
+
+# release 1.3 change stage
+include flow/change.mk

@@ -2,6 +2,11 @@
 
 source flow/lib/common.tcl
 
+# a flow variant beside the level's build
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+
 # OpenROAD's extractor runs on the final DEF, as in sign-off. The router's own
 # extraction of the same layout and rules gave about 5% more capacitance on
 # signal nets and 10% on clock nets, so flat timing read the top's worst path

@@ -1,0 +1,64 @@
+# Release 1.3: the metal-only change on release 1.2's routed top
+#
+# The change reads release 1.2's final top, whose DEF and GDS must first
+# reproduce the recorded checksums, and writes a flow variant beside it.
+
+CHANGE_BUILD := build/prd_top_1_3
+CHANGE_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(CHANGE_BUILD)/base_checksums.txt: build/prd_ant/5_final.gds build/prd_top/5_final.gds \
+  scripts/checksums.py $(RELEASE_CHECKSUMS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/checksums.py $(RELEASE_CHECKSUMS) > $@.new || (cat $@.new; rm -f $@.new; false)
+	mv $@.new $@
+
+# address decode nets of the base netlist, found by their function
+$(CHANGE_BUILD)/decode_nets.tcl: build/prd_top/5_final.v scripts/decode_nets.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/decode_nets.py build/prd_top/5_final.v $(CHANGE_LIBERTY) --out $@ --selftest
+
+$(CHANGE_BUILD)/stamps/change: $(CHANGE_BUILD)/base_checksums.txt $(CHANGE_BUILD)/decode_nets.tcl \
+  build/prd_top/5_final.odb build/prd_top/5_final_slow.spef build/prd_top/5_final_fast.spef \
+  flow/prd_top/change.tcl $(STAGE_INPUTS_prd_top) $(FLOW_LIBRARY) flow/prd_top/setup.tcl FORCE
+	$(update_stamp)
+
+$(CHANGE_BUILD)/5_final.odb: $(CHANGE_BUILD)/stamps/change
+	@mkdir -p $(CHANGE_BUILD)/logs
+	CHANGE_BUILD=$(CHANGE_BUILD) FLOW_LEVEL=prd_top $(LAYOUT) -log $(CHANGE_BUILD)/logs/change.log \
+	  flow/prd_top/change.tcl > /dev/null || (tail -30 $(CHANGE_BUILD)/logs/change.log; false)
+
+$(CHANGE_BUILD)/5_final.v $(CHANGE_BUILD)/5_final.def: $(CHANGE_BUILD)/5_final.odb ;
+
+$(foreach corner,slow typ fast,$(CHANGE_BUILD)/5_final_$(corner).spef) &: $(CHANGE_BUILD)/5_final.odb flow/lib/spef.tcl
+	FLOW_LEVEL=prd_top FLOW_BUILD=$(CHANGE_BUILD) $(EXTRACT) -log $(CHANGE_BUILD)/logs/spef.log flow/lib/spef.tcl > /dev/null || \
+	  (tail -20 $(CHANGE_BUILD)/logs/spef.log; false)
+
+# GDS, streamed and filled as release 1.2's top
+$(CHANGE_BUILD)/stamps/gds: $(CHANGE_BUILD)/5_final.odb build/prd_ant/5_final.gds flow/lib/gds.py flow/lib/fill.py FORCE
+	$(update_stamp)
+
+$(CHANGE_BUILD)/5_final.gds: $(CHANGE_BUILD)/stamps/gds
+	klayout -zz -rd routed=$(CHANGE_BUILD)/5_final.def -rd out=$(CHANGE_BUILD)/5_unfilled.gds -rd lefs="$(TOP_GDS_LEFS)" \
+	  -rd layouts="$(TOP_GDS_LAYOUTS)" -r flow/lib/gds.py > $(CHANGE_BUILD)/logs/gds.log 2>&1 || \
+	  (tail -20 $(CHANGE_BUILD)/logs/gds.log; false)
+	klayout -zz -rd gds=$(CHANGE_BUILD)/5_unfilled.gds -rd out=$@ $(FILL_OPTIONS_prd_top) \
+	  -rd boxes=$(CHANGE_BUILD)/5_fill.txt -r flow/lib/fill.py > $(CHANGE_BUILD)/logs/fill.log 2>&1 || \
+	  (tail -20 $(CHANGE_BUILD)/logs/fill.log; false)
+
+# Every layer below Metal1 equals release 1.2's, and the record lists the
+# layers of the top's own drawing that differ.
+$(CHANGE_BUILD)/base_layers.txt: $(CHANGE_BUILD)/5_final.gds build/prd_top/5_final.gds flow/lib/activ_check.py
+	klayout -zz -rd filled=$(CHANGE_BUILD)/5_final.gds -rd compare=build/prd_top/5_final.gds $(FILL_OPTIONS_prd_top) \
+	  -r flow/lib/activ_check.py > $@.new 2>&1 || (cat $@.new; false)
+	cat $@.new
+	mv $@.new $@
+
+$(CHANGE_BUILD)/changed_layers.txt: $(CHANGE_BUILD)/5_final.gds build/prd_top/5_final.gds flow/lib/layer_diff.py
+	klayout -zz -rd first=build/prd_top/5_final.gds -rd second=$(CHANGE_BUILD)/5_final.gds $(FILL_OPTIONS_prd_top) \
+	  -r flow/lib/layer_diff.py > $@.new 2>&1 || (cat $@.new; false)
+	grep -v " same," $@.new
+	mv $@.new $@
+
+.PHONY: change
+change: $(CHANGE_BUILD)/5_final.gds $(foreach corner,slow typ fast,$(CHANGE_BUILD)/5_final_$(corner).spef) \
+  $(CHANGE_BUILD)/base_layers.txt $(CHANGE_BUILD)/changed_layers.txt
