@@ -12,6 +12,7 @@ include tools/tools.mk
 include tests/unit/unit.mk
 include model/model.mk
 include flow/port.mk
+include flow/release_1_3.mk
 include tools/equivalence.mk
 include scripts/own.mk
 

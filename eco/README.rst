@@ -1,0 +1,47 @@
+Release 1.3 sources
+===================
+
+Release 1.3 is a metal-only change on release 1.2's routed top, so release
+1.2's ``rtl/``, ``tb/`` and ``tests/cases/`` stay as they are and ``make``
+still rebuilds release 1.2 from them. Every 1.3 change to the RTL, the model,
+the testbench and the test cases is in one patch, ``release_1_3.patch``.
+
+``make source-1_3`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
+``build/eco13/src``, applies the patch there with ``patch -p1`` and no fuzz,
+and writes ``build/eco13/design.json``, the top's design description with
+every source in the copy and every bench run reading the copy's cases
+(``+cases=build/eco13/src/tests/cases``). A hunk that does not apply stops
+the build. The copy is made again whenever the patch or a copied file
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - result
+   * - ``source-1_3``
+     - patched copy and its design description in ``build/eco13``
+   * - ``synth-prd_top_1_3``
+     - IHP netlist of the patched top, partition as a black box, in
+       ``build/prd_top_1_3/synth.v`` (the reference of the equivalence check)
+   * - ``sky130-ref-1_3``
+     - sky130 reference netlist of release 1.3 in ``build/sky130_1_3/prd_top.v``
+   * - ``trace-1_3``
+     - trace runs of the patched bench on the sky130 and IHP netlists of
+       release 1.3, compared in ``build/trace_1_3``
+
+The IHP side of ``trace-1_3`` reads the change stage's routed top. Before
+that exists, run it on the synthesized top with
+``make trace-1_3 IHP_NETLISTS_1_3="build/prd_top_1_3/synth.v build/prd_ant/5_final.v"``.
+
+The sign-off configuration of release 1.3 is ``signoff/prd_top_1_3.toml``.
+
+Making the patch
+----------------
+
+The 1.3 sources are developed on the branch ``eco13-src``. The patch is its
+difference from the point where it left ``main``, over the four folders:
+
+.. code-block:: sh
+
+   git diff main...eco13-src -- rtl tb model tests > eco/release_1_3.patch
