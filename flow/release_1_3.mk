@@ -31,6 +31,36 @@ $(addprefix $(ECO13_SRC)/,$(ECO13_SOURCES)): $(ECO13_BUILD)/src.done ;
 $(ECO13_DESIGN): design.json scripts/eco_design.py $(ECO13_BUILD)/src.done
 	$(PYTHON) scripts/eco_design.py design.json --root $(ECO13_SRC) --out $@
 
+# IHP synthesis
+# The same script and settings as release 1.2's top, with the partition a
+# black box. This netlist is the reference of the change's equivalence check.
+TOP_1_3 := build/prd_top_1_3
+RTL_FILES_prd_top_1_3 := $(addprefix $(ECO13_SRC)/,$(RTL_FILES_prd_top))
+
+$(TOP_1_3)/stamps/synth: $(RTL_FILES_prd_top_1_3) constraints/prd_top.sdc tools/synth.tcl FORCE
+	$(update_stamp)
+
+$(TOP_1_3)/synth.v: $(TOP_1_3)/stamps/synth
+	@mkdir -p $(TOP_1_3)/logs
+	$(SYNTHESIZE) top=prd_top out=$(TOP_1_3) sdc=constraints/prd_top.sdc threads=$(FLOW_THREADS) \
+	  blackbox=prd_ant reset=rst_n reset=presetn -- $(RTL_FILES_prd_top_1_3) \
+	  > $(TOP_1_3)/logs/synth.log 2>&1 || (tail -30 $(TOP_1_3)/logs/synth.log; false)
+
+# sky130 reference of release 1.3
+SKY130_BUILD_1_3 := build/sky130_1_3
+SKY130_RTL_1_3 := $(subst $(ECO13_SRC)/rtl/kit/ihp/,$(ECO13_SRC)/rtl/kit/sky130/,$(RTL_FILES_prd_top_1_3))
+
+$(SKY130_BUILD_1_3)/stamps/synth: $(SKY130_RTL_1_3) constraints/prd_top.sdc tools/synth_sky130.tcl FORCE
+	$(update_stamp)
+
+$(SKY130_BUILD_1_3)/prd_top.v: $(SKY130_BUILD_1_3)/stamps/synth
+	@mkdir -p $(SKY130_BUILD_1_3)/logs
+	SIGNOFF_MODE=func tools/synth_sky130.tcl top=prd_top out=$(SKY130_BUILD_1_3) sdc=constraints/prd_top.sdc \
+	  threads=$(PORT_THREADS) reset=rst_n reset=presetn -- $(SKY130_RTL_1_3) \
+	  > $(SKY130_BUILD_1_3)/logs/synth.log 2>&1 || (tail -30 $(SKY130_BUILD_1_3)/logs/synth.log; false)
+
 # named targets
-.PHONY: source-1_3
+.PHONY: source-1_3 synth-prd_top_1_3 sky130-ref-1_3
 source-1_3: $(ECO13_DESIGN)
+synth-prd_top_1_3: $(TOP_1_3)/synth.v
+sky130-ref-1_3: $(SKY130_BUILD_1_3)/prd_top.v
