@@ -59,8 +59,67 @@ $(SKY130_BUILD_1_3)/prd_top.v: $(SKY130_BUILD_1_3)/stamps/synth
 	  threads=$(PORT_THREADS) reset=rst_n reset=presetn -- $(SKY130_RTL_1_3) \
 	  > $(SKY130_BUILD_1_3)/logs/synth.log 2>&1 || (tail -30 $(SKY130_BUILD_1_3)/logs/synth.log; false)
 
+# IHP netlists of release 1.3
+# The change stage writes the top's netlist beside its database. Until it
+# exists, give IHP_NETLISTS_1_3 the top's synth.v and the partition's routed
+# netlist.
+IHP_NETLISTS_1_3 ?= $(TOP_1_3)/5_final.v build/prd_ant/5_final.v
+$(TOP_1_3)/5_final.v: $(TOP_1_3)/5_final.odb ;
+
+# trace runs of the patched bench
+TRACE_BUILD_1_3 := build/trace_1_3
+BENCH_SOURCES_1_3 := $(addprefix $(ECO13_SRC)/,$(BENCH_SOURCES))
+
+define trace_files_1_3_sky130
++define+FUNCTIONAL
++define+UNIT_DELAY=
++nospecify
+$(ECO13_SRC)/rtl/prd_pkg.sv
+$(SKY130_BUILD_1_3)/prd_top.v
+-v $(SKY130_CELLS)/verilog/primitives.v
+-v $(SKY130_CELLS)/verilog/sky130_fd_sc_hd.v
+-v $(SKY130_SRAM)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+-v $(SKY130_SRAM)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+$(BENCH_SOURCES_1_3)
+endef
+
+define trace_files_1_3_ihp
++define+FUNCTIONAL
++nospecify
+$(ECO13_SRC)/rtl/prd_pkg.sv
+$(IHP_NETLISTS_1_3)
+-v $(IHP_CELLS)/verilog/sg13g2_stdcell.v
+-v $(IHP_CELLS)/verilog/sg13g2_udp.v
+-v $(IHP_SRAM)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+-v $(IHP_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+-v $(IHP_SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+-v $(IHP_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$(BENCH_SOURCES_1_3)
+endef
+
+$(TRACE_BUILD_1_3):
+	mkdir -p $@
+
+$(TRACE_BUILD_1_3)/%.f: FORCE | $(TRACE_BUILD_1_3)
+	$(file >$@,$(trace_files_1_3_$*))
+
+.PRECIOUS: $(TRACE_BUILD_1_3)/%.f
+
+$(TRACE_BUILD_1_3)/sky130.log: $(SKY130_BUILD_1_3)/prd_top.v
+$(TRACE_BUILD_1_3)/ihp.log: $(IHP_NETLISTS_1_3)
+
+# The runs read the copy's cases, as the patched bench does in sign-off.
+$(TRACE_BUILD_1_3)/%.log: $(TRACE_BUILD_1_3)/%.f $(BENCH_SOURCES_1_3)
+	$$($(MAKE) -s --no-print-directory -f tools/sim.mk sim-command-SIM_RUN BENCH_FILES=$<) \
+	  +test=trace +cases=$(ECO13_SRC)/tests/cases +period_ns=8 > $@ 2>&1 || echo "simulator exit status $$?" >> $@
+
 # named targets
-.PHONY: source-1_3 synth-prd_top_1_3 sky130-ref-1_3
+.PHONY: source-1_3 synth-prd_top_1_3 sky130-ref-1_3 trace-1_3
 source-1_3: $(ECO13_DESIGN)
 synth-prd_top_1_3: $(TOP_1_3)/synth.v
 sky130-ref-1_3: $(SKY130_BUILD_1_3)/prd_top.v
+
+trace-1_3: $(TRACE_BUILD_1_3)/sky130.log $(TRACE_BUILD_1_3)/ihp.log
+	$(PYTHON) scripts/trace_compare.py $^ | tee $(TRACE_BUILD_1_3)/compare.txt; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/trace_compare.py --selftest $(TRACE_BUILD_1_3)/sky130.log > $(TRACE_BUILD_1_3)/selftest.log || \
+	  (cat $(TRACE_BUILD_1_3)/selftest.log; false)
