@@ -45,9 +45,21 @@ function: function-prd_top function-prd_ant
 .PHONY: early
 early: early-prd_ant early-prd_top
 
+# release 1.3: the patched bench, and the change stage on release 1.2's
+# routed top
+# The change stage's target comes last, so that a missing rule stops make
+# only after every other check has run.
+CHANGE_TARGET_1_3 ?= change
+
+.PHONY: function-prd_top_1_3 test-1_3
+function-prd_top_1_3: $(ECO13_DESIGN)
+	$(SIGNOFF) run signoff/prd_top_1_3.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/prd_top_1_3-function
+
+test-1_3: function-prd_top_1_3 $(CHANGE_TARGET_1_3)
+
 # the checks that run on every landing
 .PHONY: test
-test: model-test function flow check-floorplan early layout-check equivalence
+test: model-test function flow check-floorplan early layout-check equivalence test-1_3
 
 # router results of the last flow, against the pending list
 build/%/reports/summary.txt: build/%/5_final.odb flow/lib/summary.tcl
