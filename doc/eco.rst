@@ -149,3 +149,178 @@ Each level's final DEF and GDS of release 1.2 have recorded checksums
 (``runs/checksums_1_2.txt``), and a clean build of the release commit gives
 the same files, so the layout that a change starts from is the one that was
 released.
+
+Release 1.3: ANTENNA_MASK in metal
+----------------------------------
+
+Release 1.3 is the first change made this way. It adds ``ANTENNA_MASK``
+(word 0x00B, byte 0x02C) to the top and makes ``REVISION`` read 0x0103, on
+release 1.2's routed top and with release 1.2's partition unchanged. The
+RTL, model, testbench and case changes are ``eco/release_1_3.patch``, and
+``make change`` builds the layout in ``build/prd_top_1_3``:
+
+#. ``scripts/checksums.py`` checks that the rebuilt release 1.2 DEF and GDS
+   of both levels equal ``runs/checksums_1_2.txt``. The stage runs only on
+   that base.
+#. ``scripts/decode_nets.py`` evaluates every net of release 1.2's top
+   netlist that depends on the held APB address alone, over all 1,024 words,
+   and names the nets of two functions: ``group_other`` (the word is not in
+   0x008 to 0x00B, bits 9 and 8 aside) and ``pair_other`` (bits 9 and 8 are
+   not both 0, or bits 1 and 0 not both 1). Word 0x00B is the only one on
+   which both are low, so one NOR gate decodes it.
+#. ``flow/prd_top/change.tcl`` reads release 1.2's final top and its
+   parasitics, finds every existing signal by query, writes the slack at each
+   point it breaks into (``reports/change_points.rpt``), rewires, reroutes
+   the touched nets incrementally, writes the database at global route for
+   judging, then routes in detail, checks antennas and writes the database,
+   DEF and netlist.
+#. The SPEFs, the GDS (streamed and filled as release 1.2's top), the
+   comparison below Metal1 against release 1.2's GDS
+   (``base_layers.txt``) and the list of the top's layers that differ
+   (``changed_layers.txt``) follow.
+
+What the change is made of
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file decodes the access once, ``mask_access`` = perform and
+word 0x00B. It then builds four things from spares.
+
+* The four mask bits are spare flops on the ungated ``clk`` tree, two in
+  island 2 and two in island 9, away from the ``pclk`` islands 3 and 10.
+  Each holds its value or loads ``access_write_data[K]`` while ``load``
+  (``mask_access`` and a write) is high, through the island's mux2 or, for
+  the second flop of an island, through an inverter, a NAND gate and an OAI
+  gate. The reset pins move from the island's tie-high cell to the nearest
+  net of the core reset tree that has room for one more load (``net6107``
+  and ``net6068`` in release 1.2, 24 um and 23 um away). Scan input and scan
+  enable stay, so the chains and the clock tree are as in release 1.2.
+* Each of the read data registers 0 to 3 takes the mask bit where
+  ``mask_access`` is high. Release 1.2 refuses word 0x00B, so these
+  registers load 0 there and the new term can simply be added to their
+  input. The refusal flag's register is cleared at that word in the same
+  way. The refusal net itself is left alone, because every other register
+  that it gates checks its own word anyway.
+* Each link moves the loads of its tag compare that feed only sample gates
+  onto a new select that is low while the mask bit is set, so that samples
+  are forwarded as zero by the wrong-tag path. The tag-error gate stays on
+  the compare. In link 2 the tag-error gate shared an inverter with five
+  sample gates, so it moves to a spare inverter of its own on the compare,
+  and the shared inverter joins the masked side. Link 1's compare feeds a
+  single inverter, so its select is built inverted, from a NOR gate and an
+  inverter.
+* The load of ``REVISION`` bit 0 moves from the tie-low cell of
+  ``u_regs.u_revision[0].u_bit`` to its tie-high cell.
+
+Mapping
+~~~~~~~
+
+The table is the one in ``flow/prd_top/change.tcl``. Island ``N`` cell
+``C`` is the instance ``spare_N_C``. Signals named ``low`` and ``high`` are
+the island's own tie nets; the others are found by query in release 1.2's
+database (``reports/change_points.rpt`` names the net each stands for).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 44 20
+
+   * - signal
+     - island
+     - cell
+     - inputs
+     - function
+   * - ``select``
+     - 3
+     - nor2_1
+     - ``group_other``, ``pair_other``
+     - word 0x00B
+   * - ``perform_n``
+     - 3
+     - nand2_1
+     - ``select``, ``perform``
+     -
+   * - ``mask_access``
+     - 3
+     - o21ai_0
+     - ``perform_n``, low, high
+     - inverter
+   * - ``error_next``
+     - 3
+     - o21ai_1
+     - refusal (inverted), ``mask_access``, high
+     - refusal flag cleared at 0x00B
+   * - ``read_next_0``
+     - 3
+     - a21oi_1, inv_1
+     - ``mask_access``, ``mask_0``, old input of read bit 0
+     - read bit 0
+   * - ``read_next_1``
+     - 3
+     - mux2
+     - ``mask_access``, old input of read bit 1, ``mask_1_copy``
+     - read bit 1
+   * - ``read_next_2``
+     - 3
+     - a21oi_0, inv_0
+     - ``mask_access``, ``mask_2``, old input of read bit 2
+     - read bit 2
+   * - ``read_next_3``
+     - 3
+     - nor2_0, xor2
+     - ``perform_n``, ``mask_3_n``, old input of read bit 3
+     - read bit 3
+   * - ``load``
+     - 10
+     - nand2_0, inv_0, buf_4
+     - ``mask_access``, ``access_write``
+     - write of 0x00B, to islands 2 and 9
+   * - ``mask_0``
+     - 9
+     - mux2, flop_0, buf_4
+     - ``load``, ``access_write_data[0]``, core reset
+     - mask bit 0, and its copy towards link 0
+   * - ``mask_1``
+     - 9, 8
+     - inv_0, nand2_0, o21ai_0, flop_1, xor2, buf_4 (island 8)
+     - ``load``, ``access_write_data[1]``, core reset
+     - mask bit 1, a copy towards the register file and one towards link 1
+   * - ``mask_2``
+     - 2
+     - mux2, flop_0, buf_4
+     - ``load``, ``access_write_data[2]``, core reset
+     - mask bit 2, and its copy towards link 2
+   * - ``mask_3``
+     - 2
+     - inv_0, nand2_0, o21ai_0, flop_1
+     - ``load``, ``access_write_data[3]``, core reset
+     - mask bit 3
+   * - ``link_0_select``
+     - 7
+     - mux2
+     - ``mask_0_far``, compare of link 0, low
+     - sample select of link 0
+   * - ``link_1_reject``
+     - 7
+     - nor2_0, inv_0
+     - inverted compare of link 1, ``mask_1_far``
+     - inverted sample select of link 1
+   * - ``link_2_select``
+     - 0
+     - mux2
+     - ``mask_2_far``, compare of link 2, low
+     - sample select of link 2
+   * - ``link_2_mismatch``
+     - 1
+     - inv_0
+     - compare of link 2
+     - input of link 2's tag-error gate
+   * - ``link_3_select``
+     - 1
+     - mux2
+     - ``mask_3``, compare of link 3, low
+     - sample select of link 3
+
+The change uses 36 spare cells in islands 0, 1, 2, 3, 7, 8, 9 and 10 and
+the revision cell pair of bit 0. It moves 17 load pins of existing cells and the loads of revision bit 0,
+reroutes 77 nets and removes one net whose only load moved (the refusal
+flag's old input), leaving its driver's output open like a spare's. No
+antenna diode was needed: the router's antenna check found no violation.

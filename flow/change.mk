@@ -27,7 +27,7 @@ $(CHANGE_BUILD)/5_final.odb: $(CHANGE_BUILD)/stamps/change
 	CHANGE_BUILD=$(CHANGE_BUILD) FLOW_LEVEL=prd_top $(LAYOUT) -log $(CHANGE_BUILD)/logs/change.log \
 	  flow/prd_top/change.tcl > /dev/null || (tail -30 $(CHANGE_BUILD)/logs/change.log; false)
 
-$(CHANGE_BUILD)/5_final.v $(CHANGE_BUILD)/5_final.def: $(CHANGE_BUILD)/5_final.odb ;
+$(CHANGE_BUILD)/5_final.def: $(CHANGE_BUILD)/5_final.odb ;
 
 $(foreach corner,slow typ fast,$(CHANGE_BUILD)/5_final_$(corner).spef) &: $(CHANGE_BUILD)/5_final.odb flow/lib/spef.tcl
 	FLOW_LEVEL=prd_top FLOW_BUILD=$(CHANGE_BUILD) $(EXTRACT) -log $(CHANGE_BUILD)/logs/spef.log flow/lib/spef.tcl > /dev/null || \
