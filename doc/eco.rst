@@ -191,8 +191,9 @@ word 0x00B. It then builds four things from spares.
   (``mask_access`` and a write) is high, through the island's mux2 or, for
   the second flop of an island, through an inverter, a NAND gate and an OAI
   gate. The reset pins move from the island's tie-high cell to the nearest
-  net of the core reset tree that has room for one more load (``net6107``
-  and ``net6068`` in release 1.2, 24 um and 23 um away). Scan input and scan
+  net of the core reset tree that has room for both flops under the fanout
+  limit of 8 (``net6107`` and ``net12740`` in release 1.2, 24 um and 53 um
+  away). Scan input and scan
   enable stay, so the chains and the clock tree are as in release 1.2.
 * Each of the read data registers 0 to 3 takes the mask bit where
   ``mask_access`` is high. Release 1.2 refuses word 0x00B, so these

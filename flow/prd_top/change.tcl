@@ -206,11 +206,11 @@ proc tag_error_pin {k root} {
   error "change: the tag-error gate of link $k reads no net of its tag tree"
 }
 
-# Nearest net of the core reset tree to a flop, with room for one more load
-# under the Liberty fanout limit of 8. The tree starts behind the scan
+# Nearest net of the core reset tree to a flop, with room for the given
+# number of loads under the Liberty fanout limit of 8. The tree starts behind the scan
 # bypass multiplexer, and only nets with an even number of inverters from the
 # synchronizer qualify.
-proc reset_leaf {flop} {
+proc reset_leaf {flop added} {
   set root [net_on [inst_of {u_core_reset.u_sync.data_out$_DFF_PN0_}] Q]
   set best ""
   set best_distance 1e9
@@ -227,7 +227,7 @@ proc reset_leaf {flop} {
         incr resets
       }
     }
-    if {$inverted || $resets == 0 || [llength [loads_of $net]] >= 8} continue
+    if {$inverted || $resets == 0 || [llength [loads_of $net]] + $added > 8} continue
     set driver [[driver_of $net] getInst]
     set gap [distance $driver $flop]
     if {$gap < $best_distance} {
@@ -291,7 +291,7 @@ if {[llength $roots_loads] != 1 || ![regexp {_inv_} [master_of [lindex $roots_lo
 }
 dict set signal tag_mismatch_1 [output_net [[lindex $roots_loads 0] getInst]]
 foreach island {2 9} {
-  dict set signal reset_$island [reset_leaf [inst_of spare_${island}_flop_0]]
+  dict set signal reset_$island [reset_leaf [inst_of spare_${island}_flop_0] 2]
 }
 
 # slack before the change at every pin it breaks into
