@@ -12,14 +12,14 @@ TIMEOUT = 900
 CUT_REGISTER = 1000
 
 
-def stitched_chains(level):
+def stitched_chains(level, log=None, netlist=None):
     """Chain lengths in registers, in scan port order, as the flow's stitch reported them.
 
     A chain through a partition holds the partition's chain and then the top's
     own registers behind it. A lockup latch between them adds no shift cycle.
     """
-    log = Path(f"build/{level}/logs/2_place.log")
-    netlist = Path(f"build/{level}/5_final.v")
+    log = Path(log or f"build/{level}/logs/2_place.log")
+    netlist = Path(netlist or f"build/{level}/5_final.v")
     if not log.exists() or not netlist.exists():
         raise CannotRun(f"no stitch report {log} or netlist {netlist}")
     if log.stat().st_mtime > netlist.stat().st_mtime:
@@ -69,7 +69,10 @@ def cut_chain(netlist, copy):
 
 
 def run_level(level, netlists, arguments, work):
-    lengths = stitched_chains(level)
+    if level == "prd_top":
+        lengths = stitched_chains(level, arguments.stitch_log, arguments.top_netlist)
+    else:
+        lengths = stitched_chains(level)
     width = scan_port_width(netlists[-1], level)
     if width != len(lengths):
         raise CannotRun(f"{level}: {width} scan ports, {len(lengths)} chains stitched")
@@ -96,13 +99,15 @@ def main():
     parser.add_argument("--netlist-options", default="", help="simulator options for gate-level netlists")
     parser.add_argument("--selftest", action="store_true", help="cut one chain in a copy of each netlist and require a fail")
     parser.add_argument("--work", default="build/own/scan")
+    parser.add_argument("--top-netlist", help="routed top netlist in place of build/prd_top/5_final.v")
+    parser.add_argument("--stitch-log", help="the top's stitch report in place of build/prd_top/logs/2_place.log")
     arguments = parser.parse_args()
 
     status = 0
     for level in arguments.levels:
         work = Path(arguments.work) / level
         try:
-            netlists = final_netlists(level)
+            netlists = final_netlists(level, arguments.top_netlist)
             if arguments.selftest:
                 copy = work / "selftest" / f"{level}_cut.v"
                 net = cut_chain(netlists[-1], copy)

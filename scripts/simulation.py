@@ -29,21 +29,21 @@ def kit_models():
     return models
 
 
-def final_netlists(level):
+def final_netlists(level, top_netlist=None):
     """The routed netlists that make up a level, the partition's first."""
     netlists = [Path("build/prd_ant/5_final.v")]
     if level == "prd_top":
-        netlists.append(Path("build/prd_top/5_final.v"))
+        netlists.append(Path(top_netlist or "build/prd_top/5_final.v"))
     for netlist in netlists:
         if not netlist.exists():
             raise CannotRun(f"no netlist {netlist}")
     return netlists
 
 
-def write_file_list(path, sources):
+def write_file_list(path, sources, options=()):
     """Kit models as libraries, then the sources in order."""
     path.parent.mkdir(parents=True, exist_ok=True)
-    lines = ["+define+FUNCTIONAL"]
+    lines = ["+define+FUNCTIONAL"] + list(options)
     lines += [f"-v {model}" for model in kit_models()]
     for source in sources:
         if not Path(source).exists():
