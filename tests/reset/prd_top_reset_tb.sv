@@ -73,6 +73,16 @@ module prd_top_reset_tb;
   int unknown [CONTROLS];
   int samples = 0;
 
+  // internal registers named by the script
+`ifdef RESET_REGISTERS
+  `include "reset_registers.svh"
+`else
+  localparam int REGISTERS = 0;
+  wire [0:0] registers = 1'b0;
+  string register_names [1] = '{""};
+`endif
+  int register_unknown [REGISTERS > 0 ? REGISTERS : 1];
+
   task automatic sample();
     for (int index = 0; index < CONTROLS; index++) begin
       if ($isunknown(control[index])) begin
@@ -80,6 +90,14 @@ module prd_top_reset_tb;
           $display("RESET %s unknown at %0t ps", names[index], $time);
         end
         unknown[index]++;
+      end
+    end
+    for (int index = 0; index < REGISTERS; index++) begin
+      if ($isunknown(registers[index])) begin
+        if (register_unknown[index] == 0) begin
+          $display("RESET register %s unknown at %0t ps", register_names[index], $time);
+        end
+        register_unknown[index]++;
       end
     end
     samples++;
@@ -120,6 +138,11 @@ module prd_top_reset_tb;
     for (int index = 0; index < CONTROLS; index++) begin
       $display("RESET %s unknown in %0d of %0d samples", names[index], unknown[index], samples);
       failed += unknown[index] != 0;
+    end
+    for (int index = 0; index < REGISTERS; index++) begin
+      $display("RESET register %s unknown in %0d of %0d samples", register_names[index], register_unknown[index],
+               samples);
+      failed += register_unknown[index] != 0;
     end
     if (failed != 0) begin
       $error("RESET FAIL");
