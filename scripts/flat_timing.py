@@ -18,7 +18,8 @@ CORNERS = ("slow", "fast")
 SCRIPT = "flow/lib/flat_timing.tcl"
 TIMEOUT = 900
 FIGURES = ("setup", "hold", "setup_tns", "hold_tns")
-TOP_NETLIST = Path("build/prd_top/5_final.v")
+TOP_BUILD = Path("build/prd_top")
+PARTITION_BUILD = Path("build/prd_ant")
 PARTITIONS = ("u_ant0", "u_ant1", "u_ant2", "u_ant3")
 CLOCK_GROUPS = {"clk": ("top",) + PARTITIONS, "pclk": ("top",)}
 
@@ -30,19 +31,19 @@ class CannotRun(Exception):
     pass
 
 
-def inputs(corner, partition_spef=None, top_spef=None, top_netlist=None):
+def inputs(corner, partition_spef=None, top_spef=None, top_netlist=None, top_build=TOP_BUILD):
     """Netlist and SPEFs for a corner, refused where missing or older than their netlist."""
     files = {}
-    for level in ("prd_top", "prd_ant"):
-        netlist = Path(f"build/{level}/5_final.v")
-        spef = Path(f"build/{level}/5_final_{corner}.spef")
+    for level, folder in (("prd_top", Path(top_build)), ("prd_ant", PARTITION_BUILD)):
+        netlist = folder / "5_final.v"
+        spef = folder / f"5_final_{corner}.spef"
         for path in (netlist, spef):
             if not path.exists():
                 raise CannotRun(f"no {path}")
         if spef.stat().st_mtime < netlist.stat().st_mtime:
             raise CannotRun(f"{spef} is older than {netlist}")
         files[level] = spef
-    files["netlist"] = top_netlist or TOP_NETLIST
+    files["netlist"] = top_netlist or Path(top_build) / "5_final.v"
     if partition_spef:
         files["prd_ant"] = partition_spef
     if top_spef:
@@ -117,6 +118,24 @@ def clock_figures(text, faults):
     return clocks
 
 
+def worst_paths(text):
+    """Start, end and group of the reported path with the least slack, for setup and for hold."""
+    worst = {}
+    for block in re.split(r"(?m)^(?=Startpoint: )", text)[1:]:
+        start = re.match(r"Startpoint: (\S+)", block)
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        group = re.search(r"^Path Group: (.+?)\s*$", block, re.M)
+        kind = re.search(r"^Path Type: (max|min)", block, re.M)
+        slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", block, re.M)
+        if not (start and end and group and kind and slack):
+            continue
+        name = "setup" if kind.group(1) == "max" else "hold"
+        path = (float(slack.group(1)), start.group(1), end.group(1), group.group(1))
+        if name not in worst or path[0] < worst[name][0]:
+            worst[name] = path
+    return worst
+
+
 def judge(code, text, files):
     """Figures and faults of one session's log."""
     faults = []
@@ -152,6 +171,13 @@ def judge(code, text, files):
     for name in ("setup", "hold"):
         if figures[name] < 0:
             faults.append(f"negative {name} slack {figures[name]:.3f} ns")
+
+    # The worst slack must come with its path among the reported ones.
+    paths = worst_paths(text)
+    for name in ("setup", "hold"):
+        if name not in paths or abs(paths[name][0] - figures[name]) > 0.0015:
+            faults.append(f"no reported path for the worst {name} slack")
+    figures["paths"] = paths
     return figures, faults
 
 
@@ -184,11 +210,11 @@ def clock_report(results):
     return lines + [""] + extremes
 
 
-def selftest(layout, out, jobs):
+def selftest(layout, out, jobs, top_build=TOP_BUILD):
     """Plant three faults, each in a copy of one input, and require each to fail."""
     folder = out / "selftest"
     folder.mkdir(parents=True, exist_ok=True)
-    files = inputs("slow")
+    files = inputs("slow", top_build=top_build)
     text = files["prd_ant"].read_text()
     nets = [found.start() for found in re.finditer(r"^\*D_NET ", text, re.M)]
     if len(nets) < 2:
@@ -215,12 +241,12 @@ def selftest(layout, out, jobs):
     open_clock.write_text(opened)
 
     cases = [
-        ("half", "partition SPEF cut after half of its nets", inputs("slow", partition_spef=half),
-         "without parasitics"),
+        ("half", "partition SPEF cut after half of its nets",
+         inputs("slow", partition_spef=half, top_build=top_build), "without parasitics"),
         ("ports", f"partition SPEF without its {len(blocks) - len(kept)} port nets",
-         inputs("slow", partition_spef=boundary), "missing from"),
-        ("clock", "top netlist with the clock of u_ant0 open", inputs("slow", top_netlist=open_clock),
-         "without a clock"),
+         inputs("slow", partition_spef=boundary, top_build=top_build), "missing from"),
+        ("clock", "top netlist with the clock of u_ant0 open",
+         inputs("slow", top_netlist=open_clock, top_build=top_build), "without a clock"),
     ]
 
     def run(case):
@@ -243,13 +269,15 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--selftest", action="store_true", help="plant faults in copies of the inputs and require each to fail")
     parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--top", default=str(TOP_BUILD),
+                        help="folder of the routed top's 5_final.v and SPEFs; the partition is build/prd_ant's")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
     if arguments.selftest:
         try:
-            passed = selftest(arguments.layout, out, arguments.jobs)
+            passed = selftest(arguments.layout, out, arguments.jobs, arguments.top)
         except CannotRun as reason:
             print(f"flat-timing selftest: FAIL, cannot run: {reason}")
             return 1
@@ -261,7 +289,7 @@ def main():
     def work(run):
         mode, corner = run
         try:
-            files = inputs(corner)
+            files = inputs(corner, top_build=arguments.top)
             code, text, seconds = session(arguments.layout, mode, corner, files, out / f"{mode}_{corner}.log")
             figures, faults = judge(code, text, files)
         except CannotRun as reason:
@@ -280,6 +308,16 @@ def main():
         failed |= bool(faults)
         lines.append(f"{run[0]:6} {run[1]:6} {values[0]:8.3f} {values[1]:8.3f} {values[2]:10.3f} {values[3]:9.3f} "
                      f"{seconds:8.1f}  {result}")
+    lines.append("")
+    lines.append("Worst paths:")
+    for run in runs:
+        paths = results[run][0].get("paths", {})
+        for name in ("setup", "hold"):
+            if name in paths:
+                slack, start, end, group = paths[name]
+                lines.append(f"  {run[0]} {run[1]} {name} {slack:.3f} ({group}): {start} -> {end}")
+    lines.append("")
+    lines.append(f"Top from {arguments.top}, partitions from {PARTITION_BUILD}.")
     unloaded = sorted({pin for figures, _, _ in results.values() for pin in figures.get("unloaded", [])})
     lines.append(f"Slack and TNS in ns. {len(unloaded)} drivers have no parasitics and no load "
                  f"(listed in {out / 'unloaded_drivers.txt'}).")
