@@ -142,8 +142,11 @@ def parse_statement(design, section, words):
         members = []
         layers = set()
         index = 2
+        # Connections come before the first property, and the routing's
+        # points, written the same way, after it.
+        first_property = words.index("+") if "+" in words else len(words)
         while index < len(words):
-            if words[index] == "(" and words[index + 3] == ")":
+            if index < first_property and words[index] == "(" and words[index + 3] == ")":
                 members.append((words[index + 1], words[index + 2]))
                 index += 4
                 continue
@@ -210,6 +213,8 @@ def check_utilization(check, design, cells, target, stage, limit):
             cell_area += width * height
     utilization = 100.0 * cell_area / row_area
     check.note(f"{stage} utilization {utilization:.1f}% ({cell_area:.0f} of {row_area:.0f} um2 of rows)")
+    if limit is None:
+        return
     low, high = limit
     if not low <= utilization <= high:
         check.fail(f"{stage} utilization {utilization:.1f}% lies outside {low:.0f} to {high:.0f}% (target {target:.0f}%)")
@@ -468,6 +473,37 @@ def check_chains(check, design, cells, plan, first_stages, inner_lengths=None):
     return lengths
 
 
+REVISION_CELL = re.compile(r"u_revision\\?\[(\d+)\\?\]\.u_bit\.u_tie_(high|low)$")
+REVISION_BITS = 16
+
+
+def revision_loads(design):
+    """For each revision bit and side, the net of its tie cell and that net's other members."""
+    sides = {}
+    for net, members in design["nets"].items():
+        for inst, _ in members:
+            match = REVISION_CELL.search(inst)
+            if match:
+                others = [member for member in members if member[0] != inst]
+                sides[int(match[1]), match[2]] = (net, others)
+    return sides
+
+
+def check_revision(check, design, wanted):
+    """The value that the wiring of the revision cells gives, against the wanted one."""
+    sides = revision_loads(design)
+    value = 0
+    for bit in range(REVISION_BITS):
+        loaded = [side for side in ("high", "low") if sides.get((bit, side), (None, []))[1]]
+        if len(loaded) != 1:
+            check.fail(f"revision bit {bit} is read from {len(loaded)} tie cells, not one")
+            continue
+        value |= (loaded[0] == "high") << bit
+    check.note(f"revision cells read 0x{value:04X}")
+    if value != wanted:
+        check.fail(f"revision cells read 0x{value:04X}, not 0x{wanted:04X}")
+
+
 def check_spares(check, level, design, cells):
     """Every island whole, and at the top every revision bit's pair of tie cells."""
     from spare_report import report
@@ -491,7 +527,7 @@ def check_spares(check, level, design, cells):
     check.note(f"{sum(len(pair) for pair in bits.values())} revision cells")
 
 
-def run_checks(level, settings, placed, floorplan, cells, limits, inner_lengths=None):
+def run_checks(level, settings, placed, floorplan, cells, limits, inner_lengths=None, final=False, revision=None):
     check = Check()
     target = TARGETS[level]
     top_layer = limits["routing"]["top_layer"]
@@ -503,7 +539,12 @@ def run_checks(level, settings, placed, floorplan, cells, limits, inner_lengths=
                           (target["utilization"] - 2.0, target["utilization"]))
     else:
         check.fail("no floorplan DEF beside the placed one")
-    check_utilization(check, placed, cells, target["utilization"], "placed", (0.0, target["utilization"] + 10.0))
+    # A final DEF also holds the clock tree and the repair's buffers, which the
+    # placed bound does not allow for, so its utilization is only reported.
+    if final:
+        check_utilization(check, placed, cells, target["utilization"], "final", None)
+    else:
+        check_utilization(check, placed, cells, target["utilization"], "placed", (0.0, target["utilization"] + 10.0))
 
     # pins
     if level == "prd_ant":
@@ -524,6 +565,8 @@ def run_checks(level, settings, placed, floorplan, cells, limits, inner_lengths=
 
     check_layers(check, settings, placed, top_layer)
     check_spares(check, level, placed, cells)
+    if revision is not None:
+        check_revision(check, placed, revision)
     check_chains(check, placed, cells, target["chains"], settings["scan_first_stages"].split(), inner_lengths)
     return check
 
@@ -539,9 +582,20 @@ def lef_files(level):
     return paths
 
 
-def planted_faults(level, placed, settings, cells):
+def planted_faults(level, placed, settings, cells, revision=None):
     """Copies of the design and settings, each with one fault that a check must catch."""
     faults = []
+
+    if revision is not None:
+        flipped = copy.deepcopy(placed)
+        sides = revision_loads(flipped)
+        used = "high" if revision & 1 else "low"
+        unused = "low" if used == "high" else "high"
+        if (0, used) in sides and (0, unused) in sides:
+            net, others = sides[0, used]
+            flipped["nets"][net] = [member for member in flipped["nets"][net] if member not in others]
+            flipped["nets"][sides[0, unused][0]] += others
+            faults.append(("revision bit 0 moved to its other tie cell", flipped, settings))
 
     moved = copy.deepcopy(placed)
     name = sorted(pin for pin, value in moved["pins"].items() if not value["special"])[0]
@@ -602,6 +656,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("placed", help="placed DEF; the floorplan DEF is read from the same folder")
+    parser.add_argument("--floorplan", help="floorplan DEF in place of the one beside the placed DEF")
+    parser.add_argument("--partition", help="the partition's placed DEF in place of prd_ant/2_place.def beside the level")
+    parser.add_argument("--final", action="store_true", help="the DEF is a routed final one, such as a metal-only change's")
+    parser.add_argument("--revision", type=lambda text: int(text, 0),
+                        help="value that the revision cells' wiring must give, such as 0x0103")
     parser.add_argument("--selftest", action="store_true", help="plant faults in copies and require each to fail")
     arguments = parser.parse_args()
 
@@ -610,14 +669,15 @@ def main():
         limits = tomllib.load(limits_file)
     cells = read_lef_cells(lef_files(arguments.level))
     placed = read_def(arguments.placed)
-    floorplan_path = os.path.join(os.path.dirname(arguments.placed), "1_floorplan.def")
+    floorplan_path = arguments.floorplan or os.path.join(os.path.dirname(arguments.placed), "1_floorplan.def")
     floorplan = read_def(floorplan_path) if os.path.exists(floorplan_path) else None
 
     # A top's chains through the partition count the partition's own chains,
     # walked in the partition's placed DEF beside the top's build folder.
     inner_lengths = None
     if any(isinstance(domain, tuple) for domain in TARGETS[arguments.level]["chains"].values()):
-        partition_def = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(arguments.placed))), "prd_ant", "2_place.def")
+        partition_def = arguments.partition or os.path.join(
+            os.path.dirname(os.path.dirname(os.path.abspath(arguments.placed))), "prd_ant", "2_place.def")
         if os.path.exists(partition_def):
             partition_check = Check()
             inner_lengths = check_chains(partition_check, read_def(partition_def), read_lef_cells(lef_files("prd_ant")),
@@ -627,7 +687,8 @@ def main():
             if partition_check.failures:
                 inner_lengths = None
 
-    check = run_checks(arguments.level, settings, placed, floorplan, cells, limits, inner_lengths)
+    check = run_checks(arguments.level, settings, placed, floorplan, cells, limits, inner_lengths, arguments.final,
+                       arguments.revision)
     for line in check.notes:
         print(f"note: {line}")
     for line in check.failures:
@@ -641,8 +702,9 @@ def main():
     if check.failures:
         print("selftest: the clean design fails already")
         missed += 1
-    for name, design, fault_settings in planted_faults(arguments.level, placed, settings, cells):
-        caught = run_checks(arguments.level, fault_settings, design, floorplan, cells, limits, inner_lengths).failures
+    for name, design, fault_settings in planted_faults(arguments.level, placed, settings, cells, arguments.revision):
+        caught = run_checks(arguments.level, fault_settings, design, floorplan, cells, limits, inner_lengths,
+                            arguments.final, arguments.revision).failures
         print(f"selftest: {name}: {'caught, ' + caught[0] if caught else 'MISSED'}")
         missed += not caught
     print(f"check_floorplan {arguments.level} selftest: {'FAIL' if missed else 'PASS'}")
