@@ -25,6 +25,99 @@ ISLAND_CELLS = {
 }
 # The specification's island count of each level
 ISLANDS = {"prd_ant": 12, "prd_top": 16}
+TIES = {"tie_low": "L_LO", "tie_high": "L_HI"}
+SCAN_PINS = ("CLK", "SCD", "SCE")
+REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
+LOCKUP = "sg13g2_dllrq_"
+# a row of the change's mapping table: name, island, cell, pins, output
+MAPPING_ROW = re.compile(r"^\s*\{(\w+)\s+(\d+)\s+(\w+)\s+\{[^}]*\}\s+\w+\}\s*$", re.M)
+
+
+def used_cells(design, cells):
+    """Spare cells that the wiring uses, and spare inputs on a net without a driver.
+
+    An input is used when its net is driven, through buffers, from other than
+    the island's ties or a spare pin. An output is used when it reaches more
+    than scan inputs through buffers and hold gates. A spare flop's clock and scan pins are wired in
+    every release and do not count as use.
+    """
+    components = design["components"]
+    pins_of = collections.defaultdict(dict)
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            if inst != "PIN":
+                pins_of[inst][pin] = net
+
+    def is_output(inst, pin):
+        return inst == "PIN" or pin in cells[components[inst]["master"]]["outputs"]
+
+    # Spare pins end on the island beside the pin field: at the top a
+    # partition's spare outputs, in the partition its own spare inputs.
+    def spare_pin(inst, pin):
+        if inst == "PIN":
+            return pin.startswith("spare_in")
+        return cells[components[inst]["master"]]["block"] and pin.startswith("spare_out")
+
+    def passes(inst):
+        return inst != "PIN" and not ISLAND.match(inst) and components[inst]["master"].startswith(REPEATERS)
+
+    # the driver of a net, traced back through input buffers
+    def source(net, reader):
+        for _ in range(16):
+            drivers = [member for member in design["nets"][net] if member[0] != reader and is_output(*member)]
+            if not drivers:
+                return None
+            inst, pin = drivers[0]
+            if not passes(inst) or "A" not in pins_of[inst]:
+                return inst, pin
+            net, reader = pins_of[inst]["A"], inst
+        return None
+
+    def reaches_logic(net):
+        pending, seen = [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design["nets"][current]:
+                if is_output(inst, pin) and inst != "PIN":
+                    continue
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    continue
+                if pin == "SCD" or (inst != "PIN" and components[inst]["master"].startswith(LOCKUP) and pin == "D"):
+                    continue
+                if passes(inst):
+                    pending.extend(net for pin, net in pins_of[inst].items() if is_output(inst, pin))
+                    continue
+                return True
+        return False
+
+    used, floating = set(), set()
+    for inst in components:
+        match = ISLAND.match(inst)
+        if not match or match[2] in TIES:
+            continue
+        tie_cells = {f"spare_{match[1]}_{tie}" for tie in TIES}
+        for pin, net in pins_of[inst].items():
+            if pin in SCAN_PINS:
+                continue
+            if is_output(inst, pin):
+                if reaches_logic(net):
+                    used.add(inst)
+                continue
+            driver = source(net, inst)
+            if driver is None:
+                floating.add(f"{inst}/{pin}")
+            elif driver[0] not in tie_cells and not spare_pin(*driver):
+                used.add(inst)
+    return used, floating
+
+
+def mapping_cells(path):
+    """Spare cells that the change's mapping table names, as island cell names."""
+    rows = MAPPING_ROW.findall(open(path).read())
+    return {f"spare_{island}_{cell}" for _, island, cell in rows}
 
 
 def report(level, design, cells):
@@ -98,6 +191,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(ISLANDS))
     parser.add_argument("def_file")
+    parser.add_argument("--used", action="store_true", help="list the spare cells that the wiring uses, by island")
+    parser.add_argument("--mapping", help="change script whose mapping table must name exactly the used cells")
     arguments = parser.parse_args()
     cells = read_lef_cells(lef_files(arguments.level))
     design = read_def(arguments.def_file)
@@ -108,6 +203,27 @@ def main():
     print(f"spares of {arguments.level} in {arguments.def_file}")
     for name, value in figures.items():
         print(f"  {name:20s} {value:.1f}" if isinstance(value, float) else f"  {name:20s} {value}")
+
+    if arguments.used or arguments.mapping:
+        used, floating = used_cells(design, cells)
+        by_island = collections.defaultdict(list)
+        for name in used:
+            match = ISLAND.match(name)
+            by_island[int(match[1])].append(match[2])
+        print(f"  {'used spare cells':20s} {len(used)} in {len(by_island)} islands")
+        for island, members in sorted(by_island.items()):
+            print(f"    spare_{island:<3d} {len(members):2d}  {' '.join(sorted(members))}")
+        if floating:
+            print(f"  {'floating inputs':20s} {len(floating)}: {' '.join(sorted(floating))}")
+        if arguments.mapping:
+            mapped = mapping_cells(arguments.mapping)
+            if not mapped:
+                faults.append(f"no mapping rows in {arguments.mapping}")
+            for name in sorted(mapped - used):
+                faults.append(f"{name} is in the mapping of {arguments.mapping} but not wired")
+            for name in sorted(used - mapped):
+                faults.append(f"{name} is wired but not in the mapping of {arguments.mapping}")
+
     for fault in faults:
         print(f"FAIL: {fault}")
     print(f"spare_report {arguments.level}: {'FAIL' if faults else 'PASS'}")
