@@ -72,10 +72,15 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 
 # whole sign-off at both levels, partition first
 .PHONY: signoff
+# Release 1.3's change stage then runs on the rebuilt release 1.2, whose
+# checksums it checks first, and its top is signed off on the same partition.
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks trace check-floorplan spares activ-check checksums
+	$(MAKE) change source-1_3 synth-prd_top_1_3
+	$(SIGNOFF) run signoff/prd_top_1_3.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks-1_3 trace-1_3 mask-r128
 
 # spare islands and revision cells of both final layouts
 .PHONY: spares checksums

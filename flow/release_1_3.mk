@@ -123,3 +123,21 @@ trace-1_3: $(TRACE_BUILD_1_3)/sky130.log $(TRACE_BUILD_1_3)/ihp.log
 	$(PYTHON) scripts/trace_compare.py $^ | tee $(TRACE_BUILD_1_3)/compare.txt; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/trace_compare.py --selftest $(TRACE_BUILD_1_3)/sky130.log > $(TRACE_BUILD_1_3)/selftest.log || \
 	  (cat $(TRACE_BUILD_1_3)/selftest.log; false)
+
+# The all-masked replay at REPS code 7 (R = 128), about four million cycles,
+# runs outside the bench's time budget on the patched RTL.
+MASK_R128 := build/eco13/mask_r128
+
+$(MASK_R128)/cases/mask_all/case.txt: $(ECO13_DESIGN)
+	rm -rf $(MASK_R128)/cases && mkdir -p $(MASK_R128)
+	cd $(ECO13_SRC) && $(PYTHON) -m model.gen_cases --mask-reps 7 --output $(CURDIR)/$(MASK_R128)/cases > $(CURDIR)/$(MASK_R128)/gen.log
+
+$(MASK_R128)/errors.log: $(MASK_R128)/cases/mask_all/case.txt
+	cd $(ECO13_SRC) && $$($(MAKE) -s --no-print-directory -C $(CURDIR) -f tools/sim.mk sim-command-SIM_RUN BENCH_FILES=tb/prd_tb.f) \
+	  +test=errors +cases=$(CURDIR)/$(MASK_R128)/cases > $(CURDIR)/$@.new 2>&1 || echo "simulator exit status $$?" >> $(CURDIR)/$@.new
+	mv $@.new $@
+
+.PHONY: mask-r128
+mask-r128: $(MASK_R128)/errors.log
+	@tail -n 3 $<
+	@test "$$(grep -v '^- ' $< | tail -n 1)" = "BENCH PASS" && ! grep -q 'BENCH FAIL\|simulator exit status' $<
