@@ -62,3 +62,53 @@ $(CHANGE_BUILD)/changed_layers.txt: $(CHANGE_BUILD)/5_final.gds build/prd_top/5_
 .PHONY: change
 change: $(CHANGE_BUILD)/5_final.gds $(foreach corner,slow typ fast,$(CHANGE_BUILD)/5_final_$(corner).spef) \
   $(CHANGE_BUILD)/base_layers.txt $(CHANGE_BUILD)/changed_layers.txt
+
+# hand-off views of the release 1.3 top, beside release 1.2's
+CHANGE_VIEWS := $(CHANGE_BUILD)/abstract/prd_top.lef \
+  $(foreach corner,slow fast typ,$(CHANGE_BUILD)/abstract/prd_top_$(corner).lib)
+
+$(CHANGE_VIEWS) &: $(CHANGE_BUILD)/5_final.odb flow/lib/abstract.tcl \
+  $(foreach corner,slow typ fast,$(CHANGE_BUILD)/5_final_$(corner).spef)
+	@mkdir -p $(CHANGE_BUILD)/abstract $(CHANGE_BUILD)/logs
+	for corner in slow fast typ; do \
+	  FLOW_LEVEL=prd_top FLOW_BUILD=$(CHANGE_BUILD) ABSTRACT_SOURCE=5_final ABSTRACT_CORNER=$$corner \
+	    $(LAYOUT) -log $(CHANGE_BUILD)/logs/abstract_$$corner.log flow/lib/abstract.tcl > /dev/null || \
+	    { tail -30 $(CHANGE_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+define change_sdc
+$(CHANGE_BUILD)/handoff/prd_top_$(1).sdc: $(CHANGE_BUILD)/5_final.odb $(CHANGE_BUILD)/5_final_slow.spef \
+  $(CHANGE_BUILD)/5_final_fast.spef constraints/prd_top.sdc flow/lib/handoff_sdc.tcl flow/lib/common.tcl
+	FLOW_LEVEL=prd_top FLOW_BUILD=$(CHANGE_BUILD) HANDOFF_MODE=$(1) HANDOFF_STEP=write $$(LAYOUT) \
+	  -log $(CHANGE_BUILD)/logs/handoff_$(1).log flow/lib/handoff_sdc.tcl > /dev/null || \
+	  (tail -20 $(CHANGE_BUILD)/logs/handoff_$(1).log; false)
+	FLOW_LEVEL=prd_top FLOW_BUILD=$(CHANGE_BUILD) HANDOFF_MODE=$(1) HANDOFF_STEP=check $$(LAYOUT) \
+	  -log $(CHANGE_BUILD)/logs/handoff_check_$(1).log flow/lib/handoff_sdc.tcl > /dev/null || \
+	  (tail -5 $(CHANGE_BUILD)/logs/handoff_check_$(1).log; rm -f $$@; false)
+	@grep '^handoff:' $(CHANGE_BUILD)/logs/handoff_check_$(1).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call change_sdc,$(mode))))
+
+# The chip takes release 1.3's top with release 1.2's partition.
+.PHONY: handoff-1_3
+handoff-1_3: change $(CHANGE_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(CHANGE_BUILD)/handoff/prd_top_$(mode).sdc) \
+  $(ANT_ABSTRACT) $(HANDOFF_SDC) sky130-ref-1_3
+	rm -rf build/handoff_1_3
+	mkdir -p build/handoff_1_3/gds build/handoff_1_3/lef build/handoff_1_3/lib build/handoff_1_3/netlist \
+	  build/handoff_1_3/spef build/handoff_1_3/sdc
+	cp $(CHANGE_BUILD)/5_final.gds build/handoff_1_3/gds/prd_top.gds
+	cp build/prd_ant/5_final.gds build/handoff_1_3/gds/prd_ant.gds
+	cp $(CHANGE_BUILD)/abstract/prd_top.lef build/prd_ant/abstract/prd_ant.lef build/handoff_1_3/lef/
+	for corner in slow typ fast; do \
+	  cp $(CHANGE_BUILD)/abstract/prd_top_$$corner.lib build/prd_ant/abstract/prd_ant_$$corner.lib build/handoff_1_3/lib/; \
+	  cp $(CHANGE_BUILD)/5_final_$$corner.spef build/handoff_1_3/spef/prd_top_$$corner.spef; \
+	  cp build/prd_ant/5_final_$$corner.spef build/handoff_1_3/spef/prd_ant_$$corner.spef; \
+	done
+	cp $(CHANGE_BUILD)/5_final.v build/handoff_1_3/netlist/prd_top.v
+	cp build/prd_ant/5_final.v build/handoff_1_3/netlist/prd_ant.v
+	for mode in $(HANDOFF_MODES); do \
+	  cp $(CHANGE_BUILD)/handoff/prd_top_$$mode.sdc build/prd_ant/handoff/prd_ant_$$mode.sdc build/handoff_1_3/sdc/; \
+	done
+	cp $(SKY130_BUILD_1_3)/prd_top.v build/handoff_1_3/netlist/prd_top_sky130_reference.v
+	cd build/handoff_1_3 && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	ls -lR build/handoff_1_3

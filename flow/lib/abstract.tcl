@@ -2,6 +2,11 @@
 
 source flow/lib/common.tcl
 
+# a flow variant beside the level's build
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+
 set source_stage $::env(ABSTRACT_SOURCE)
 set corner $::env(ABSTRACT_CORNER)
 set clocked [expr {$source_stage ni {1_floorplan 2_place}}]

@@ -2,6 +2,11 @@
 
 source flow/lib/common.tcl
 
+# a flow variant beside the level's build
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+
 set mode $::env(HANDOFF_MODE)
 set step $::env(HANDOFF_STEP)
 set handoff_dir $build_dir/handoff
