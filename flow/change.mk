@@ -112,3 +112,8 @@ handoff-1_3: change $(CHANGE_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(CHANGE_BUI
 	cp $(SKY130_BUILD_1_3)/prd_top.v build/handoff_1_3/netlist/prd_top_sky130_reference.v
 	cd build/handoff_1_3 && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	ls -lR build/handoff_1_3
+
+doc/img/prd_top_1_3_routed.png: $(CHANGE_BUILD)/5_final.odb flow/lib/picture.tcl
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=prd_top FLOW_BUILD=$(CHANGE_BUILD) PICTURE_STAGE=5_final PICTURE_FILE=$@ \
+	  openroad -exit -no_splash -no_init flow/lib/picture.tcl > $(CHANGE_BUILD)/logs/picture.log 2>&1

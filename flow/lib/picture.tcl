@@ -13,7 +13,11 @@ foreach lef [glob $sram_dir/lef/RM_IHPSG13_*P_*x32_c2_bm_bist.lef] {
 if {$level eq "prd_top"} {
   read_lef build/prd_ant/abstract/prd_ant.lef
 }
-read_def build/$level/$stage.def
+if {[info exists ::env(FLOW_BUILD)]} {
+  read_def $::env(FLOW_BUILD)/$stage.def
+} else {
+  read_def build/$level/$stage.def
+}
 
 # Supply wires hide the cells at this scale. Cells under a pixel are not
 # drawn, hence the fixed scale.
