@@ -359,8 +359,10 @@ check of the release 1.3 sign-off that covers it.
        slot's threshold lies above it. It makes no promise of batches
        without detections under the mask.
      - bench ``test=errors``, the replay with all four antennas masked from
-       the start at ``REPS`` code 7 and a threshold below 298, every word
-       and its cycle against the model
+       the start at ``REPS`` code 1 and thresholds of 7 and 8, every word and
+       its cycle against the model; the same replay at ``REPS`` code 7 with
+       thresholds of 298 and 299 in ``make mask-r128`` (4,189,049 cycles,
+       outside the bench's time budget, so not a sign-off run)
    * - F2
      - No net feeds only the 32 data gates of a link. ``tag_match`` drives
        both the zeroing and the tag-error flop, and repair buffered it

@@ -1054,6 +1054,9 @@ first cycle after each reset, after a core reset in mid-traffic (cleared) and
 after an APB reset alone (kept). The errors run replays a short case twice
 more, once with one antenna masked from a pause of its offers longer than the
 window of the interface description and a wrong tag on it (``TAG_ERROR``
-still set), and once with all four masked from the start at ``REPS`` code 7
-and a threshold below 298. The model zeroes the same samples and predicts
-every report word and its cycle.
+still set), and once with all four masked from the start at ``REPS`` code 1
+with one slot's threshold at the offset's metric (7) and another's one above
+it. An occurrence at ``REPS`` code 7 takes about 4.2 million cycles, which
+the bench's 40 s cannot hold, so the same replay at ``REPS`` code 7 with
+thresholds of 298 and 299 runs outside the bench (``make mask-r128``). The
+model zeroes the same samples and predicts every report word and its cycle.
