@@ -80,7 +80,7 @@ signoff: flow
 	$(MAKE) own-checks trace check-floorplan spares activ-check checksums
 	$(MAKE) change source-1_3 synth-prd_top_1_3
 	$(SIGNOFF) run signoff/prd_top_1_3.toml -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks-1_3 trace-1_3 mask-r128
+	$(MAKE) own-checks-1_3 trace-1_3 mask-r128 checksums-1_3
 
 # spare islands and revision cells of both final layouts
 .PHONY: spares checksums

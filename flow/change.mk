@@ -117,3 +117,10 @@ doc/img/prd_top_1_3_routed.png: $(CHANGE_BUILD)/5_final.odb flow/lib/picture.tcl
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=prd_top FLOW_BUILD=$(CHANGE_BUILD) PICTURE_STAGE=5_final PICTURE_FILE=$@ \
 	  openroad -exit -no_splash -no_init flow/lib/picture.tcl > $(CHANGE_BUILD)/logs/picture.log 2>&1
+
+# The release 1.3 layout must come out of every rebuild unchanged.
+CHANGE_CHECKSUMS := build/prd_ant/5_final.def build/prd_ant/5_final.gds $(CHANGE_BUILD)/5_final.def $(CHANGE_BUILD)/5_final.gds
+
+.PHONY: checksums-1_3
+checksums-1_3: $(CHANGE_BUILD)/5_final.gds gds-prd_ant
+	$(PYTHON) scripts/checksums.py runs/checksums_1_3.txt --files $(CHANGE_CHECKSUMS)
