@@ -344,7 +344,15 @@ and buf_4, and a tie-low and a tie-high cell).
 
 The spare flops are in the scan chains like every other register, and their
 resets sit on their island's tie-high cell, so they hold 0 in functional
-operation. ``REVISION`` (0x028) reads 0x0102 in release 1.2 and 0x0103 in
+operation. Release 1.3 uses 36 of the top's spare cells and four of its
+spare flops for ``ANTENNA_MASK`` (doc/eco.rst), and those four now reset
+with ``rst_n``.
+
+Release 1.3 changes only the top's Metal1 to Metal5, Via1 to Via4 and the
+metal fill of Metal2 to Metal5 (13 of its 27 layers). Every layer below
+Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and the partition's whole
+layout are those of release 1.2, so a chip taped out with release 1.2 takes
+release 1.3 with those masks cut again (r34). ``REVISION`` (0x028) reads 0x0102 in release 1.2 and 0x0103 in
 release 1.3. The figures come from ``make spares`` on the release 1.2 layouts
 (r32).
 
@@ -384,8 +392,10 @@ reads 0x0103 or later.
 Views
 -----
 
-``make handoff`` collects the views in ``build/handoff``, with a list of
-their checksums. The chip needs the top's views only. The partition's views
+``make handoff`` collects the views of release 1.2 in ``build/handoff``,
+with a list of their checksums, and ``make handoff-1_3`` those of release 1.3
+(its top with release 1.2's partition) in ``build/handoff_1_3``, made the
+same way. The chip needs the top's views only. The partition's views
 serve timing of the top's netlist on its own, in which the four partitions
 are instances of ``prd_ant``.
 

@@ -34,3 +34,5 @@ r30,2026-12-23,both,function,,,,,,,bench reads REVISION (0x00000102) and probes 
 r31,2026-12-23,both,signoff-partial,0.462,0.000,0.158,1,0,6900691,spare islands (12 partition and 16 top) spare pins revision cells and an Activ fill clear of the routing: trial sign-off failed structure electrical constrained and capacitance on the spare pins until allowed and buffered; top setup 0.191 and partition 0.333/0.071 until both levels were repaired on their routes (0.5 and 0.55); activ-check equal at both levels and 1356 shapes off on release 1.1
 r32,2026-12-23,both,signoff,0.462,0.000,0.158,1,0,6900691,release 1.2 from an empty build at commit 7560ce2: release sign-off SIGNOFF PASS for prd_ant (30 checks; +0.531/+0.116 ns; 22.38 mW) and prd_top (31 checks; 113.57 mW; drop 0.091%); floorplan 61.8% and 63.8% with the spares; flat +0.503/+0.117 ns; partition survivors 104 105 107 in a new draw
 r33,2026-12-23,both,signoff,0.462,0.000,0.158,1,0,6900691,make signoff from a clean checkout at 4fc8ca4: SIGNOFF PASS at both levels with the kit's extra DRC rules; every own script passes; spares activ-check and checksums pass; final DEF and GDS equal to r32's (58 min)
+r34,2026-12-23,prd_top,change,0.265,0.000,0.158,0,0,6900691,release 1.3 change stage on release 1.2's top: 36 spare cells and revision bit 0 rewired with no cell added removed moved or resized; first mappings lost 0.95 ns on read bit 0 (island 10) and 0.28 ns on the critical path (tap on a[9:8]); decode from two nets and read-back in island 3 kept every changed path positive; reset fanout 9 fixed; layers below Metal1 equal to release 1.2
+r35,2026-12-23,both,signoff,0.265,0.000,0.158,0,0,6900691,release 1.3 at commit b8827b7: release sign-off SIGNOFF PASS for prd_top_1_3 (32 checks; frozen and goals 0 cells added removed moved resized; equiv against the patched RTL; 113.58 mW) and prd_ant (30 checks); flat +0.299/+0.117 ns; traces identical; REPS 7 all-masked replay passes outside the bench
