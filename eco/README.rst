@@ -39,9 +39,14 @@ The sign-off configuration of release 1.3 is ``signoff/prd_top_1_3.toml``.
 Making the patch
 ----------------
 
-The 1.3 sources are developed on the branch ``eco13-src``. The patch is its
-difference from the point where it left ``main``, over the four folders:
+The patch is the difference of a tree that holds the 1.3 sources from release
+1.2's commit 741acd1, over the four folders. To change it, apply it in a
+fresh checkout of that commit, edit there and write it again:
 
 .. code-block:: sh
 
-   git diff main...eco13-src -- rtl tb model tests > eco/release_1_3.patch
+   git checkout 741acd1 && patch -p1 < eco/release_1_3.patch
+   # edit rtl/, tb/, model/, tests/
+   git diff 741acd1 -- rtl tb model tests > eco/release_1_3.patch
+
+New files need ``git add -N`` before the diff.
