@@ -45,8 +45,10 @@ fresh checkout of that commit, edit there and write it again:
 
 .. code-block:: sh
 
-   git checkout 741acd1 && patch -p1 < eco/release_1_3.patch
+   git worktree add ../edit-1_3 741acd1
+   cd ../edit-1_3 && patch -p1 < ../PROJECT/eco/release_1_3.patch
    # edit rtl/, tb/, model/, tests/
-   git diff 741acd1 -- rtl tb model tests > eco/release_1_3.patch
+   git add -N rtl tb model tests
+   git diff 741acd1 -- rtl tb model tests > ../PROJECT/eco/release_1_3.patch
 
-New files need ``git add -N`` before the diff.
+``PROJECT`` stands for this checkout's folder.
