@@ -61,7 +61,7 @@
       "+test=trace",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=apb",
+      "+test=apb +revision=00000102",
       "+test=errors",
       "+test=r3",
       "+test=r4",

@@ -29,7 +29,7 @@ $(addprefix $(ECO13_SRC)/,$(ECO13_SOURCES)): $(ECO13_BUILD)/src.done ;
 # The description is the top's own with every source in the copy, and every
 # bench run reads the copy's cases.
 $(ECO13_DESIGN): design.json scripts/eco_design.py $(ECO13_BUILD)/src.done
-	$(PYTHON) scripts/eco_design.py design.json --root $(ECO13_SRC) --out $@
+	$(PYTHON) scripts/eco_design.py design.json --root $(ECO13_SRC) --revision 0x0103 --out $@
 
 # IHP synthesis
 # The same script and settings as release 1.2's top, with the partition a

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -19,6 +20,7 @@ def main():
     parser.add_argument("design", help="design description of the release build")
     parser.add_argument("--root", required=True, help="folder holding the patched copy")
     parser.add_argument("--out", required=True, help="design description to write")
+    parser.add_argument("--revision", required=True, help="REVISION value that the release reads, in hex")
     arguments = parser.parse_args()
     root = arguments.root.rstrip("/")
 
@@ -40,6 +42,14 @@ def main():
         print(f"eco_design: {cases} is not among the bench's data folders", file=sys.stderr)
         return 1
     bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+
+    # the bench's expected REVISION
+    revision = f"+revision={int(arguments.revision, 16):08x}"
+    expected = [entry for entry in bench["plusargs"] if "+revision=" in entry]
+    if not expected:
+        print("eco_design: no bench run gives +revision", file=sys.stderr)
+        return 1
+    bench["plusargs"] = [re.sub(r"\+revision=\S+", revision, entry) for entry in bench["plusargs"]]
 
     listed = design["files"] + bench["files"] + bench["data"] + [design["model"]]
     missing = [path for path in listed if path.startswith(root + "/") and not Path(path).exists()]

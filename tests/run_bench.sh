@@ -19,6 +19,16 @@ command_of() {
   make -s -f tools/sim.mk "sim-command-$1"
 }
 
+# the run's plusargs as the design description gives them
+plusargs_of() {
+  python3 - "$1" <<'EOF'
+import json, sys
+runs = json.load(open("design.json"))["bench"]["plusargs"]
+entry = [run for run in runs if run.split()[0] == "+test=" + sys.argv[1]]
+print(entry[0] if entry else "+test=" + sys.argv[1])
+EOF
+}
+
 logs=build/tb/logs
 mkdir -p "$logs"
 failed=0
@@ -39,7 +49,7 @@ for simulator in $simulators; do
   for run in $runs; do
     log=$logs/$simulator-$run.log
     start=$(date +%s.%N)
-    $run_command "+test=$run" +period_ns=8 > "$log" 2>&1
+    $run_command $(plusargs_of "$run") +period_ns=8 > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
