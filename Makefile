@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
+# --record or --release for the whole runs of make signoff
+SIGNOFF_FLAGS ?=
 
 .DEFAULT_GOAL := test
 
@@ -75,11 +77,11 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 # Release 1.3's change stage then runs on the rebuilt release 1.2, whose
 # checksums it checks first, and its top is signed off on the same partition.
 signoff: flow
-	$(SIGNOFF) run signoff/prd_ant.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/prd_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/prd_ant.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/prd_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks trace check-floorplan spares activ-check checksums
 	$(MAKE) change source-1_3 synth-prd_top_1_3
-	$(SIGNOFF) run signoff/prd_top_1_3.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/prd_top_1_3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks-1_3 trace-1_3 mask-r128 checksums-1_3
 
 # spare islands and revision cells of both final layouts
