@@ -56,6 +56,7 @@
     "files": [
       "tb/prd_tb_apb.sv",
       "tb/prd_tb_protocol.sv",
+      "tb/prd_tb_modes.sv",
       "tb/prd_tb.sv"
     ],
     "inc": [],

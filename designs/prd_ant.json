@@ -44,6 +44,7 @@
       "rtl/prd_top.sv",
       "tb/prd_tb_apb.sv",
       "tb/prd_tb_protocol.sv",
+      "tb/prd_tb_modes.sv",
       "tb/prd_tb.sv"
     ],
     "inc": [],
