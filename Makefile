@@ -15,6 +15,7 @@ include flow/port.mk
 include flow/release_1_3.mk
 include tools/equivalence.mk
 include scripts/own.mk
+include tests/formal/formal.mk
 
 LEVEL_CONFIGS := signoff/prd_ant.toml signoff/prd_top.toml
 
