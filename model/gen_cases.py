@@ -249,6 +249,7 @@ def r8_reps():
     case.slot(12, 1, 1, 1, 200, reps=2)
     case.preamble(12, 1, 14, 300, 22e-6)
     case.preamble(12, 1, 23, 1000, 47e-6)
+    case.preamble(12, 1, 30, 800, 35e-6, phases=(1.1, 2.9, 4.4, 0.3))
 
     # block 3 in slot 0, with its own phases to keep the noise of the case
     case.slot(12, 0, 3, 0, 200, reps=2)
