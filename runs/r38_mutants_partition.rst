@@ -183,7 +183,7 @@ Bench cycles
      - 1,190,373
      - 1,190,376
 
-``tests/run_bench.sh verilator`` passes all eleven runs. ``make source-1_3``
+``tests/run_bench.sh verilator`` passed all eleven runs with the new assertion, and ``r8`` and ``reset_frame`` again after the case change (the other runs then passed in sign-off's bench check of each draw). ``make source-1_3``
 still applies the release 1.3 patch with no fuzz (hunks 4 to 17 of
 ``tb/prd_tb.sv`` move by five lines), and the patched copy's bench passes
 with the new ``r8`` case (``signoff run signoff/prd_top_1_3.toml --only
