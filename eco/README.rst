@@ -39,16 +39,19 @@ The sign-off configuration of release 1.3 is ``signoff/prd_top_1_3.toml``.
 Making the patch
 ----------------
 
-The patch is the difference of a tree that holds the 1.3 sources from release
-1.2's commit 741acd1, over the four folders. To change it, apply it in a
-fresh checkout of that commit, edit there and write it again:
+The patch is the difference, over the four folders, of a tree that holds the
+1.3 sources against the commit that holds the current release 1.2 sources,
+now 17aa175. Whenever a commit changes release 1.2's ``rtl/``, ``tb/``,
+``model/`` or ``tests/``, the patch is written again on that commit. To change
+it, apply it with no fuzz in a fresh worktree of that commit, edit there, and
+write it again:
 
 .. code-block:: sh
 
-   git worktree add ../edit-1_3 741acd1
-   cd ../edit-1_3 && patch -p1 < ../PROJECT/eco/release_1_3.patch
-   # edit rtl/, tb/, model/, tests/
+   git worktree add --detach ../edit-1_3 17aa175
+   cd ../edit-1_3 && patch -p1 -F0 < ../PROJECT/eco/release_1_3.patch
+   # edit rtl/, tb/, model/, tests/ (cases through python3 -m model.gen_cases)
    git add -N rtl tb model tests
-   git diff 741acd1 -- rtl tb model tests > ../PROJECT/eco/release_1_3.patch
+   git diff 17aa175 -- rtl tb model tests > ../PROJECT/eco/release_1_3.patch
 
 ``PROJECT`` stands for this checkout's folder.
