@@ -391,9 +391,14 @@ check of the release 1.3 sign-off that covers it.
        interface gives the window against ``apb_pready`` among the requests
        that meet. The bridge puts ``apb_pready`` 68 to 76 ns (8.5 to 9.5
        ``clk`` cycles) after the perform, narrower than the 6 to 10 cycles
-       first estimated, so at most one sample is free. The bench writes the
-       mask in a pause of that antenna's offers longer than the window.
-     - bench ``test=apb`` and ``test=errors``
+       first estimated, so at most one sample is free. The bench judges
+       each sample by that window from the ports and accepts either outcome
+       of the free one, for which the model gives both reports.
+     - bench ``test=errors``, the ``mask_one`` replay: three writes in
+       traffic with a sample of the antenna placed 72 ns (the free edge),
+       68 ns and 76 ns before ``apb_pready``, every word against the model;
+       fails on RTL copies with the mask one cycle early or late (r39).
+       Bench ``test=apb`` for the register itself
    * - F4
      - The change lands on the top's most critical paths, and metal cannot
        repair them. The read-back terms lengthen the register read

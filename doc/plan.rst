@@ -1052,11 +1052,16 @@ has little room for more. The APB and reset runs read and write
 ``ANTENNA_MASK`` at reset, with ignored bits, while slots are enabled, in the
 first cycle after each reset, after a core reset in mid-traffic (cleared) and
 after an APB reset alone (kept). The errors run replays a short case twice
-more, once with one antenna masked from a pause of its offers longer than the
-window of the interface description and a wrong tag on it (``TAG_ERROR``
-still set), and once with all four masked from the start at ``REPS`` code 1
+more. In the first replay one antenna keeps offering across three writes
+that mask it, pass it again and mask it for good, with a wrong tag on its
+stamped sample (``TAG_ERROR`` still set). The bench places one sample of
+each write on the free edge of the interface description's window and on
+the edges just inside and just outside it, judges every sample around each
+write by that window, and accepts either outcome of the free sample. The
+second replay has all four antennas masked from the start at ``REPS`` code 1
 with one slot's threshold at the offset's metric (7) and another's one above
 it. An occurrence at ``REPS`` code 7 takes about 4.2 million cycles, which
 the bench's 40 s cannot hold, so the same replay at ``REPS`` code 7 with
 thresholds of 298 and 299 runs outside the bench (``make mask-r128``). The
-model zeroes the same samples and predicts every report word and its cycle.
+model zeroes the same samples and predicts every report word and its cycle,
+for either outcome of a free sample.
