@@ -166,3 +166,4 @@ handoff: gds-prd_ant gds-prd_top $(ANT_ABSTRACT) $(TOP_VIEWS) spef $(HANDOFF_SDC
 # release 1.3 change stage
 include flow/change.mk
 include flow/own_1_3.mk
+include flow/power.mk

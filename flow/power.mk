@@ -1,0 +1,162 @@
+# Power breakdown of release 1.3 on the workload
+
+POWER_BUILD := build/power
+POWER_RUN := r40
+POWER_CORNER := typ_1p20V_25C
+POWER_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib \
+  $(IHP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(POWER_CORNER).lib \
+  $(IHP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(POWER_CORNER).lib
+POWER_THREADS ?= 1
+
+# sign-off runs whose power_mw the breakdown must meet
+POWER_SIGNOFF_ANT ?= build/signoff/prd_ant/report.json
+POWER_SIGNOFF_TOP ?= build/signoff/prd_top_1_3/report.json
+
+# Cell models come from the power corner's Liberty, since the simulator
+# builds no user-defined primitive of the kit's models. The clock gate's
+# state table is not read, so its model is our own.
+$(POWER_BUILD)/cells.v: $(firstword $(POWER_LIBERTY))
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@"
+
+POWER_MODELS := $(POWER_BUILD)/cells.v tests/power/sg13g2_slgcp_1.sv \
+  $(IHP_SRAM)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(IHP_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(IHP_SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(IHP_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Each build keeps the trace of one scope, in SAIF, over the whole workload
+# run. The trace stops at the netlist's own nets, since the cells' ports
+# carry the same values and tracing them took the compiler past ten minutes.
+VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-MULTITOP \
+  --timescale 1ns/1ps -j $(POWER_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module prd_power_dump
+VERILATE_POWER = $(VERILATE) --trace-saif --trace-underscore
+
+# The layouts and the patched sources are read where they lie and never
+# remade from here, so they are no prerequisites, and a missing one stops
+# the recipe.
+POWER_LAYOUTS := $(ECO13_DESIGN) build/prd_ant/5_final.v build/prd_ant/5_final_typ.spef $(TOP_1_3)/5_final.v $(TOP_1_3)/5_final_typ.spef
+require_layouts = @for file in $(POWER_LAYOUTS); do test -s $$file || { echo "power: no $$file"; exit 1; }; done
+
+# partition: release 1.2's bench, its routed netlist in u_ant0 and the RTL in
+# the other three, as the partition's sign-off runs it
+POWER_ANT := $(POWER_BUILD)/prd_ant
+POWER_ANT_RTL := $(filter-out rtl/prd_top.sv rtl/prd_ant.sv,$(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))')) rtl/prd_ant.sv
+
+$(POWER_ANT)/prd_ant_final.v: FORCE
+	$(require_layouts)
+	@mkdir -p $(@D)
+	sed 's/^module prd_ant /module prd_ant_final /' build/prd_ant/5_final.v > $@.new
+	grep -q '^module prd_ant_final ' $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(POWER_ANT)/prd_top.sv: rtl/prd_top.sv
+	@mkdir -p $(@D)
+	sed 's/^\( *\)prd_ant u_ant0 (/\1prd_ant_final u_ant0 (/' $< > $@
+	grep -q 'prd_ant_final u_ant0 (' $@
+
+$(POWER_ANT)/Vprd_power_dump: $(POWER_ANT)/prd_ant_final.v $(POWER_ANT)/prd_top.sv $(POWER_MODELS) \
+  $(POWER_ANT_RTL) $(BENCH_SOURCES) tests/power/prd_power_dump.sv
+	$(VERILATE_POWER) --trace-depth 4 -DFUNCTIONAL -DPOWER_DUMP_SCOPE=bench.dut.u_ant0 -Mdir $(POWER_ANT)/obj -o ../Vprd_power_dump \
+	  $(POWER_MODELS) $(POWER_ANT_RTL) $(POWER_ANT)/prd_ant_final.v $(POWER_ANT)/prd_top.sv $(BENCH_SOURCES) \
+	  tests/power/prd_power_dump.sv > $(POWER_ANT)/build.log 2>&1 || (tail -20 $(POWER_ANT)/build.log; false)
+
+$(POWER_ANT)/activity.saif: $(POWER_ANT)/Vprd_power_dump tests/cases/workload/case.txt
+	$< +test=workload +period_ns=8 +dump=$@ > $(POWER_ANT)/run.log 2>&1 || (tail -20 $(POWER_ANT)/run.log; rm -f $@; false)
+	grep -q '^BENCH PASS' $(POWER_ANT)/run.log || (tail -20 $(POWER_ANT)/run.log; rm -f $@; false)
+
+# top: release 1.3's bench and routed top, with the partitions as RTL, as the
+# top's sign-off runs it
+POWER_TOP := $(POWER_BUILD)/prd_top_1_3
+POWER_TOP_RTL := $(filter-out $(ECO13_SRC)/rtl/prd_top.sv,$(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("$(ECO13_DESIGN)"))["files"]))' 2>/dev/null))
+POWER_TOP_BENCH := $(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("$(ECO13_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+
+$(POWER_TOP)/Vprd_power_dump: $(POWER_MODELS) tests/power/prd_power_dump.sv
+	$(require_layouts)
+	@mkdir -p $(@D)
+	$(VERILATE_POWER) --trace-depth 3 -DFUNCTIONAL -DPOWER_DUMP_SCOPE=bench.dut -Mdir $(POWER_TOP)/obj -o ../Vprd_power_dump \
+	  $(POWER_MODELS) $(POWER_TOP_RTL) $(TOP_1_3)/5_final.v $(POWER_TOP_BENCH) \
+	  tests/power/prd_power_dump.sv > $(POWER_TOP)/build.log 2>&1 || (tail -20 $(POWER_TOP)/build.log; false)
+
+$(POWER_TOP)/activity.saif: $(POWER_TOP)/Vprd_power_dump
+	$< +test=workload +cases=$(ECO13_SRC)/tests/cases +period_ns=8 +dump=$@ > $(POWER_TOP)/run.log 2>&1 || \
+	  (tail -20 $(POWER_TOP)/run.log; rm -f $@; false)
+	grep -q '^BENCH PASS' $(POWER_TOP)/run.log || (tail -20 $(POWER_TOP)/run.log; rm -f $@; false)
+
+.PHONY: power-activity
+power-activity: $(POWER_ANT)/activity.saif $(POWER_TOP)/activity.saif
+
+# SRAM pins of one partition, cycle by cycle, from the release 1.3 RTL
+POWER_SRAM := $(POWER_BUILD)/sram
+POWER_BANKS := $(foreach bank,tone_bank0 tone_bank1 tone_bank2 acc_bank0 acc_bank1 acc_bank2,bench.dut.u_ant0.u_$(bank))
+comma := ,
+
+$(POWER_SRAM)/Vprd_power_dump: tests/power/prd_power_dump.sv
+	$(require_layouts)
+	@mkdir -p $(@D)
+	$(VERILATE) --trace -DFUNCTIONAL -DPOWER_DUMP_DEPTH=1 '-DPOWER_DUMP_SCOPE=$(subst $(eval) ,$(comma),$(POWER_BANKS))' \
+	  -Mdir $(POWER_SRAM)/obj -o ../Vprd_power_dump $(IHP_SRAM)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	  $(IHP_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(IHP_SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(IHP_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(IHP_CELLS)/verilog/sg13g2_stdcell.v $(IHP_CELLS)/verilog/sg13g2_udp.v \
+	  $(POWER_TOP_RTL) $(ECO13_SRC)/rtl/prd_top.sv $(POWER_TOP_BENCH) tests/power/prd_power_dump.sv \
+	  > $(POWER_SRAM)/build.log 2>&1 || (tail -20 $(POWER_SRAM)/build.log; false)
+
+$(POWER_SRAM)/banks.vcd: $(POWER_SRAM)/Vprd_power_dump
+	$< +test=workload +cases=$(ECO13_SRC)/tests/cases +period_ns=8 +dump=$@ > $(POWER_SRAM)/run.log 2>&1 || \
+	  (tail -20 $(POWER_SRAM)/run.log; rm -f $@; false)
+	grep -q '^BENCH PASS' $(POWER_SRAM)/run.log || (tail -20 $(POWER_SRAM)/run.log; rm -f $@; false)
+
+# The simulator writes each package as a top instance of its own, and the
+# timer reads only one.
+%/scoped.saif: %/activity.saif scripts/saif_scope.py
+	$(PYTHON) scripts/saif_scope.py $< --top prd_power_dump --out $@
+
+# timer reports of each level at the power corner
+POWER_TIMER = sta -no_splash -exit
+POWER_SCOPE_ANT := prd_power_dump/bench/dut/u_ant0
+POWER_SCOPE_TOP := prd_power_dump/bench/dut
+
+$(POWER_ANT)/sta/instances.json: $(POWER_ANT)/scoped.saif flow/lib/power_breakdown.tcl
+	@mkdir -p $(@D)
+	POWER_LEVEL=prd_ant POWER_NETLIST=build/prd_ant/5_final.v POWER_SPEF=build/prd_ant/5_final_typ.spef \
+	  POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE_ANT) POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SDC=constraints/prd_ant.sdc \
+	  POWER_OUT=$(@D) $(POWER_TIMER) flow/lib/power_breakdown.tcl > $(@D)/timer.log 2>&1 || (tail -20 $(@D)/timer.log; false)
+
+$(POWER_TOP)/sta/instances.json: $(POWER_TOP)/scoped.saif flow/lib/power_breakdown.tcl
+	@mkdir -p $(@D)
+	POWER_LEVEL=prd_top POWER_NETLIST=$(TOP_1_3)/5_final.v POWER_SPEF=$(TOP_1_3)/5_final_typ.spef \
+	  POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE_TOP) POWER_LIBERTY="$(POWER_LIBERTY) build/prd_ant/abstract/prd_ant_typ.lib" \
+	  POWER_SDC=constraints/prd_top.sdc POWER_OUT=$(@D) $(POWER_TIMER) flow/lib/power_breakdown.tcl > $(@D)/timer.log 2>&1 || \
+	  (tail -20 $(@D)/timer.log; false)
+
+# tables
+POWER_LABEL = run $(POWER_RUN) on the release 1.3 layouts of runs/checksums_1_3.txt
+POWER_TABLES := runs/tables/power_prd_ant.rst runs/tables/power_prd_top_1_3.rst runs/tables/sram_prd_ant.rst
+POWER_ANT_ARGS = --level prd_ant --netlist build/prd_ant/5_final.v --liberty $(POWER_LIBERTY) --power $(POWER_ANT)/sta \
+  --saif $(POWER_ANT)/scoped.saif --scope $(POWER_SCOPE_ANT) --signoff $(POWER_SIGNOFF_ANT) --label "$(POWER_LABEL)"
+
+runs/tables/power_prd_ant.rst: $(POWER_ANT)/sta/instances.json scripts/power_breakdown.py
+	$(PYTHON) scripts/power_breakdown.py $(POWER_ANT_ARGS) --table $@
+
+runs/tables/power_prd_top_1_3.rst: $(POWER_TOP)/sta/instances.json runs/tables/power_prd_ant.rst scripts/power_breakdown.py
+	$(PYTHON) scripts/power_breakdown.py --level prd_top --netlist $(TOP_1_3)/5_final.v \
+	  --liberty $(POWER_LIBERTY) build/prd_ant/abstract/prd_ant_typ.lib --power $(POWER_TOP)/sta \
+	  --saif $(POWER_TOP)/scoped.saif --scope $(POWER_SCOPE_TOP) --signoff $(POWER_SIGNOFF_TOP) \
+	  --partition $(POWER_ANT)/sta/breakdown.json --partition-signoff $(POWER_SIGNOFF_ANT) --label "$(POWER_LABEL)" --table $@
+
+runs/tables/sram_prd_ant.rst: $(POWER_SRAM)/banks.vcd scripts/sram_activity.py
+	$(PYTHON) scripts/sram_activity.py $< --apb $(ECO13_SRC)/tests/cases/workload/apb.hex --label "$(POWER_LABEL)" \
+	  --out $@ --json $(POWER_SRAM)/sram.json
+
+.PHONY: power-breakdown power-breakdown-selftest power-checksums
+power-checksums:
+	$(PYTHON) scripts/checksums.py runs/checksums_1_3.txt --files $(CHANGE_CHECKSUMS)
+
+power-breakdown: power-checksums $(POWER_TABLES)
+
+# A missing input, an unmatched unit and a sum 5% off sign-off must each fail.
+power-breakdown-selftest: runs/tables/power_prd_ant.rst
+	$(PYTHON) scripts/power_breakdown.py $(POWER_ANT_ARGS) --table $(POWER_ANT)/selftest.rst --selftest

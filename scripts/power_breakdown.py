@@ -1,0 +1,700 @@
+#!/usr/bin/env python3
+"""Power of a level by group and unit, clock gating and SRAM activity, from the timer's instance report."""
+
+import argparse
+import fnmatch
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SUM_TOLERANCE = 0.02
+ANNOTATED_SHARE = 0.95
+CLOCK_PORTS = ("clk", "pclk")
+
+# Units by instance name, first match wins. Cells that synthesis left without
+# a name are shared out by what they drive (see attribute_unnamed).
+UNITS = {
+    "prd_ant": [
+        ("input", ["u_input.*"]),
+        ("lane 0", ["u_lane[[]0].*"]),
+        ("lane 1", ["u_lane[[]1].*"]),
+        ("lane 2", ["u_lane[[]2].*"]),
+        ("lane 3", ["u_lane[[]3].*"]),
+        ("bank arbitration", ["u_bank_arb.*"]),
+        ("tone banks", ["u_tone_bank*"]),
+        ("accumulator banks", ["u_acc_bank*"]),
+        ("flush and differencing", ["u_flush.*", "u_diff.*"]),
+        ("readout", ["u_readout.*"]),
+        ("spare cells", ["spare_*"]),
+    ],
+    "prd_top": [
+        ("links", ["u_link*"]),
+        ("scheduler and hop table", ["u_sched.*", "u_hop_table.*", "u_action_queue.*"]),
+        ("combiner with CORDIC", ["u_combine.*"]),
+        ("report FIFO", ["u_report.*"]),
+        ("APB and registers", ["u_apb.*", "u_regs.*", "u_apb_reset.*"]),
+        ("core reset", ["u_core_reset.*"]),
+        ("spare cells", ["spare_*"]),
+    ],
+}
+
+SRAM_CLASSES = {
+    "prd_ant": [("tone bank", "u_tone_bank*"), ("accumulator bank", "u_acc_bank*")],
+    "prd_top": [("report FIFO", "u_report.u_fifo*")],
+}
+
+
+class InputError(Exception):
+    pass
+
+
+def require(path):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise InputError(f"no {path}")
+    return path
+
+
+# liberty: pin directions and functions
+
+def read_liberty(paths):
+    directions = defaultdict(dict)
+    functions = defaultdict(dict)
+    for path in paths:
+        cell = pin = None
+        depth = 0
+        cell_depth = pin_depth = None
+        for line in require(path).open(errors="replace"):
+            stripped = line.strip()
+            match = re.match(r'cell\s*\(\s*"?([\w$]+)"?\s*\)', stripped)
+            if match:
+                cell, cell_depth = match.group(1), depth
+                directions.setdefault(cell, {})
+            match = re.match(r'pin\s*\(\s*"?([\w\[\]]+)"?\s*\)', stripped)
+            if match and cell:
+                pin, pin_depth = match.group(1), depth
+            match = re.match(r'bus\s*\(\s*"?(\w+)"?\s*\)', stripped)
+            if match and cell:
+                pin, pin_depth = match.group(1), depth
+            match = re.match(r'direction\s*:\s*"?(\w+)"?', stripped)
+            if match and cell and pin and pin not in directions[cell]:
+                directions[cell][pin] = match.group(1)
+            match = re.match(r'function\s*:\s*"(.*)"', stripped)
+            if match and cell and pin:
+                functions[cell][pin] = match.group(1)
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+    return directions, functions
+
+
+def pin_direction(directions, cell, pin):
+    base = pin.split("[")[0]
+    return directions.get(cell, {}).get(pin) or directions.get(cell, {}).get(base)
+
+
+def compile_function(text):
+    """Liberty function as a Python function of a dict of pin values."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!()*+^&|']|[01]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def atom():
+        token = take()
+        if token == "!":
+            inner = atom()
+            node = lambda values: not inner(values)
+        elif token == "(":
+            node = expression()
+            take()
+        elif token in ("0", "1"):
+            constant = token == "1"
+            node = lambda values: constant
+        else:
+            node = lambda values, name=token: values[name]
+        while peek() == "'":
+            take()
+            inner_node = node
+            node = lambda values, inner_node=inner_node: not inner_node(values)
+        return node
+
+    def product():
+        node = atom()
+        while peek() not in (None, ")", "+", "|", "^"):
+            if peek() in ("*", "&"):
+                take()
+            right = atom()
+            node = lambda values, left=node, right=right: left(values) and right(values)
+        return node
+
+    def exclusive():
+        node = product()
+        while peek() == "^":
+            take()
+            right = product()
+            node = lambda values, left=node, right=right: left(values) != right(values)
+        return node
+
+    def expression():
+        node = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            right = exclusive()
+            node = lambda values, left=node, right=right: left(values) or right(values)
+        return node
+
+    return expression()
+
+
+# netlist
+
+def read_netlist(path):
+    text = require(path).read_text()
+    instances = {}
+    for match in re.finditer(r"^\s*([A-Za-z][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", text, re.S | re.M):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s,]+)\s*\)", body):
+            pins[pin.group(1)] = pin.group(2).strip().lstrip("\\")
+        instances[name.lstrip("\\")] = (cell, pins)
+    if not instances:
+        raise InputError(f"no instances in {path}")
+    return instances
+
+
+def connectivity(instances, directions):
+    drivers = {}
+    sinks = defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        if cell not in directions:
+            raise InputError(f"no Liberty cell {cell} for {name}")
+        for pin, net in pins.items():
+            direction = pin_direction(directions, cell, pin)
+            if direction == "output":
+                drivers[net] = (name, pin)
+            elif direction == "input":
+                sinks[net].append((name, pin))
+            else:
+                raise InputError(f"no direction for {cell}/{pin}")
+    return drivers, sinks
+
+
+# activity
+
+def read_saif(path, scope):
+    """Toggle counts and time at one of the nets below scope, by net name."""
+    text = require(path).read_text()
+    duration = float(re.search(r"\(DURATION\s+([\d.eE+]+)\)", text).group(1))
+    wanted = scope.split("/")
+    stack = []
+    nets = {}
+    position = 0
+    pattern = re.compile(r"\(INSTANCE\s+(\S+)|\(NET|\((\\?\S+?)\s+\(T0\s+(\d+)\)\s+\(T1\s+(\d+)\)[^\n]*?\(TC\s+(\d+)\)|\)")
+    depth_of_instance = []
+    depth = 0
+    for match in pattern.finditer(text):
+        token = match.group(0)
+        if match.group(1):
+            stack.append(match.group(1).replace("\\", ""))
+            depth_of_instance.append(depth)
+            depth += 1
+        elif token == "(NET":
+            depth += 1
+        elif match.group(2):
+            depth += 1
+            if stack == wanted:
+                name = match.group(2).replace("\\", "")
+                nets[name] = (int(match.group(3)), int(match.group(4)), int(match.group(5)))
+        elif token == ")":
+            depth -= 1
+            if depth_of_instance and depth == depth_of_instance[-1]:
+                depth_of_instance.pop()
+                stack.pop()
+    if not nets:
+        raise InputError(f"no nets under {scope} in {path}")
+    return duration, nets
+
+
+# attribution
+
+def unit_of(level, name):
+    for unit, patterns in UNITS[level]:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return unit
+    return None
+
+
+def attribute_unnamed(instances, drivers, sinks, named_units):
+    """Shares of units for each cell without a unit, by the named cells that
+    its output reaches through other unnamed cells, else by those that reach it."""
+    shares = {}
+
+    def forward(name, visiting):
+        if name in shares:
+            return shares[name]
+        if name in named_units:
+            return {named_units[name]: 1.0}
+        if name in visiting:
+            return {}
+        visiting.add(name)
+        total = defaultdict(float)
+        cell, pins = instances[name]
+        for pin, net in pins.items():
+            if drivers.get(net, (None,))[0] != name:
+                continue
+            for sink, _ in sinks.get(net, []):
+                for unit, share in forward(sink, visiting).items():
+                    total[unit] += share
+        visiting.discard(name)
+        norm = sum(total.values())
+        result = {unit: share / norm for unit, share in total.items()} if norm else {}
+        shares[name] = result
+        return result
+
+    sys.setrecursionlimit(200000)
+    for name in instances:
+        if name not in named_units:
+            forward(name, set())
+
+    # cells that reach only ports take the units that drive them
+    for name, share in list(shares.items()):
+        if share:
+            continue
+        total = defaultdict(float)
+        frontier = [name]
+        seen = {name}
+        while frontier and not total:
+            following = []
+            for current in frontier:
+                for pin, net in instances[current][1].items():
+                    source = drivers.get(net)
+                    if not source or source[0] == current or source[0] in seen:
+                        continue
+                    seen.add(source[0])
+                    if source[0] in named_units:
+                        total[named_units[source[0]]] += 1.0
+                    elif shares.get(source[0]):
+                        for unit, part in shares[source[0]].items():
+                            total[unit] += part
+                    else:
+                        following.append(source[0])
+            frontier = following
+        norm = sum(total.values())
+        shares[name] = {unit: part / norm for unit, part in total.items()} if norm else {"ports": 1.0}
+    return shares
+
+
+def clock_network(instances, drivers, sinks, functions):
+    """Clock buffers and gates from the clock ports, and each flop's gated flag and clock net."""
+    network = set()
+    flop_clock = {}
+    frontier = [(port, False) for port in CLOCK_PORTS]
+    seen = set()
+    while frontier:
+        net, gated = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for sink, pin in sinks.get(net, []):
+            cell, pins = instances[sink]
+            if is_flop(cell) and pin == "CLK":
+                flop_clock[sink] = (net, gated)
+            elif cell.startswith("sg13g2_slgcp") and pin == "CLK":
+                network.add(sink)
+                frontier.append((pins["GCLK"], True))
+            elif is_buffer(cell, functions):
+                network.add(sink)
+                output = next(net for pin, net in pins.items() if pin in functions.get(cell, {}))
+                frontier.append((output, gated))
+    return network, flop_clock
+
+
+def is_flop(cell):
+    return cell.startswith("sg13g2_sdf") or cell.startswith("sg13g2_df")
+
+
+def is_buffer(cell, functions):
+    """A buffer or inverter: one output whose function is one input."""
+    if is_flop(cell) or cell.startswith(("sg13g2_dl", "sg13g2_slgcp", "RM_")):
+        return False
+    outputs = functions.get(cell, {})
+    if len(outputs) != 1:
+        return False
+    function = next(iter(outputs.values())).replace(" ", "")
+    return bool(re.fullmatch(r"!?\(?[A-Z]\w*\)?", function))
+
+
+def register_name(name):
+    name = re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def find_enable(flop, instances, drivers, sinks, functions, limit_leaves=12):
+    """A net of D's cone that, held at one value, makes D equal Q; with the other value."""
+    cell, pins = instances[flop]
+    q_net = pins["Q"]
+    nodes = {}
+    leaves = set()
+
+    def expand(net, depth):
+        if net == q_net:
+            return
+        source = drivers.get(net)
+        if not source or is_flop(instances[source[0]][0]) or instances[source[0]][0] not in functions:
+            leaves.add(net)
+            return
+        name, pin = source
+        source_cell, source_pins = instances[name]
+        transparent = is_buffer(source_cell, functions)
+        if not transparent and (depth >= 4 or (depth > 0 and len(sinks.get(net, [])) > 1 and depth >= 2)):
+            leaves.add(net)
+            return
+        if net in nodes:
+            return
+        inputs = {p: n for p, n in source_pins.items() if p not in functions[source_cell]}
+        nodes[net] = (compile_function(functions[source_cell][pin]), inputs)
+        for input_net in inputs.values():
+            expand(input_net, depth if transparent else depth + 1)
+
+    expand(pins["D"], 0)
+    leaves.add(q_net)
+    if len(leaves) > limit_leaves or pins["D"] not in nodes:
+        return None
+
+    def value(net, assignment, cache):
+        if net in assignment:
+            return assignment[net]
+        if net in cache:
+            return cache[net]
+        function, inputs = nodes[net]
+        result = function({p: value(n, assignment, cache) for p, n in inputs.items()})
+        cache[net] = result
+        return result
+
+    ordered = sorted(leaves)
+    candidates = [net for net in nodes if net != pins["D"]] + [net for net in ordered if net != q_net]
+    for candidate in candidates:
+        others = [net for net in ordered if net != candidate]
+        for held in (False, True):
+            holds = True
+            for bits in range(1 << len(others)):
+                assignment = {net: bool(bits >> i & 1) for i, net in enumerate(others)}
+                assignment[candidate] = held
+                if value(pins["D"], assignment, {}) != assignment[q_net]:
+                    holds = False
+                    break
+            if holds:
+                return candidate, not held
+    return None
+
+
+# tables
+
+def rst_table(title, header, rows, note):
+    lines = [title, "-" * len(title), "", note, "", ".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append("   * - " + str(row[0]))
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines) + "\n"
+
+
+def read_instance_power(path):
+    """The timer's JSON escapes brackets in names, which JSON does not allow."""
+    text = re.sub(r'\\([^"\\/bfnrtu])', r"\1", require(path).read_text())
+    return {row["name"]: row for row in json.loads(text)}
+
+
+def signoff_power(report):
+    """Sign-off's power_mw and the part of it that its partitions take."""
+    report = require(report)
+    figures = json.loads(report.read_text()).get("figures", {})
+    if "power_mw" not in figures:
+        raise InputError(f"no power_mw in {report}")
+    instances = require(report.parent / "power" / "instances.tsv")
+    partitions_mw = 0.0
+    for line in instances.read_text().split("\n")[1:]:
+        fields = line.split("\t")
+        if len(fields) == 6 and fields[1] == "prd_ant":
+            partitions_mw += float(fields[5]) * 1e3
+    return figures["power_mw"], partitions_mw
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(UNITS))
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--power", required=True, help="folder of the timer's reports")
+    parser.add_argument("--saif", required=True)
+    parser.add_argument("--scope", required=True)
+    parser.add_argument("--signoff", required=True, help="sign-off report.json of the level")
+    parser.add_argument("--partition", help="this script's result of the partition, for the top")
+    parser.add_argument("--partition-signoff", help="sign-off report.json of the partition")
+    parser.add_argument("--extra-unit", help="one more unit pattern, for the self-test")
+    parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--period-ns", type=float, default=8.0)
+    parser.add_argument("--label", required=True, help="run and layout named in the tables")
+    parser.add_argument("--table", required=True)
+    args = parser.parse_args()
+
+    if args.selftest:
+        return selftest(args)
+    try:
+        result = breakdown(args)
+    except InputError as error:
+        print(f"power_breakdown {args.level}: FAIL: {error}")
+        return 1
+    print(f"power_breakdown {args.level}: {result}")
+    return 0
+
+
+def selftest(args):
+    """A missing input, a unit pattern that matches nothing and a sign-off
+    figure 5% higher must each stop the breakdown."""
+    scratch = Path(args.power) / "selftest"
+    scratch.mkdir(parents=True, exist_ok=True)
+    report = json.loads(require(args.signoff).read_text())
+    report["figures"]["power_mw"] *= 1.05
+    (scratch / "report.json").write_text(json.dumps(report))
+    (scratch / "power").mkdir(exist_ok=True)
+    (scratch / "power" / "instances.tsv").write_text((Path(args.signoff).parent / "power" / "instances.tsv").read_text())
+    cases = {
+        "missing SAIF": {"saif": str(scratch / "none.saif")},
+        "unmatched unit pattern": {"extra_unit": "u_nothing_here.*"},
+        "sum 5% off": {"signoff": str(scratch / "report.json")},
+    }
+    failures = 0
+    for label, change in cases.items():
+        bad = argparse.Namespace(**{**vars(args), **change, "table": str(scratch / "table.rst")})
+        try:
+            breakdown(bad)
+            print(f"power_breakdown selftest: {label}: not caught")
+            failures += 1
+        except InputError as error:
+            print(f"power_breakdown selftest: {label}: caught ({error})")
+    print("power_breakdown selftest: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+def breakdown(args):
+    level = args.level
+    directions, functions = read_liberty(args.liberty)
+    instances = read_netlist(args.netlist)
+    drivers, sinks = connectivity(instances, directions)
+    power_dir = Path(args.power)
+    annotation = dict(re.findall(r"^(\w+)\s+(\d+)$", require(power_dir / "annotation.txt").read_text(), re.M))
+    annotated = sum(int(count) for source, count in annotation.items() if source != "unannotated")
+    coverage = annotated / (annotated + int(annotation.get("unannotated", 0)))
+    if coverage < ANNOTATED_SHARE:
+        raise InputError(f"workload activity on {100 * coverage:.1f}% of pins, below {100 * ANNOTATED_SHARE:.0f}%")
+    reported = read_instance_power(power_dir / "instances.json")
+    clock_pins = read_instance_power(power_dir / "flop_clock_pins.json")
+    signoff_mw, signoff_partitions_mw = signoff_power(args.signoff)
+
+    missing = [name for name in instances if name not in reported]
+    if missing:
+        raise InputError(f"{len(missing)} instances without power, first {missing[0]}")
+
+    # units
+    partitions = [name for name, (cell, _) in instances.items() if cell == "prd_ant"]
+    named_units = {}
+    for name, (cell, pins) in instances.items():
+        if name in partitions:
+            continue
+        unit = unit_of(level, name) or ("physical cells" if not pins else None)
+        if unit:
+            named_units[name] = unit
+    units_checked = UNITS[level] + ([("self-test", [args.extra_unit])] if args.extra_unit else [])
+    for unit, patterns in units_checked:
+        for pattern in patterns:
+            if not any(fnmatch.fnmatchcase(name, pattern) for name in instances):
+                raise InputError(f"unit pattern {pattern} ({unit}) matches no instance")
+    shares = attribute_unnamed(instances, drivers, sinks, named_units)
+    for name, unit in named_units.items():
+        shares[name] = {unit: 1.0}
+
+    # groups
+    network, flop_clock = clock_network(instances, drivers, sinks, functions)
+    groups = ["SRAM macros", "clock network", "registers", "combinational", "leakage"]
+    by_unit = defaultdict(lambda: defaultdict(float))
+    total = 0.0
+    for name, (cell, _) in instances.items():
+        if name in partitions:
+            continue
+        row = reported[name]
+        dynamic = (row["internal"] + row["switching"]) * 1e3
+        leakage = row["leakage"] * 1e3
+        parts = {"leakage": leakage}
+        if cell.startswith("RM_"):
+            parts["SRAM macros"] = dynamic
+        elif name in network:
+            parts["clock network"] = dynamic
+        elif is_flop(cell) or cell.startswith("sg13g2_dl"):
+            clock_part = clock_pins[name]["internal"] * 1e3 if name in clock_pins else 0.0
+            clock_part = min(clock_part, dynamic)
+            parts["clock network"] = clock_part
+            parts["registers"] = dynamic - clock_part
+        else:
+            parts["combinational"] = dynamic
+        for unit, share in shares[name].items():
+            for group, value in parts.items():
+                by_unit[unit][group] += value * share
+        total += dynamic + leakage
+
+    # partitions as sign-off counts them
+    partition_mw = None
+    own_text = ""
+    if partitions:
+        if not args.partition:
+            raise InputError("the top holds partitions, and --partition is not given")
+        partition = json.loads(require(args.partition).read_text())
+        partition_mw = partition["total_mw"]
+        own_mw = total
+        for name in partitions:
+            for group, value in partition["groups"].items():
+                by_unit[f"partition {name}"][group] += value
+        total += partition_mw * len(partitions)
+
+        # A sign-off run that found no run of the partition counts it at
+        # zero, so the partition's own sign-off figure is added for it.
+        own_signoff_mw = signoff_mw - signoff_partitions_mw
+        if signoff_partitions_mw == 0.0:
+            if not args.partition_signoff:
+                raise InputError("sign-off counted no partition power, and --partition-signoff is not given")
+            signoff_mw += len(partitions) * signoff_power(args.partition_signoff)[0]
+        own_deviation = own_mw / own_signoff_mw - 1.0
+        own_text = (f" The top's own cells take {own_mw:.3f} mW against sign-off's {own_signoff_mw:.3f} mW"
+                    f" ({100 * own_deviation:+.2f}%).")
+        if abs(own_deviation) > SUM_TOLERANCE:
+            raise InputError(f"own cells {own_mw:.3f} mW are {100 * own_deviation:+.2f}% off sign-off's {own_signoff_mw:.3f} mW")
+
+    deviation = total / signoff_mw - 1.0
+    if abs(deviation) > SUM_TOLERANCE:
+        raise InputError(f"sum {total:.3f} mW is {100 * deviation:+.2f}% off sign-off's {signoff_mw:.3f} mW")
+
+    # clock gating
+    flops = [name for name, (cell, _) in instances.items() if is_flop(cell)]
+    gated = [name for name in flops if flop_clock.get(name, (None, False))[1]]
+    unclocked = [name for name in flops if name not in flop_clock]
+    if unclocked:
+        raise InputError(f"{len(unclocked)} flops not reached from {CLOCK_PORTS}, first {unclocked[0]}")
+    duration, nets = read_saif(args.saif, args.scope)
+    cycles = duration / (args.period_ns * 1000.0) if duration > 1e7 else duration / args.period_ns
+
+    enabled = [name for name in flops if "$_DFFE" in name or "$_SDFFE" in name or "$_SDFFCE" in name
+               or "$_ALDFFE" in name or "$_DFFSRE" in name]
+    ungated_enabled = [name for name in enabled if not flop_clock[name][1]]
+    registers = defaultdict(list)
+    for name in ungated_enabled:
+        registers[register_name(name)].append(name)
+    enable_rows = []
+    found = 0
+    for register, bits in sorted(registers.items()):
+        enables = defaultdict(int)
+        for bit in bits:
+            enable = find_enable(bit, instances, drivers, sinks, functions)
+            if enable:
+                found += 1
+                enables[enable] += 1
+        clock_mw = sum(clock_pins[bit]["internal"] * 1e3 for bit in bits if bit in clock_pins)
+        if enables:
+            (net, active), _ = max(enables.items(), key=lambda item: item[1])
+            t0, t1, toggles = nets.get(net, (None, None, None))
+            if t0 is None:
+                duty = "no activity"
+            else:
+                duty = f"{(t1 if active else t0) / (t0 + t1):.3f}"
+            enable_text = f"``{net}`` {'high' if active else 'low'}"
+        else:
+            duty = "not found"
+            enable_text = "not found"
+        enable_rows.append((register, len(bits), enable_text, duty, clock_mw))
+    enable_rows.sort(key=lambda row: -row[4])
+
+    # SRAM accesses per cycle
+    sram_rows = []
+    for label, pattern in SRAM_CLASSES[level]:
+        macros = sorted(name for name, (cell, _) in instances.items() if cell.startswith("RM_") and fnmatch.fnmatchcase(name, pattern))
+        if not macros:
+            raise InputError(f"SRAM class {label} matches no macro")
+        for macro in macros:
+            cell, pins = instances[macro]
+            per_port = {}
+            for enable_pin in ("A_MEN", "A_REN", "A_WEN", "B_MEN", "B_REN", "B_WEN"):
+                net = pins.get(enable_pin)
+                if net is None:
+                    continue
+                if net not in nets:
+                    if re.fullmatch(r"1'b[01]", net):
+                        per_port[enable_pin] = 0.0 if net.endswith("0") else 1.0
+                        continue
+                    raise InputError(f"no activity of {macro}/{enable_pin} ({net})")
+                t0, t1, _ = nets[net]
+                per_port[enable_pin] = t1 / (t0 + t1)
+            sram_rows.append((label, macro, per_port))
+
+    # write
+    units = [unit for unit, _ in UNITS[level]] + sorted(unit for unit in by_unit if unit.startswith("partition")) + ["ports", "physical cells"]
+    unit_rows = []
+    for unit in units:
+        if unit not in by_unit:
+            continue
+        values = by_unit[unit]
+        unit_total = sum(values.values())
+        unit_rows.append([unit] + [f"{values[group]:.3f}" for group in groups] + [f"{unit_total:.3f}", f"{100 * unit_total / total:.1f}"])
+    group_totals = {group: sum(by_unit[unit][group] for unit in by_unit) for group in groups}
+    unit_rows.append(["sum"] + [f"{group_totals[group]:.3f}" for group in groups] + [f"{total:.3f}", "100.0"])
+
+    heading = f"Power breakdown of {level} on the workload"
+    text = [heading, "=" * len(heading), "",
+            f"Generated by scripts/power_breakdown.py from {args.label} (make power-breakdown). Do not edit.", ""]
+    text.append(rst_table(
+        f"Power of {level} by unit and group (mW)",
+        ["unit"] + groups + ["total", "%"], unit_rows,
+        f"Sign-off's power_mw is {signoff_mw:.3f}, and the sum here differs by {100 * deviation:+.2f}%."
+        + own_text
+        + (f" Each partition counts with {partition_mw:.3f} mW, the partition's own breakdown, as sign-off counts"
+           " each partition with the power of its own run." if partition_mw else "")))
+    text.append(rst_table(
+        f"Clock gating of {level}", ["flops", "behind a clock gate", "enabled (hold multiplexer on D)", "enabled and ungated"],
+        [[len(flops), f"{len(gated)} ({100 * len(gated) / len(flops):.1f}%)", len(enabled), len(ungated_enabled)]],
+        "Enabled flops are those that synthesis mapped from a register with an enable."))
+    text.append(rst_table(
+        f"Enabled flops of {level} without a clock gate", ["register", "bits", "enable", "enable duty", "clock pin power (mW)"],
+        [[f"``{row[0]}``", row[1], row[2], row[3], f"{row[4]:.4f}"] for row in enable_rows],
+        f"The enable is the net that holds D at Q when it is inactive, found for {found} of {len(ungated_enabled)} flops. "
+        "The duty is its active share of the workload."))
+    sram_header = ["class", "macro", "enable pins, active share of cycles"]
+    text.append(rst_table(
+        f"SRAM activity of {level} on the workload", sram_header,
+        [[label, f"``{macro}``", ", ".join(f"{pin} {share:.3f}" for pin, share in per_port.items())] for label, macro, per_port in sram_rows],
+        f"Shares are the time at one of each enable pin over {cycles:,.0f} cycles of the workload."))
+    table = Path(args.table)
+    table.parent.mkdir(parents=True, exist_ok=True)
+    table.write_text("\n".join(text))
+
+    summary = {
+        "level": level, "total_mw": total, "signoff_mw": signoff_mw, "deviation": deviation,
+        "groups": group_totals, "units": {unit: dict(values) for unit, values in by_unit.items()},
+        "flops": len(flops), "gated": len(gated), "enabled": len(enabled), "ungated_enabled": len(ungated_enabled),
+        "cycles": cycles, "sram": [(label, macro, per_port) for label, macro, per_port in sram_rows],
+    }
+    (Path(args.power) / "breakdown.json").write_text(json.dumps(summary, indent=1))
+    return f"{total:.3f} mW against sign-off's {signoff_mw:.3f} mW ({100 * deviation:+.2f}%), {table}"
+
+
+if __name__ == "__main__":
+    sys.exit(main())
