@@ -62,7 +62,7 @@ test-1_3: function-prd_top_1_3 $(CHANGE_TARGET_1_3)
 
 # the checks that run on every landing
 .PHONY: test
-test: model-test function flow check-floorplan early layout-check equivalence test-1_3
+test: model-test function mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence test-1_3
 
 # router results of the last flow, against the pending list
 build/%/reports/summary.txt: build/%/5_final.odb flow/lib/summary.tcl
@@ -80,10 +80,11 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks trace check-floorplan spares activ-check checksums
+	$(MAKE) own-checks trace check-floorplan spares activ-check checksums mutant-proofs mutant-proof-selftest
 	$(MAKE) change source-1_3 synth-prd_top_1_3
 	$(SIGNOFF) run signoff/prd_top_1_3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks-1_3 trace-1_3 mask-r128 checksums-1_3
+	$(MAKE) power-breakdown
 
 # spare islands and revision cells of both final layouts
 .PHONY: spares checksums
