@@ -16,6 +16,7 @@ include model/model.mk
 include flow/port.mk
 include flow/release_1_3.mk
 include tools/equivalence.mk
+include tools/mutant_equivalence.mk
 include scripts/own.mk
 include tests/formal/formal.mk
 
@@ -62,7 +63,7 @@ test-1_3: function-prd_top_1_3 $(CHANGE_TARGET_1_3)
 
 # the checks that run on every landing
 .PHONY: test
-test: model-test function mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence test-1_3
+test: model-test function mutant-equivalence mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence test-1_3
 
 # router results of the last flow, against the pending list
 build/%/reports/summary.txt: build/%/5_final.odb flow/lib/summary.tcl
@@ -80,7 +81,7 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks trace check-floorplan spares activ-check checksums mutant-proofs mutant-proof-selftest
+	$(MAKE) own-checks trace check-floorplan spares activ-check checksums mutant-equivalence mutant-proofs mutant-proof-selftest
 	$(MAKE) change source-1_3 synth-prd_top_1_3
 	$(SIGNOFF) run signoff/prd_top_1_3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks-1_3 trace-1_3 mask-r128 checksums-1_3
