@@ -135,6 +135,18 @@ reset, one extra copy into the lanes' held sums or one extra load of a
 running sum, is rewritten before the flush reads it. That step is by reading
 only, so both stay open.
 
+The equivalence checker was then run on the same copies
+(``make mutant-equivalence``), after a reset held for two clocks and released
+at a clock edge, with every output compared in every later cycle. It proves
+105, 107 and 99 equivalent in about 10 s each, and gives not equivalent for
+the observable mutation, as it must. For 104 and 17 it gives not equivalent,
+with the first difference while the reset is held, which agrees with the
+model checker: its modes compare in every cycle, so the claim "equal while
+out of reset" stays with sby::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free
+  Verdict: NOT-EQUIVALENT (exit 1)      (observable)
+
 A miter of two whole partitions, with the banks cut out and their read data
 shared, had not finished 107 after 15 minutes of wall time (PDR at frame 41),
 and a miter of input, lanes and flush for 104 was stopped after about 4
