@@ -139,10 +139,11 @@ The equivalence checker was then run on the same copies
 (``make mutant-equivalence``), after a reset held for two clocks and released
 at a clock edge, with every output compared in every later cycle. It proves
 105, 107 and 99 equivalent in about 10 s each, and gives not equivalent for
-the observable mutation, as it must. For 104 and 17 it gives not equivalent,
-with the first difference while the reset is held, which agrees with the
-model checker: its modes compare in every cycle, so the claim "equal while
-out of reset" stays with sby::
+the observable mutation, as it must. For 104 and 17 it gives not equivalent
+(``burst_copy`` in frame 38 and ``accumulate_valid`` in frame 14; the traces
+were not read further). Its modes compare every output in every cycle, with
+the reset free after the first, so the claim "equal while out of reset",
+which the model checker proves, is beyond them::
 
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free
   Verdict: NOT-EQUIVALENT (exit 1)      (observable)
