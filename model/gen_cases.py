@@ -281,7 +281,7 @@ def staggered():
     # Slot 0 starts four bursts after slot 1 and two after slot 2, so its
     # symbol bursts fall in their cyclic prefixes and right after their
     # group ends.
-    case.slot(1, 0, 0, 0, 1000, start_burst=4)
+    case.slot(1, 0, 0, 0, 1000, start_burst=4, fine_always=True)
     case.slot(1, 1, 3, 0, 2000, period=2)
     case.slot(1, 2, 1, 1, 3000, period=5, start_burst=2)
     case.preamble(1, 1, 42, 400, 18e-6)
