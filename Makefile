@@ -11,6 +11,7 @@ include flow/flow.mk
 include tools/tools.mk
 include tests/unit/unit.mk
 include model/model.mk
+include tests/formal/formal.mk
 include flow/port.mk
 include flow/release_1_3.mk
 include tools/equivalence.mk
