@@ -798,6 +798,12 @@ after its last one, whatever burst follows. Other bursts are accepted at one sam
 correlated. The link also applies the hold of the bank wheel above. The
 lanes never stall, so there is no queue between a port and its lanes.
 
+The hold is the only reason to keep the last sample of a burst waiting. Once
+it is offered, the link takes it at most one cycle after the later of ``CPS``
+cycles after the seventh sample and the end of the hold, if one applies. The
+one cycle comes from the registered ready, which rises only every other cycle
+while a sample waits.
+
 At four lanes a correlated burst takes 96 cycles and at most four more at its
 start, so a link carries at least 8 samples in 100 cycles, 10.0 Msps, against
 the 7.68 Msps of sixteen carriers.
