@@ -479,3 +479,34 @@ Found during design
      - Every register whose value can matter after reset now has one.
      - sign-off's gate-level runs from random starts, the bench from random
        starts in Verilator, ``make reset-x``
+
+Found by mutant testing
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The combiner's batch sequence takes a batch's configuration through
+       the carrier port only in a cycle without an issued readout's fetch.
+       Without that condition (mutant 24 of the top's sign-off draw), a batch
+       that waits in its fetch while the readout of a later record of
+       another carrier is issued would take that carrier's thresholds,
+       ``REPS`` codes and ``FINE_ALWAYS`` bits.
+     - none found
+     - None in the RTL. Readouts are issued at least 76 cycles apart, and a
+       batch enters and leaves its fetch within about 15 cycles of its own
+       readout's issue, so it can only meet the fetch of its own readout,
+       which names the same carrier. The mutant survives every draw that
+       holds it.
+     - open: the proof environment in ``tests/formal`` (combiner, readout,
+       wheel, scheduler, action queue and register file as RTL, every other
+       input free) finds no counterexample in the first 301 cycles after
+       reset (``make formal-fetch-bmc``, r37), and the unbounded proof
+       (``make formal-fetch``) did not finish
