@@ -4,15 +4,19 @@ r37: mutant draws of the top, and a stronger bench
 Before the bench is frozen for the next release, the mutant check of
 ``prd_top`` ran at sign-off's own draw and at seeds 1, 2 and 3, each with
 ``signoff run signoff/prd_top.toml --only lock,design,bench,mutants`` and its
-own ``--out`` folder (``-j 4`` for the first, ``-j 3`` for the others while a
-proof ran beside them, which changes no verdict). The RTL is release 1.2's
-and did not change. Two of the four draws missed the bar of 26 of 30::
+own ``--out`` folder (``-j 4`` for the first draw before the work, ``-j 3``
+for the others while a proof ran beside them, which changes no verdict). The
+draw at seed 3 before the work ran on an export of the starting commit
+(17aa175), because a first attempt in the worktree compiled a bench that was
+already partly changed and was stopped. The RTL is release 1.2's and did not
+change. Two of the four draws missed the bar of 26 of 30::
 
   seed 2  FAIL  mutants  fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
   seed 3  FAIL  mutants  fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
 
-Every survivor was traced to the port behaviour that its change breaks, and
-the bench got new checks inside its existing runs. No run was added.
+Each survivor was read at its changed line for the port behaviour that it
+breaks, and the bench got new checks inside its existing runs. No run was
+added.
 
 What the bench now checks
 -------------------------
