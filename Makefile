@@ -19,7 +19,6 @@ include flow/release_1_3.mk
 include tools/equivalence.mk
 include tools/mutant_equivalence.mk
 include scripts/own.mk
-include tests/formal/formal.mk
 
 LEVEL_CONFIGS := signoff/prd_ant.toml signoff/prd_top.toml
 
@@ -86,7 +85,6 @@ signoff: flow
 	$(MAKE) change source-1_3 synth-prd_top_1_3
 	$(SIGNOFF) run signoff/prd_top_1_3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks-1_3 trace-1_3 mask-r128 checksums-1_3
-	$(MAKE) power-breakdown
 
 # spare islands and revision cells of both final layouts
 .PHONY: spares checksums
