@@ -133,14 +133,17 @@ the draw's mutated RTL rebuilt with the new bench:
 
 The survivors left standing are listed with their causes in the bench notes
 (Mutants left standing). Two of them are proved unobservable by a tool:
-``make formal-mutants`` proves the register file with mutant 22 of sign-off's
-draw (start frame bit 1) and with mutant 30 of seed 2 (occurrence length bit
-3) equal to the RTL at every output and register, in Yosys's equivalence
-check, and shows a planted mutant (start frame bit 2) not equal::
+``make mutant-equivalence`` proves the register file with mutant 22 of
+sign-off's draw (start frame bit 1) and with mutant 30 of seed 2 (occurrence
+length bit 3) equal to the RTL, with the equivalence checker after a reset,
+and shows a planted mutant (start frame bit 2) not equal. The same claim was
+first made with Yosys's register-paired equivalence check, which gave the
+same three results (5,465 and 5,455 cells proven, 1 unproven for the planted
+one), and which the equivalence checker now replaces::
 
-  start_frame_bit1: Of those cells 5465 are proven and 0 are unproven
-  occurrence_bursts_bit3: Of those cells 5455 are proven and 0 are unproven
-  start_frame_bit2_planted: Of those cells 5464 are proven and 1 are unproven
+  regs_start_frame_bit1: Verdict: EQUIVALENT (exit 0)
+  regs_occurrence_bursts_bit3: Verdict: EQUIVALENT (exit 0)
+  regs_start_frame_bit2_planted: Verdict: NOT-EQUIVALENT (exit 1)
 
 The four survivors that r10 judged unobservable came back as 17, 22, 98 and
 103 of sign-off's draw, with new numbers at seeds 1 to 3 for the same kinds

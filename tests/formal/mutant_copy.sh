@@ -1,11 +1,17 @@
 #!/bin/bash
-# Build copy of the partition input with one mutation applied
+# Build copy of one module with one mutation applied
+# usage: tests/formal/mutant_copy.sh NAME OUT [MODULE]
 set -eu
 name=$1
 out=$2
+module=${3:-prd_ant_input}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
 mkdir -p "$out"
-patch -s -F0 -o - "$root/rtl/prd_ant_input.sv" "$root/tests/formal/mutants/$name.patch" \
-  | sed 's/\bprd_ant_input\b/prd_ant_input_mutant/' > "$out/prd_ant_input_mutant.sv.new"
-mv "$out/prd_ant_input_mutant.sv.new" "$out/prd_ant_input_mutant.sv"
+patch -s -F0 -o - "$root/rtl/$module.sv" "$root/tests/formal/mutants/$name.patch" \
+  | sed "s/\\b$module\\b/${module}_mutant/" > "$out/${module}_mutant.sv.new"
+if cmp -s <(sed "s/\\b$module\\b/${module}_mutant/" "$root/rtl/$module.sv") "$out/${module}_mutant.sv.new"; then
+  echo "mutant_copy: $name changes nothing in $module"
+  exit 1
+fi
+mv "$out/${module}_mutant.sv.new" "$out/${module}_mutant.sv"
