@@ -37,6 +37,7 @@ r33,2026-12-23,both,signoff,0.462,0.000,0.158,1,0,6900691,make signoff from a cl
 r34,2026-12-23,prd_top,change,0.265,0.000,0.158,0,0,6900691,release 1.3 change stage on release 1.2's top: 36 spare cells and revision bit 0 rewired with no cell added removed moved or resized; first mappings lost 0.95 ns on read bit 0 (island 10) and 0.28 ns on the critical path (tap on a[9:8]); decode from two nets and read-back in island 3 kept every changed path positive; reset fanout 9 fixed; layers below Metal1 equal to release 1.2
 r35,2026-12-23,both,signoff,0.265,0.000,0.158,0,0,6900691,release 1.3 at commit b8827b7: release sign-off SIGNOFF PASS for prd_top_1_3 (32 checks; frozen and goals 0 cells added removed moved resized; equiv against the patched RTL; 113.58 mW) and prd_ant (30 checks); flat +0.299/+0.117 ns; traces identical; REPS 7 all-masked replay passes outside the bench
 r36,2026-12-23,both,signoff,0.265,0.000,0.158,0,0,6900691,make signoff from a clean checkout at 0d1efbf: SIGNOFF PASS for prd_ant prd_top and prd_top_1_3; own scripts traces activ-check pass at both releases; mask-r128 passes; DEF and GDS checksums of releases 1.2 and 1.3 reproduced (127 min)
+r37,2026-12-23,prd_top,function,,,,,,,top mutants at the default draw and seeds 1 to 3: all 27/27/24/24 of 30 and control 18/16/17/17 of 20 before; 27/29/26/26 and 18/19/18/17 after (hold pairs and release bound; open batch; APB limits; slot reads in the workload; link 3 stamps; staggered FINE_ALWAYS); mutant 24 open (bounded search 301 cycles)
 r38,2026-12-23,prd_ant,function,,,,,,,partition mutants at the default draw and seeds 1 to 3: all 30/28/27/27 of 30 and control 17/19/16/19 of 20 before; 30/29/28/28 and 17/19/16/19 after (r8 case plants a block-2 preamble; seed 3 mutant 24 set aside by the command in the later run); make mutant-proofs proves default 105 107 and seed-1 99 unobservable and default 104 and seed-3 17 equal outside reset
 r39,2026-12-23,prd_top,function,,,,,,,release 1.3 bench: mask_one keeps link 2 offering across three ANTENNA_MASK writes with samples 72 ns (free) 68 ns and 76 ns before apb_pready; fails on RTL copies with the mask one cycle early or late; 1349419 bench cycles (25 fewer) 31.8 s; 1.3 mutants 27/18 27/16 24/18 25/17 at sign-off's draw and seeds 1 to 3 with no mutant in the mask logic
 r40,2026-12-23,both,power,,,,,,,power breakdown of release 1.3 on the workload at typ_1p20V_25C: partition 22.309 mW (-0.31% against sign-off 22.379) and block 113.296 mW (-0.25% against 113.577); clock network 59.3 mW of the block; top own cells 87% clocking; lanes 54.0 mW; no design change
