@@ -292,3 +292,25 @@ The reset run holds every input idle, so a control output that goes unknown
 only under traffic after reset is not seen. Flat timing uses one extraction
 for setup and hold at each corner and grounds the couplings, so it sees no
 crosstalk.
+
+Mutant proofs and power breakdown
+---------------------------------
+
+Where a survivor of the mutant draws cannot be killed by a test, we show with
+a tool that it changes no output. ``make mutant-equivalence`` compares build
+copies of the partition input and the register file, each with one mutation
+patched in (``tests/formal/mutants``), with the RTL after a reset, and ``make
+mutant-proofs`` proves the partition input's copies with the reset free in
+every cycle, and for mutants 104 and 17 with the outputs compared only out of
+reset. Each has a planted mutation that must come out different, and does
+(``mutant-proof-selftest``, and ``observable`` and
+``regs_start_frame_bit2_planted`` in ``mutant-equivalence``). An undecided
+proof fails make. The combiner's fetch hazard (mutant 24 of the top) has a
+proof set-up in ``make formal-fetch``, which has not finished, and a bounded
+search of 301 cycles in ``make formal-fetch-bmc`` (r37).
+
+``make power-breakdown`` splits the power of the release 1.3 layouts on the
+workload by group and by unit, at the corner of sign-off's power check, and
+fails when the parts miss sign-off's ``power_mw`` by more than 2%, when a unit
+pattern matches nothing, or when fewer than 95% of pins have activity. Its
+self-test plants each of those faults (r40).
