@@ -1,5 +1,5 @@
 name,figure,value
-prd_ant,bench_cycles,503543
+prd_ant,bench_cycles,503571
 prd_ant,bench_ksps_per_antenna,10859
 prd_ant,bench_report_latency_max,384
 prd_ant,bench_report_latency_min,384
@@ -13,12 +13,12 @@ prd_ant,excepted_endpoints,0
 prd_ant,exceptions,2
 prd_ant,hold_slack_ns,0.116246
 prd_ant,period_ns,8
-prd_ant,power_mw,22.3791
+prd_ant,power_mw,22.3783
 prd_ant,setup_slack_ns,0.531073
 prd_ant,synth_cells,26525
 prd_ant,timed_endpoints,21548
 prd_ant,wire_length_um,1.66615e+06
-prd_top,bench_cycles,503543
+prd_top,bench_cycles,503571
 prd_top,bench_ksps_per_antenna,10859
 prd_top,bench_report_latency_max,384
 prd_top,bench_report_latency_min,384
@@ -33,13 +33,13 @@ prd_top,exceptions,10
 prd_top,hold_slack_ns,0.158428
 prd_top,max_delays_ns,8
 prd_top,period_ns,8
-prd_top,power_mw,113.574
+prd_top,power_mw,113.63
 prd_top,report_latency_spread,0
 prd_top,setup_slack_ns,0.462393
 prd_top,synth_cells,30479
 prd_top,timed_endpoints,43587
 prd_top,wire_length_um,2.77209e+06
-prd_top_1_3,bench_cycles,503543
+prd_top_1_3,bench_cycles,503571
 prd_top_1_3,bench_ksps_per_antenna,10859
 prd_top_1_3,bench_report_latency_max,384
 prd_top_1_3,bench_report_latency_min,384
@@ -54,7 +54,7 @@ prd_top_1_3,exceptions,10
 prd_top_1_3,hold_slack_ns,0.158429
 prd_top_1_3,max_delays_ns,8
 prd_top_1_3,period_ns,8
-prd_top_1_3,power_mw,113.577
+prd_top_1_3,power_mw,113.633
 prd_top_1_3,report_latency_spread,0
 prd_top_1_3,setup_slack_ns,0.26462
 prd_top_1_3,synth_cells,30407
