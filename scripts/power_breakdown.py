@@ -424,11 +424,18 @@ def signoff_power(report):
     if "power_mw" not in figures:
         raise InputError(f"no power_mw in {report}")
     instances = require(report.parent / "power" / "instances.tsv")
-    partitions_mw = 0.0
+
+    # A whole run adds each partition's own run to power_mw after the
+    # instance table, where the partitions read zero, so the partitions'
+    # part is what power_mw holds beyond the table.
+    table_mw = 0.0
     for line in instances.read_text().split("\n")[1:]:
         fields = line.split("\t")
-        if len(fields) == 6 and fields[1] == "prd_ant":
-            partitions_mw += float(fields[5]) * 1e3
+        if len(fields) == 6:
+            table_mw += float(fields[5]) * 1e3
+    partitions_mw = figures["power_mw"] - table_mw
+    if partitions_mw < 0.01 * figures["power_mw"]:
+        partitions_mw = 0.0
     return figures["power_mw"], partitions_mw
 
 
