@@ -42,3 +42,4 @@ r38,2026-12-23,prd_ant,function,,,,,,,partition mutants at the default draw and 
 r39,2026-12-23,prd_top,function,,,,,,,release 1.3 bench: mask_one keeps link 2 offering across three ANTENNA_MASK writes with samples 72 ns (free) 68 ns and 76 ns before apb_pready; fails on RTL copies with the mask one cycle early or late; 1349419 bench cycles (25 fewer) 31.8 s; 1.3 mutants 27/18 27/16 24/18 25/17 at sign-off's draw and seeds 1 to 3 with no mutant in the mask logic
 r40,2026-12-23,both,power,,,,,,,power breakdown of release 1.3 on the workload at typ_1p20V_25C: partition 22.309 mW (-0.31% against sign-off 22.379) and block 113.296 mW (-0.25% against 113.577); clock network 59.3 mW of the block; top own cells 87% clocking; lanes 54.0 mW; no design change
 r41,2026-12-24,all,signoff,0.462,0.000,0.158,0,0,6900691,hardened bench: --record of prd_ant (PASS 29) prd_top (PASS 30) prd_top_1_3 (PASS 31; setup 0.265) on the release layouts; mutants at sign-off's draw and seeds 1-3 meet both bars in every configuration; power 22.378 / 113.630 / 113.633 mW
+r42,2026-12-24,all,signoff,0.462,0.000,0.158,0,0,6900691,make signoff SIGNOFF_FLAGS=--release from a clean clone of 3571495: SIGNOFF PASS prd_ant (29) prd_top (30) prd_top_1_3 (31; setup 0.265); own scripts traces mutant proofs and both checksum checks pass; 73 min
