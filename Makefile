@@ -15,7 +15,6 @@ include tests/unit/unit.mk
 include model/model.mk
 include tests/formal/formal.mk
 include flow/port.mk
-include flow/release_1_3.mk
 include tools/equivalence.mk
 include tools/mutant_equivalence.mk
 include scripts/own.mk
@@ -49,21 +48,9 @@ function: function-prd_top function-prd_ant
 .PHONY: early
 early: early-prd_ant early-prd_top
 
-# release 1.3: the patched bench, and the change stage on release 1.2's
-# routed top
-# The change stage's target comes last, so that a missing rule stops make
-# only after every other check has run.
-CHANGE_TARGET_1_3 ?= change
-
-.PHONY: function-prd_top_1_3 test-1_3
-function-prd_top_1_3: $(ECO13_DESIGN)
-	$(SIGNOFF) run signoff/prd_top_1_3.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/prd_top_1_3-function
-
-test-1_3: function-prd_top_1_3 $(CHANGE_TARGET_1_3)
-
 # the checks that run on every landing
 .PHONY: test
-test: model-test function mutant-equivalence mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence test-1_3
+test: model-test function mutant-equivalence mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence
 
 # router results of the last flow, against the pending list
 build/%/reports/summary.txt: build/%/5_final.odb flow/lib/summary.tcl
@@ -75,25 +62,24 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 	$(PYTHON) scripts/check_layout.py prd_ant prd_top
 
 # whole sign-off at both levels, partition first
+# The top's power counts the partitions only after a whole partition run, so
+# the partition's run comes first.
 .PHONY: signoff
-# Release 1.3's change stage then runs on the rebuilt release 1.2, whose
-# checksums it checks first, and its top is signed off on the same partition.
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks trace check-floorplan spares activ-check checksums mutant-equivalence mutant-proofs mutant-proof-selftest
-	$(MAKE) change source-1_3 synth-prd_top_1_3
-	$(SIGNOFF) run signoff/prd_top_1_3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks-1_3 trace-1_3 mask-r128 checksums-1_3
+	$(MAKE) own-checks trace check-floorplan spares activ-check checksums mutant-equivalence mutant-proofs mutant-proof-selftest mask-r128
 
 # spare islands and revision cells of both final layouts
 .PHONY: spares checksums
 spares: build/prd_ant/5_final.odb build/prd_top/5_final.odb
 	$(PYTHON) scripts/spare_report.py prd_ant build/prd_ant/5_final.def
 	$(PYTHON) scripts/spare_report.py prd_top build/prd_top/5_final.def
+	$(PYTHON) scripts/check_floorplan.py --selftest prd_top build/prd_top/5_final.def --final --revision 0x0104 \
+	  --floorplan build/prd_top/1_floorplan.def --partition build/prd_ant/2_place.def
 
 # The release's final DEF and GDS must come out of every rebuild unchanged.
-RELEASE_CHECKSUMS := runs/checksums_1_2.txt
+RELEASE_CHECKSUMS := runs/checksums_1_4.txt
 checksums: gds-prd_ant gds-prd_top
 	$(PYTHON) scripts/checksums.py $(RELEASE_CHECKSUMS)
 
@@ -167,7 +153,21 @@ handoff: gds-prd_ant gds-prd_top $(ANT_ABSTRACT) $(TOP_VIEWS) spef $(HANDOFF_SDC
 	cd build/handoff && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	ls -lR build/handoff
 
-# release 1.3 change stage
-include flow/change.mk
-include flow/own_1_3.mk
 include flow/power.mk
+
+# The all-masked replay at REPS code 7 (R = 128), about four million cycles,
+# runs outside the bench's time budget.
+MASK_R128 := build/mask_r128
+$(MASK_R128)/cases/mask_all/case.txt: $(wildcard model/*.py) design.json
+	rm -rf $(MASK_R128)/cases && mkdir -p $(MASK_R128)
+	$(PYTHON) -m model.gen_cases --mask-reps 7 --output $(MASK_R128)/cases > $(MASK_R128)/gen.log
+
+$(MASK_R128)/errors.log: $(MASK_R128)/cases/mask_all/case.txt $(RTL_FILES_prd_top) $(BENCH_SOURCES)
+	$$($(MAKE) -s --no-print-directory -f tools/sim.mk sim-command-SIM_RUN BENCH_FILES=tb/prd_tb.f) \
+	  +test=errors +cases=$(MASK_R128)/cases > $@.new 2>&1 || echo "simulator exit status $$?" >> $@.new
+	mv $@.new $@
+
+.PHONY: mask-r128
+mask-r128: $(MASK_R128)/errors.log
+	@tail -n 3 $<
+	@test "$$(grep -v '^- ' $< | tail -n 1)" = "BENCH PASS" && ! grep -q 'BENCH FAIL\|simulator exit status' $<

@@ -74,7 +74,7 @@
       "+test=reset_core",
       "+test=reset_frame",
       "+test=reset_apb",
-      "+test=apb +revision=00000102",
+      "+test=apb +revision=00000104",
       "+test=errors",
       "+test=r3",
       "+test=r4",

@@ -62,7 +62,7 @@
       "+test=trace",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=apb +revision=00000102",
+      "+test=apb +revision=00000104",
       "+test=errors",
       "+test=r3",
       "+test=r4",

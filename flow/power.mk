@@ -1,7 +1,7 @@
-# Power breakdown of release 1.3 on the workload
+# Power breakdown on the workload
 
 POWER_BUILD := build/power
-POWER_RUN := r40
+POWER_RUN ?= r43
 POWER_CORNER := typ_1p20V_25C
 POWER_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib \
   $(IHP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(POWER_CORNER).lib \
@@ -10,7 +10,7 @@ POWER_THREADS ?= 1
 
 # sign-off runs whose power_mw the breakdown must meet
 POWER_SIGNOFF_ANT ?= build/signoff/prd_ant/report.json
-POWER_SIGNOFF_TOP ?= build/signoff/prd_top_1_3/report.json
+POWER_SIGNOFF_TOP ?= build/signoff/prd_top/report.json
 
 # Cell models come from the power corner's Liberty, since the simulator
 # builds no user-defined primitive of the kit's models. The clock gate's
@@ -35,10 +35,10 @@ VERILATE_POWER = $(VERILATE) --trace-saif --trace-underscore
 # The layouts and the patched sources are read where they lie and never
 # remade from here, so they are no prerequisites, and a missing one stops
 # the recipe.
-POWER_LAYOUTS := $(ECO13_DESIGN) build/prd_ant/5_final.v build/prd_ant/5_final_typ.spef $(TOP_1_3)/5_final.v $(TOP_1_3)/5_final_typ.spef
+POWER_LAYOUTS := build/prd_ant/5_final.v build/prd_ant/5_final_typ.spef build/prd_top/5_final.v build/prd_top/5_final_typ.spef
 require_layouts = @for file in $(POWER_LAYOUTS); do test -s $$file || { echo "power: no $$file"; exit 1; }; done
 
-# partition: release 1.2's bench, its routed netlist in u_ant0 and the RTL in
+# partition: the bench, its routed netlist in u_ant0 and the RTL in
 # the other three, as the partition's sign-off runs it
 POWER_ANT := $(POWER_BUILD)/prd_ant
 POWER_ANT_RTL := $(filter-out rtl/prd_top.sv rtl/prd_ant.sv,$(shell $(PYTHON) -c \
@@ -66,30 +66,30 @@ $(POWER_ANT)/activity.saif: $(POWER_ANT)/Vprd_power_dump tests/cases/workload/ca
 	$< +test=workload +period_ns=8 +dump=$@ > $(POWER_ANT)/run.log 2>&1 || (tail -20 $(POWER_ANT)/run.log; rm -f $@; false)
 	grep -q '^BENCH PASS' $(POWER_ANT)/run.log || (tail -20 $(POWER_ANT)/run.log; rm -f $@; false)
 
-# top: release 1.3's bench and routed top, with the partitions as RTL, as the
+# top: the bench and the routed top, with the partitions as RTL, as the
 # top's sign-off runs it
-POWER_TOP := $(POWER_BUILD)/prd_top_1_3
-POWER_TOP_RTL := $(filter-out $(ECO13_SRC)/rtl/prd_top.sv,$(shell $(PYTHON) -c \
-  'import json; print(" ".join(json.load(open("$(ECO13_DESIGN)"))["files"]))' 2>/dev/null))
+POWER_TOP := $(POWER_BUILD)/prd_top
+POWER_TOP_RTL := $(filter-out rtl/prd_top.sv,$(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 POWER_TOP_BENCH := $(shell $(PYTHON) -c \
-  'import json; print(" ".join(json.load(open("$(ECO13_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+  'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 
 $(POWER_TOP)/Vprd_power_dump: $(POWER_MODELS) tests/power/prd_power_dump.sv
 	$(require_layouts)
 	@mkdir -p $(@D)
 	$(VERILATE_POWER) --trace-depth 3 -DFUNCTIONAL -DPOWER_DUMP_SCOPE=bench.dut -Mdir $(POWER_TOP)/obj -o ../Vprd_power_dump \
-	  $(POWER_MODELS) $(POWER_TOP_RTL) $(TOP_1_3)/5_final.v $(POWER_TOP_BENCH) \
+	  $(POWER_MODELS) $(POWER_TOP_RTL) build/prd_top/5_final.v $(POWER_TOP_BENCH) \
 	  tests/power/prd_power_dump.sv > $(POWER_TOP)/build.log 2>&1 || (tail -20 $(POWER_TOP)/build.log; false)
 
 $(POWER_TOP)/activity.saif: $(POWER_TOP)/Vprd_power_dump
-	$< +test=workload +cases=$(ECO13_SRC)/tests/cases +period_ns=8 +dump=$@ > $(POWER_TOP)/run.log 2>&1 || \
+	$< +test=workload +period_ns=8 +dump=$@ > $(POWER_TOP)/run.log 2>&1 || \
 	  (tail -20 $(POWER_TOP)/run.log; rm -f $@; false)
 	grep -q '^BENCH PASS' $(POWER_TOP)/run.log || (tail -20 $(POWER_TOP)/run.log; rm -f $@; false)
 
 .PHONY: power-activity
 power-activity: $(POWER_ANT)/activity.saif $(POWER_TOP)/activity.saif
 
-# SRAM pins of one partition, cycle by cycle, from the release 1.3 RTL
+# SRAM pins of one partition, cycle by cycle, from the RTL
 POWER_SRAM := $(POWER_BUILD)/sram
 POWER_BANKS := $(foreach bank,tone_bank0 tone_bank1 tone_bank2 acc_bank0 acc_bank1 acc_bank2,bench.dut.u_ant0.u_$(bank))
 comma := ,
@@ -101,11 +101,11 @@ $(POWER_SRAM)/Vprd_power_dump: tests/power/prd_power_dump.sv
 	  -Mdir $(POWER_SRAM)/obj -o ../Vprd_power_dump $(IHP_SRAM)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	  $(IHP_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(IHP_SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	  $(IHP_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(IHP_CELLS)/verilog/sg13g2_stdcell.v $(IHP_CELLS)/verilog/sg13g2_udp.v \
-	  $(POWER_TOP_RTL) $(ECO13_SRC)/rtl/prd_top.sv $(POWER_TOP_BENCH) tests/power/prd_power_dump.sv \
+	  $(POWER_TOP_RTL) rtl/prd_top.sv $(POWER_TOP_BENCH) tests/power/prd_power_dump.sv \
 	  > $(POWER_SRAM)/build.log 2>&1 || (tail -20 $(POWER_SRAM)/build.log; false)
 
 $(POWER_SRAM)/banks.vcd: $(POWER_SRAM)/Vprd_power_dump
-	$< +test=workload +cases=$(ECO13_SRC)/tests/cases +period_ns=8 +dump=$@ > $(POWER_SRAM)/run.log 2>&1 || \
+	$< +test=workload +period_ns=8 +dump=$@ > $(POWER_SRAM)/run.log 2>&1 || \
 	  (tail -20 $(POWER_SRAM)/run.log; rm -f $@; false)
 	grep -q '^BENCH PASS' $(POWER_SRAM)/run.log || (tail -20 $(POWER_SRAM)/run.log; rm -f $@; false)
 
@@ -127,36 +127,36 @@ $(POWER_ANT)/sta/instances.json: $(POWER_ANT)/scoped.saif flow/lib/power_breakdo
 
 $(POWER_TOP)/sta/instances.json: $(POWER_TOP)/scoped.saif flow/lib/power_breakdown.tcl
 	@mkdir -p $(@D)
-	POWER_LEVEL=prd_top POWER_NETLIST=$(TOP_1_3)/5_final.v POWER_SPEF=$(TOP_1_3)/5_final_typ.spef \
+	POWER_LEVEL=prd_top POWER_NETLIST=build/prd_top/5_final.v POWER_SPEF=build/prd_top/5_final_typ.spef \
 	  POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE_TOP) POWER_LIBERTY="$(POWER_LIBERTY) build/prd_ant/abstract/prd_ant_typ.lib" \
 	  POWER_SDC=constraints/prd_top.sdc POWER_OUT=$(@D) $(POWER_TIMER) flow/lib/power_breakdown.tcl > $(@D)/timer.log 2>&1 || \
 	  (tail -20 $(@D)/timer.log; false)
 
 # tables
-POWER_LABEL = run $(POWER_RUN) on the release 1.3 layouts of runs/checksums_1_3.txt
-POWER_TABLES := runs/tables/power_prd_ant.rst runs/tables/power_prd_top_1_3.rst runs/tables/sram_prd_ant.rst
+POWER_LABEL = run $(POWER_RUN) on the release 1.4 layouts of $(RELEASE_CHECKSUMS)
+POWER_TABLES := runs/tables/power_prd_ant_1_4.rst runs/tables/power_prd_top_1_4.rst runs/tables/sram_prd_ant_1_4.rst
 POWER_ANT_ARGS = --level prd_ant --netlist build/prd_ant/5_final.v --liberty $(POWER_LIBERTY) --power $(POWER_ANT)/sta \
   --saif $(POWER_ANT)/scoped.saif --scope $(POWER_SCOPE_ANT) --signoff $(POWER_SIGNOFF_ANT) --label "$(POWER_LABEL)"
 
-runs/tables/power_prd_ant.rst: $(POWER_ANT)/sta/instances.json scripts/power_breakdown.py
+runs/tables/power_prd_ant_1_4.rst: $(POWER_ANT)/sta/instances.json scripts/power_breakdown.py
 	$(PYTHON) scripts/power_breakdown.py $(POWER_ANT_ARGS) --table $@
 
-runs/tables/power_prd_top_1_3.rst: $(POWER_TOP)/sta/instances.json runs/tables/power_prd_ant.rst scripts/power_breakdown.py
-	$(PYTHON) scripts/power_breakdown.py --level prd_top --netlist $(TOP_1_3)/5_final.v \
+runs/tables/power_prd_top_1_4.rst: $(POWER_TOP)/sta/instances.json runs/tables/power_prd_ant_1_4.rst scripts/power_breakdown.py
+	$(PYTHON) scripts/power_breakdown.py --level prd_top --netlist build/prd_top/5_final.v \
 	  --liberty $(POWER_LIBERTY) build/prd_ant/abstract/prd_ant_typ.lib --power $(POWER_TOP)/sta \
 	  --saif $(POWER_TOP)/scoped.saif --scope $(POWER_SCOPE_TOP) --signoff $(POWER_SIGNOFF_TOP) \
 	  --partition $(POWER_ANT)/sta/breakdown.json --partition-signoff $(POWER_SIGNOFF_ANT) --label "$(POWER_LABEL)" --table $@
 
-runs/tables/sram_prd_ant.rst: $(POWER_SRAM)/banks.vcd scripts/sram_activity.py
-	$(PYTHON) scripts/sram_activity.py $< --apb $(ECO13_SRC)/tests/cases/workload/apb.hex --label "$(POWER_LABEL)" \
+runs/tables/sram_prd_ant_1_4.rst: $(POWER_SRAM)/banks.vcd scripts/sram_activity.py
+	$(PYTHON) scripts/sram_activity.py $< --apb tests/cases/workload/apb.hex --label "$(POWER_LABEL)" \
 	  --out $@ --json $(POWER_SRAM)/sram.json
 
 .PHONY: power-breakdown power-breakdown-selftest power-checksums
 power-checksums:
-	$(PYTHON) scripts/checksums.py runs/checksums_1_3.txt --files $(CHANGE_CHECKSUMS)
+	$(PYTHON) scripts/checksums.py $(RELEASE_CHECKSUMS)
 
 power-breakdown: power-checksums $(POWER_TABLES)
 
 # A missing input, an unmatched unit and a sum 5% off sign-off must each fail.
-power-breakdown-selftest: runs/tables/power_prd_ant.rst
+power-breakdown-selftest: runs/tables/power_prd_ant_1_4.rst
 	$(PYTHON) scripts/power_breakdown.py $(POWER_ANT_ARGS) --table $(POWER_ANT)/selftest.rst --selftest

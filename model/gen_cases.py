@@ -5,9 +5,10 @@ import pathlib
 import numpy as np
 
 from .hopping import hop_table
-from .prd_model import Detector
-from .registers import (BURSTS_PER_FRAME, CARRIER_FORMAT, CELL_ID, DROP_COUNT, FRAME_LOAD,
-                        FRAME_NUMBER, GAIN, ID, LATENCY_REGISTER, REVISION, SLOT_ENABLE,
+from .prd_model import ANTENNAS, Detector, bias_metric
+from .registers import (ANTENNA_MASK, BURSTS_PER_FRAME, CARRIER_FORMAT, CELL_ID, DROP_COUNT,
+                        FRAME_LOAD, FRAME_NUMBER, GAIN, ID, LATENCY_REGISTER, PERIOD_FRAMES,
+                        REVISION, SLOT_ENABLE,
                         SLOT_SET, SLOT_THRESHOLD, SLOT_TIMING, STATUS, STATUS_CLEAR, Registers,
                         SlotConfig, slot_address)
 from .stimulus import Preamble, Stream
@@ -20,6 +21,21 @@ OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # largest timing advance error at the supported offset, in ta units
 OFFSET_TA_BOUND = 45
+
+# An ANTENNA_MASK write against the rise of apb_pready: a sample taken on a
+# clk edge this long or longer before it keeps the old bit, one taken this
+# long or less before it gets the new bit, and one in between may get either.
+MASK_KEEPS_NS = 76
+MASK_TAKES_NS = 68
+
+
+def mask_start(sample, distance, free_new=True):
+    """First link sample that follows a mask write whose sample was taken distance ns before apb_pready."""
+    if distance <= MASK_TAKES_NS:
+        return sample
+    if distance >= MASK_KEEPS_NS:
+        return sample + 1
+    return sample if free_new else sample + 1
 
 
 class Case:
@@ -37,6 +53,10 @@ class Case:
         self.correlated = 0
         self.differencing = 0
         self.links = [[] for _ in range(4)]
+        self.mask_writes = []
+        self.mask_starts = []
+        self.spikes = []
+        self.kept_words = None
         self.write(FRAME_LOAD, 0)
         if cell_id:
             self.write(CELL_ID, cell_id)
@@ -57,6 +77,18 @@ class Case:
         self.write(slot_address(carrier, slot, SLOT_THRESHOLD), threshold)
         self.write(slot_address(carrier, slot, SLOT_ENABLE), 1)
 
+    def mask_write(self, sample, value, distance):
+        """ANTENNA_MASK written in traffic, with link sample index sample taken distance ns before apb_pready."""
+        assert not self.mask_writes or sample > self.mask_writes[-1][0] + 8, f"{self.name}: writes out of order"
+        self.mask_writes.append((sample, value & 0xF, distance))
+
+    def spike(self, antenna, index, value):
+        """One sample of a single-carrier case replaced by value."""
+        self.spikes.append((antenna, index, value))
+
+    def starts(self, free_new=True):
+        return [mask_start(sample, distance, free_new) for sample, _, distance in self.mask_writes]
+
     def preamble(self, carrier, slot, preamble, amplitude, delay=0.0, offset=0.0,
                  occurrence=0, detected=True, phases=None):
         config = self.registers.slots[carrier][slot]
@@ -70,7 +102,23 @@ class Case:
         self.preambles.append((occurrence, Preamble(carrier, slot, start, preamble, amplitude,
                                                     delay, offset, phases, detected)))
 
-    def run(self, carriers, positions):
+    def masks(self, first):
+        """Samples of one burst that ANTENNA_MASK zeroes, as (antennas, 8)."""
+        masked = []
+        for antenna in range(ANTENNAS):
+            row = []
+            for index in range(first, first + 8):
+                value = self.registers.antenna_mask
+                for start, (_, written, _) in zip(self.mask_starts, self.mask_writes):
+                    if index >= start:
+                        value = written
+                row.append(bool(value >> antenna & 1))
+            masked.append(row)
+        return masked
+
+    def run(self, carriers, positions, check=True, starts=None):
+        """starts gives the first sample of each mask write, else the outcome with every free sample new."""
+        self.mask_starts = self.starts() if starts is None else list(starts)
         stream = Stream(carriers, positions)
         hops = hop_table(self.registers.cell_id)
         for carrier in carriers:
@@ -79,10 +127,13 @@ class Case:
             config = self.registers.slots[preamble.carrier][preamble.slot]
             format_one = self.registers.format_one(preamble.carrier)
             stream.signals[preamble.carrier].add_preamble(preamble, config.repetitions, format_one, hops)
+        for antenna, index, value in self.spikes:
+            assert len(stream.carriers) == 1, f"{self.name}: spikes need a single carrier"
+            stream.signals[stream.carriers[0]].values[antenna, index] = value
 
         detector = Detector(self.registers)
         for carrier, marker, samples in stream.bursts():
-            batch = detector.burst(carrier, marker, samples)
+            batch = detector.burst(carrier, marker, samples, self.masks(self.samples))
             if detector.correlated:
                 self.correlated += 8
             if detector.differencing:
@@ -96,7 +147,8 @@ class Case:
             if batch is not None:
                 self.batches.append(batch)
                 self.stamps.append(self.samples - 1)
-        self.check()
+        if check:
+            self.check()
 
     def check(self):
         """Every planted preamble reports as intended, and nothing else is detected."""
@@ -148,6 +200,9 @@ class Case:
 
         lines = [f"// {GENERATED}"] + [f"{word:08X}" for word in self.words] + ["F" * 8]
         (folder / "reports.hex").write_text("\n".join(lines) + "\n")
+        if self.kept_words is not None:
+            lines = [f"// {GENERATED}"] + [f"{word:08X}" for word in self.kept_words] + ["F" * 8]
+            (folder / "reports_kept.hex").write_text("\n".join(lines) + "\n")
 
         lines = [f"// {GENERATED}"] + [f"{stamp:08X}" for stamp in self.stamps] + ["F" * 8]
         (folder / "stamps.hex").write_text("\n".join(lines) + "\n")
@@ -158,6 +213,7 @@ class Case:
 
         summary = self.summary()
         lines = [f"# {GENERATED}"] + [f"{key} = {value}" for key, value in summary.items()]
+        lines += [f"mask_write = {sample} {value} {distance}" for sample, value, distance in self.mask_writes]
         (folder / "case.txt").write_text("\n".join(lines) + "\n")
 
     def summary(self):
@@ -171,7 +227,7 @@ class Case:
             "occurrence_ends": sum(len(batch.slots) for batch in self.batches),
             "detections": detections,
             "cycles": CYCLES_PER_SAMPLE * self.correlated + self.samples - self.correlated,
-        }
+        } | ({"kept_reports": len(self.kept_words)} if self.kept_words is not None else {})
 
 
 # cases
@@ -303,7 +359,7 @@ def apb_errors():
 
     # read-only and unmapped
     for address in (ID, STATUS, DROP_COUNT, FRAME_NUMBER, LATENCY_REGISTER, REVISION,
-                    0x02C, 0x0FC, 0x400, 0xFFC):
+                    0x030, 0x0FC, 0x400, 0xFFC):
         write(address, 0x1, accepted=False)
     write(STATUS_CLEAR, 0x1FF)
     write(GAIN, 0x00000C03)
@@ -345,10 +401,12 @@ def apb_errors():
     write(slot_address(2, 0, SLOT_TIMING), SlotConfig(period=6, reps=7).timing_word())
     write(slot_address(2, 0, SLOT_ENABLE), 1)
 
-    # global settings are locked while a slot is enabled
+    # global settings are locked while a slot is enabled, the antenna mask is not
     write(CELL_ID, 9, accepted=False)
     write(GAIN, 0x00000B02, accepted=False)
     write(CARRIER_FORMAT, 1, accepted=False)
+    write(ANTENNA_MASK, 0xFFFFFFF5)
+    write(ANTENNA_MASK | 0x3, 0)
 
     # disable, reconfigure, enable again
     write(slot_address(0, 0, SLOT_ENABLE), 0)
@@ -378,14 +436,94 @@ def reset_frame():
     return case
 
 
+def symbol_sample(group, burst, sample):
+    """Link index of a sample of a symbol burst in an R = 1 occurrence from burst 0, format 0."""
+    return 8 * (group * 84 + 4 + burst) + sample
+
+
+# mask writes of mask_one: group, symbol burst, sample, value and distance
+# before apb_pready in ns, one in the free edge, one on each side of it
+MASK_ONE_WRITES = [(1, 20, 3, 0x4, 72), (2, 20, 4, 0x0, 68), (3, 20, 3, 0x4, 76)]
+SPIKE_AMPLITUDE = 8000.0
+
+
+def mask_one(starts=None):
+    # The slots of the trace case with antenna 2 masked, passed again and
+    # masked for good by three writes in traffic. Each write's own sample and
+    # its neighbours carry a strong spike on link 2, so that one sample more
+    # or less zeroed moves the reports.
+    case = Case("mask_one", 110, cell_id=301)
+    case.slot(5, 0, 0, 0, 200)
+    case.slot(5, 1, 1, 1, 300, fine_always=True)
+    case.slot(5, 2, 3, 0, 400)
+    case.preamble(5, 0, 7, 900, 20e-6)
+    case.preamble(5, 1, 19, 1200, 42e-6)
+    case.preamble(5, 1, 30, 600, 10e-6)
+    case.preamble(5, 2, 38, 700, 60e-6)
+    for write, (group, burst, sample, value, distance) in enumerate(MASK_ONE_WRITES):
+        index = symbol_sample(group, burst, sample)
+        case.mask_write(index, value, distance)
+        for offset in range(-1, 3):
+            phase = 2.4 * (4 * write + offset)
+            case.spike(2, index + offset, SPIKE_AMPLITUDE * complex(np.cos(phase), np.sin(phase)))
+    case.run([5], 4 * 84, check=starts is None, starts=starts)
+    if starts is not None:
+        return case
+
+    # Both outcomes of the free sample are accepted, and moving any write's
+    # first sample one further out must change a word.
+    kept = mask_one(case.starts(free_new=False))
+    case.kept_words = kept.words
+    outcomes = [case.words, kept.words]
+    assert case.words != kept.words, "mask_one: the free sample changes no report word"
+    for write in range(len(case.mask_writes)):
+        for moved in (min(case.starts()[write], kept.mask_starts[write]) - 1,
+                      max(case.starts()[write], kept.mask_starts[write]) + 1):
+            starts = case.starts()
+            starts[write] = moved
+            assert mask_one(starts).words not in outcomes, f"mask_one: write {write} from sample {moved}"
+    return case
+
+
+MASK_REPS = 1
+
+
+def mask_all():
+    # Every antenna masked from reset at REPS code MASK_REPS. Slot 0's
+    # threshold equals the metric of the rounding offset alone and slot 1's
+    # lies one above, so every preamble of slot 0 is reported near 45 degrees
+    # and none of slot 1, whatever the samples hold.
+    case = Case("mask_all", 111, cell_id=145)
+    case.write(ANTENNA_MASK, 0xF)
+    bias = bias_metric(ANTENNAS, MASK_REPS)
+    length = SlotConfig(reps=MASK_REPS).occurrence_bursts(False)
+    period = min(code for code, frames in enumerate(PERIOD_FRAMES) if frames * BURSTS_PER_FRAME >= length)
+    case.slot(6, 0, 0, 0, bias, reps=MASK_REPS, period=period)
+    case.slot(6, 1, 2, 1, bias + 1, reps=MASK_REPS, period=period)
+    case.preamble(6, 0, 5, 1500, 30e-6)
+    case.preamble(6, 1, 33, 2000, 15e-6)
+    case.run([6], length, check=False)
+
+    # At small R the CORDIC's truncation turns 45 degrees (512) by a few steps.
+    assert len(case.batches) == 1
+    for result in case.batches[0].results:
+        assert result.metric == bias and abs(result.inner_phase - 512) <= 32, f"mask_all: {result}"
+        assert result.detected == (result.slot == 0)
+    return case
+
+
 CASES = [workload, trace, r3_ghost, r4_interleave, r8_reps, r10_offset, staggered, apb_errors,
-         reset_frame]
+         reset_frame, mask_one, mask_all]
 
 
 def main():
+    global MASK_REPS
     parser = argparse.ArgumentParser(description="Write the test cases")
     parser.add_argument("--output", type=pathlib.Path, default=OUTPUT)
+    parser.add_argument("--mask-reps", type=int, choices=range(8), default=MASK_REPS,
+                        help="REPS code of mask_all (1 in tests/cases)")
     arguments = parser.parse_args()
+    MASK_REPS = arguments.mask_reps
     for build in CASES:
         case = build()
         case.save(arguments.output / case.name)

@@ -142,6 +142,15 @@ def combine(antenna_words, repetitions):
     return inner, outer
 
 
+def bias_metric(masked, reps):
+    """Metric of the rounding offset alone with masked antennas at a REPS code."""
+    # A masked antenna's products are exactly zero, so its share of the
+    # offset (R on I) is left over in the sum.
+    part = masked << reps
+    magnitude, _ = arith.cordic(part, part)
+    return arith.metric(magnitude)
+
+
 class Detector:
     def __init__(self, registers, carriers=16):
         self.registers = registers
@@ -151,15 +160,22 @@ class Detector:
         self.correlated = False
         self.differencing = False
 
-    def burst(self, carrier, marker, samples):
-        """One burst of all antennas; samples has shape (antennas, 8, 2). Returns a batch or None."""
+    def burst(self, carrier, marker, samples, masked=None):
+        """One burst of all antennas; samples has shape (antennas, 8, 2). Returns a batch or None.
+
+        masked (antennas, 8) marks the samples that a set ANTENNA_MASK bit
+        forwards as zero. Without it the register's bits hold for the burst.
+        """
         if marker:
             self.scheduler.strobe()
             self.scheduler.marker()
         action, frame, burst_index = self.scheduler.action(carrier)
+        if masked is None:
+            masked = [[bool(self.registers.antenna_mask >> antenna & 1)] * 8 for antenna in range(ANTENNAS)]
         for antenna, partition in enumerate(self.partitions):
-            xi = samples[antenna, :, 0].astype(np.int64)
-            xq = samples[antenna, :, 1].astype(np.int64)
+            kept = ~np.array(masked[antenna], dtype=bool)
+            xi = samples[antenna, :, 0].astype(np.int64) * kept
+            xq = samples[antenna, :, 1].astype(np.int64) * kept
             partition.burst(action, xi, xq)
         _, slot_fields = decode_action(action)
         self.correlated = any(fields["sym"] for fields in slot_fields)

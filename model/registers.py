@@ -11,7 +11,7 @@ PERIOD_FRAMES = [4, 8, 16, 24, 32, 64, 128, 256]
 
 ID_VALUE = 0x50524431
 LATENCY = 384
-REVISION_VALUE = 0x00000102
+REVISION_VALUE = 0x00000103
 
 # addresses
 ID = 0x000
@@ -25,6 +25,7 @@ GAIN = 0x01C
 CARRIER_FORMAT = 0x020
 LATENCY_REGISTER = 0x024
 REVISION = 0x028
+ANTENNA_MASK = 0x02C
 SLOT_BASE = 0x100
 SLOT_END = SLOT_BASE + 0x30 * CARRIERS
 
@@ -91,6 +92,7 @@ class Registers:
         self.flush_shift = 3
         self.product_shift = 12
         self.carrier_format = 0
+        self.antenna_mask = 0
         self.slots = [[SlotConfig() for _ in range(SLOTS)] for _ in range(CARRIERS)]
 
     def format_one(self, carrier):
@@ -105,6 +107,9 @@ class Registers:
         if address in (ID, STATUS, DROP_COUNT, FRAME_NUMBER, LATENCY_REGISTER, REVISION):
             return False
         if address == STATUS_CLEAR:
+            return True
+        if address == ANTENNA_MASK:
+            self.antenna_mask = data & 0xF
             return True
         if address == FRAME_LOAD:
             self.frame_load = data & 0x3FF

@@ -9,9 +9,9 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
 from model import arith, gen_cases, hopping  # noqa: E402
-from model.prd_model import (Detector, Partition, UninitializedRead, combine,  # noqa: E402
-                             partial_sums)
-from model.registers import (CARRIER_FORMAT, CELL_ID, FRAME_LOAD, GAIN, ID,  # noqa: E402
+from model.prd_model import (Detector, Partition, UninitializedRead, bias_metric,  # noqa: E402
+                             combine, partial_sums)
+from model.registers import (ANTENNA_MASK, CARRIER_FORMAT, CELL_ID, FRAME_LOAD, GAIN, ID,  # noqa: E402
                              REVISION, SLOT_ENABLE, SLOT_SET, SLOT_THRESHOLD, SLOT_TIMING,
                              Registers, SlotConfig, slot_address)
 from model.scheduler import (IDLE_FIELDS, Scheduler, decode_action, encode_action,  # noqa: E402
@@ -260,10 +260,11 @@ def test_balance_symmetry_of_every_cell():
 # timing advance at the supported residual offset
 
 def occurrence_run(reps, planted, format_one=False, offset=0.0, fine_always=False,
-                   amplitude=1500.0, noise=0.0, seed=None):
+                   amplitude=1500.0, noise=0.0, seed=None, antenna_mask=0):
     """One occurrence of slot 0 of carrier 0 on blocks 0 to 2 with cell 20."""
     registers = Registers()
     registers.write(FRAME_LOAD, 0)
+    registers.write(ANTENNA_MASK, antenna_mask)
     registers.write(CELL_ID, 20)
     registers.write(CARRIER_FORMAT, int(format_one))
     period = 6 if reps == 7 else 3
@@ -372,7 +373,7 @@ def test_revision_is_read_only():
     registers = Registers()
     assert not registers.write(REVISION, 0x0103)
     assert not registers.write(REVISION | 0x3, 0x0103)
-    assert not registers.write(REVISION + 4, 0x1)
+    assert not registers.write(REVISION + 8, 0x1)
     assert registers.write(CELL_ID, 5)
 
 
@@ -443,6 +444,110 @@ def test_rounding_offset_at_r128():
     loss = 4 * 128 * math.sqrt(2) / (4 * word) / (2 * math.pi) * 4096 * 6
     assert 0.75 * loss < np.mean(plain) < 1.25 * loss
     assert abs(np.mean(corrected)) < 0.1 * loss
+
+
+# antenna mask
+
+def test_antenna_mask_register():
+    registers = Registers()
+    assert registers.antenna_mask == 0
+    assert registers.write(ANTENNA_MASK, 0xFFFFFFFF)
+    assert registers.antenna_mask == 0xF
+    assert registers.write(ANTENNA_MASK | 0x3, 0xFFFFFFF2)
+    assert registers.antenna_mask == 0x2
+
+    # never refused, also with a slot enabled
+    registers.write(slot_address(0, 0, SLOT_SET), 0x10)
+    assert registers.write(slot_address(0, 0, SLOT_ENABLE), 1)
+    assert not registers.write(CELL_ID, 1)
+    assert registers.write(ANTENNA_MASK, 0x9)
+    assert registers.antenna_mask == 0x9
+    assert not registers.write(ANTENNA_MASK + 4, 0x1)
+
+
+def test_bias_metric():
+    # the offset alone, 4R(1 + j) with all four masked: 512 + 512j at R = 128
+    assert combine([((0, 0), (0, 0))] * 4, 128) == ((512, 512), (256, 256))
+    assert bias_metric(4, 7) == 298
+    assert [bias_metric(4, reps) for reps in range(8)] == [5, 7, 11, 19, 37, 75, 149, 298]
+    assert [bias_metric(1, reps) for reps in range(8)] == [3, 4, 5, 7, 11, 19, 37, 75]
+    for reps in range(8):
+        magnitude, _ = arith.cordic(*combine([((0, 0), (0, 0))] * 4, 1 << reps)[0])
+        assert arith.metric(magnitude) == bias_metric(4, reps)
+
+
+def test_masked_samples_are_zero():
+    def configured(antenna_mask=0):
+        registers = Registers()
+        registers.write(FRAME_LOAD, 0)
+        registers.write(ANTENNA_MASK, antenna_mask)
+        registers.write(slot_address(2, 0, SLOT_SET), 0x30)
+        assert registers.write(slot_address(2, 0, SLOT_ENABLE), 1)
+        return registers
+
+    rng = np.random.default_rng(11)
+    bursts = [rng.integers(-3000, 3000, (4, 8, 2)) for _ in range(84)]
+
+    # antenna 1 from sample 5 of burst 30, given per sample or as zeros
+    masked_run = Detector(configured())
+    zeroed_run = Detector(configured())
+    for number, samples in enumerate(bursts):
+        masked = [[False] * 8 for _ in range(4)]
+        zeroed = samples.copy()
+        for index in range(8):
+            if 8 * number + index >= 8 * 30 + 5:
+                masked[1][index] = True
+                zeroed[1, index] = 0
+        masked_run.burst(2, number == 0, samples, masked)
+        zeroed_run.burst(2, number == 0, zeroed)
+    for antenna in range(4):
+        assert np.array_equal(masked_run.partitions[antenna].tone_sums, zeroed_run.partitions[antenna].tone_sums)
+    assert not np.array_equal(masked_run.partitions[1].tone_sums[2], np.zeros_like(masked_run.partitions[1].tone_sums[2]))
+
+    # the register's bits hold for a whole burst when no samples are given
+    detector = Detector(configured(0x8))
+    for number, samples in enumerate(bursts[:6]):
+        detector.burst(2, number == 0, samples)
+    assert not detector.partitions[3].tone_sums.any()
+    assert detector.partitions[0].tone_sums.any()
+
+
+def test_all_masked_at_r128():
+    # Strong preambles vanish, and every preamble reports the offset's
+    # metric of about 298 at 45 degrees.
+    _, batch = occurrence_run(7, {4: 922, 30: 2500}, noise=gen_cases.NOISE_SIGMA, seed=3, antenna_mask=0xF)
+    assert len(batch.results) == 36
+    for result in batch.results:
+        assert result.metric == 298
+        assert result.inner_phase == 512 and result.outer_phase == 512
+        assert not result.detected
+    assert len(batch.words) == 2
+
+
+def test_mask_cases():
+    case = gen_cases.mask_all()
+    bias = bias_metric(4, gen_cases.MASK_REPS)
+    detections = [word for word in case.words if word >> 30 == 2]
+    assert len(detections) == 12
+    assert all(word >> 28 & 3 == 0 for word in detections)
+    assert case.summary()["reports"] == 15
+    assert all(result.metric == bias for result in case.batches[0].results)
+
+    case = gen_cases.mask_one()
+    assert case.mask_writes == [(867, 0x4, 72), (1540, 0x0, 68), (2211, 0x4, 76)]
+    assert case.starts() == [867, 1540, 2212]
+    assert case.starts(free_new=False) == [868, 1540, 2212]
+    assert case.summary()["kept_reports"] == len(case.kept_words)
+    assert case.kept_words != case.words
+
+
+def test_mask_start_window():
+    # the interface's window against apb_pready, one free edge inside it
+    assert gen_cases.mask_start(100, 68) == 100
+    assert gen_cases.mask_start(100, 60) == 100
+    assert gen_cases.mask_start(100, 76) == 101
+    assert gen_cases.mask_start(100, 72) == 100
+    assert gen_cases.mask_start(100, 72, free_new=False) == 101
 
 
 # differencing units
