@@ -111,7 +111,25 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $report
   report_checks -path_delay min -group_path_count 5 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_gating $::build_dir/reports/${stage}_gating.rpt
   puts "[file tail $report]: [exec head -4 $report]"
+}
+
+# Setup of every clock gate's enable against the gate's own, earlier clock
+# edge, worst first.
+proc report_gating {report} {
+  set pins {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+      lappend pins [get_pins [get_full_name $cell]/GATE]
+    }
+  }
+  set file [open $report w]
+  puts $file "clock gates: [llength $pins]"
+  close $file
+  if {[llength $pins] > 0} {
+    report_checks -path_delay max -to $pins -group_path_count 10 -endpoint_path_count 1 >> $report
+  }
 }
 
 # Macro instances of one master.
