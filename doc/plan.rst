@@ -84,15 +84,18 @@ the description of metal-only changes covers.
 Releases
 ~~~~~~~~
 
-This page describes release 1.3. It is release 1.2 with one register added,
-``ANTENNA_MASK`` at 0x02C (see Antenna mask), and ``REVISION`` reading 0x0103.
-The change is made in metal alone on release 1.2's routed top, from spare
-cells and the revision cells, so the partition, the outline, the ports, the
-clocks and every other function are the same in both releases.
+This page describes release 1.4. Its function, report words and their
+cycles, register map and targets are those of release 1.3, and ``REVISION``
+reads 0x0104. It recovers power by clock gates and held operands (see Tone
+correlation and Power), with a new synthesis and layout of both levels inside
+the same outline, ports, clocks and spare islands.
 
-Release 1.2 has no ``ANTENNA_MASK``. There, an access to 0x02C completes with
-``apb_pslverr`` like every unmapped address from 0x02C on, ``REVISION`` reads
-0x0102, and a link zeroes a sample only for a wrong carrier tag.
+Release 1.3 added ``ANTENNA_MASK`` at 0x02C (see Antenna mask) to release 1.2,
+as a change in metal alone on release 1.2's routed top, and reads 0x0103 from
+``REVISION``. Release 1.2 has no ``ANTENNA_MASK``. There, an access to 0x02C
+completes with ``apb_pslverr`` like every unmapped address from 0x02C on,
+``REVISION`` reads 0x0102, and a link zeroes a sample only for a wrong carrier
+tag.
 
 Sample format and timing
 ------------------------
@@ -137,9 +140,21 @@ The lanes compute these products. Lane ``l`` owns the tones ``l * TPL`` to
 MAC a cycle. A correlated sample therefore takes ``CPS = max(10, TPL)`` cycles
 (12 at four lanes). The lanes hold the partial sums of one burst while the
 previous burst's sums are flushed, so the partial sums are double buffered.
-Every lane correlates all its tones for every correlated burst, using for each
-tone the burst index ``k`` of the slot that owns the tone (0 for a tone that no
-slot owns). Only tones of slots whose burst is a symbol burst are flushed.
+Every lane steps through all its tones for every correlated burst, using for
+each tone the burst index ``k`` of the slot that owns the tone. Only tones of
+slots whose burst is a symbol burst are flushed.
+
+A tone is multiplied and summed only if the flush of its burst will write it.
+The flush reads the burst's ownership (``burst_flush``, one bit a block of
+twelve tones) from the burst action of the burst's first sample, and the same
+bits are taken into the MAC stage at that sample. Each tone carries its bit
+through the twiddle, product and sum stages, so a burst that starts while the
+previous burst's last tones are in flight keeps each burst's own decision. For
+a tone without its bit, the lane holds the twiddle and product registers and
+leaves the tone's sum word unclocked. Its sum word then keeps an older value,
+which no flush writes. The flushed sums are therefore those of release 1.3 in
+every case, including a slot enabled, disabled or restarted within a symbol
+group and a block that two slots cover.
 
 Tone sums
 ---------
