@@ -107,7 +107,7 @@ Making a change
 
 A change is an ECO stage of its own on the final database of release 1.2,
 ``build/LEVEL/5_final.odb`` rebuilt from the release commit, and its RTL and
-test changes are a patch in ``eco/`` that make applies to a copy. The stage
+test changes are a patch that make applies to a copy. The stage
 is a script of database commands in this order:
 
 #. Read the database and the sign-off parasitics of each corner.
@@ -156,8 +156,11 @@ Release 1.3: ANTENNA_MASK in metal
 Release 1.3 is the first change made this way. It adds ``ANTENNA_MASK``
 (word 0x00B, byte 0x02C) to the top and makes ``REVISION`` read 0x0103, on
 release 1.2's routed top and with release 1.2's partition unchanged. The
-RTL, model, testbench and case changes are ``eco/release_1_3.patch``, and
-``make change`` builds the layout in ``build/prd_top_1_3``:
+steps below are those of commit e86d4ea, where the RTL, model, testbench and
+case changes were ``eco/release_1_3.patch`` and ``make change`` built the
+layout in ``build/prd_top_1_3``. Release 1.4 folded the patch into the tree
+and removed the stage, its scripts and its configuration, so both releases
+are rebuilt and signed off by ``make signoff`` in a checkout of that commit:
 
 #. ``scripts/checksums.py`` checks that the rebuilt release 1.2 DEF and GDS
    of both levels equal ``runs/checksums_1_2.txt``. The stage runs only on

@@ -250,10 +250,9 @@ in the floorplan database, so the utilization that ``scripts/check_floorplan.py`
 reads from the floorplan DEF counts them. Its limits are now upper bounds, at
 most 62.0% in the partition and 64.0% in the top.
 
-Release 1.3 uses the top's spares in a stage after the flow, ``make change``
-(``flow/prd_top/change.tcl``), which reads release 1.2's final top and
-writes ``build/prd_top_1_3`` beside it. Its steps and its mapping are in
-doc/eco.rst.
+Release 1.3 used the top's spares in a stage after the flow, which read
+release 1.2's final top and wrote the 1.3 top beside it. Its steps and its
+mapping are in doc/eco.rst, and commit e86d4ea rebuilds it.
 
 Power grid
 ----------

@@ -392,10 +392,10 @@ reads 0x0103 or later.
 Views
 -----
 
-``make handoff`` collects the views of release 1.2 in ``build/handoff``,
-with a list of their checksums, and ``make handoff-1_3`` those of release 1.3
-(its top with release 1.2's partition) in ``build/handoff_1_3``, made the
-same way. The chip needs the top's views only. The partition's views
+``make handoff`` collects the views of the current release in
+``build/handoff``, with a list of their checksums. Those of releases 1.2 and
+1.3 come from the same target at commit e86d4ea (``make handoff-1_3`` there
+for release 1.3). The chip needs the top's views only. The partition's views
 serve timing of the top's netlist on its own, in which the four partitions
 are instances of ``prd_ant``.
 

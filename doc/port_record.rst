@@ -90,13 +90,12 @@ From release 1.2 each bit of ``REVISION`` comes from a kit wrapper of its own,
        not folded into the read multiplexer and a change of metal moves the
        bit from one output to the other.
 
-Release 1.3 reads 0x0103, so bit 0 changes. In the IHP layout the change
-stage moves the bit's load from ``u_regs.u_revision[0].u_bit.u_tie_low`` to
-``u_tie_high`` in metal (doc/eco.rst). The sky130 reference of release 1.3
-(``make sky130-ref-1_3``, 95,361 cells against 94,727) is synthesized from the
-patched RTL, where the same ``conb_1`` serves the bit from its ``HI`` output,
-and ``make trace-1_3`` compares its trace with that of release 1.3's IHP
-netlists.
+Release 1.3 read 0x0103, so bit 0 changed. In the IHP layout its change
+stage moved the bit's load from ``u_regs.u_revision[0].u_bit.u_tie_low`` to
+``u_tie_high`` in metal (doc/eco.rst). Its sky130 reference (95,361 cells
+against 94,727) and its trace are rebuilt at commit e86d4ea. Release 1.4 reads
+0x0104 from a new synthesis, so its revision cells are wired by synthesis like
+every other constant cell.
 
 Clock cells
 -----------

@@ -271,21 +271,10 @@ extraction takes about 20 s for the top.
 Release 1.3
 -----------
 
-``make own-checks-1_3`` runs the same scripts on the release 1.3 top. The scan
-run takes the 1.3 netlist with release 1.2's stitch report, since the change
-leaves the chains as they are, and shifts the same 20 chains. The reset run
-reads the patched RTL and the 1.3 netlists and also watches the four mask
-registers, which are the spare flops ``spare_2_flop_0/1`` and
-``spare_9_flop_0/1`` in the netlist. Its self-test takes each mask register's
-reset out of the RTL and ties each mask flop's reset pin high in the
-netlist. Flat timing takes the 1.3 top's netlist and SPEFs with release 1.2's
-partitions. The floorplan check runs on the 1.3 final DEF and reads the value
-that the revision cells' wiring gives (0x0103), and the spare report lists
-the spare cells in use and requires them to be exactly those of the change's
-mapping. On the release build (r35) every one passes: 20 chains, no unknown
-sample, flat +0.299 / +0.117 ns in functional mode with the worst setup
-path from ``u_combine.back_state[2]`` into read data bit 2 through the
-read-back gates, 36 spare cells in use.
+Release 1.3's own checks ran the same scripts on its top through ``make
+own-checks-1_3``, which commit e86d4ea still holds. They read the change's
+netlist with release 1.2's stitch report and checked that the mask registers
+sat on the spare flops of the change's mapping.
 
 Some things are not covered. The scan run checks shift only, not capture.
 The reset run holds every input idle, so a control output that goes unknown
