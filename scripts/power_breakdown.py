@@ -301,25 +301,58 @@ def clock_network(instances, drivers, sinks, functions):
     """Clock buffers and gates from the clock ports, and each flop's gated flag and clock net."""
     network = set()
     flop_clock = {}
-    frontier = [(port, False) for port in CLOCK_PORTS]
+    frontier = [(port, None) for port in CLOCK_PORTS]
     seen = set()
     while frontier:
-        net, gated = frontier.pop()
+        net, gate = frontier.pop()
         if net in seen:
             continue
         seen.add(net)
         for sink, pin in sinks.get(net, []):
             cell, pins = instances[sink]
             if is_flop(cell) and pin == "CLK":
-                flop_clock[sink] = (net, gated)
+                flop_clock[sink] = (net, gate is not None, gate)
             elif cell.startswith("sg13g2_slgcp") and pin == "CLK":
                 network.add(sink)
-                frontier.append((pins["GCLK"], True))
+                frontier.append((pins["GCLK"], sink))
             elif is_buffer(cell, functions):
                 network.add(sink)
                 output = next(net for pin, net in pins.items() if pin in functions.get(cell, {}))
-                frontier.append((output, gated))
+                frontier.append((output, gate))
     return network, flop_clock
+
+
+def gate_rows(instances, flop_clock, nets):
+    """Clock gates grouped by name with indices folded, with the enable's active
+    share and the gates that never open or never close on the workload."""
+    flops_behind = defaultdict(int)
+    for _, _, gate in flop_clock.values():
+        if gate:
+            flops_behind[gate] += 1
+    groups = defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        if not cell.startswith("sg13g2_slgcp"):
+            continue
+        net = pins.get("GATE")
+        if net is None:
+            raise InputError(f"clock gate {name} has no GATE pin")
+        if re.fullmatch(r"1'b[01]", net):
+            duty = float(net[-1])
+        elif net in nets:
+            t0, t1, _ = nets[net]
+            duty = t1 / (t0 + t1)
+        else:
+            raise InputError(f"no activity of {name}/GATE ({net})")
+        group = re.sub(r"\[\d+\]", "[*]", name)
+        groups[group].append((duty, flops_behind[name]))
+    rows = []
+    for group, gates in sorted(groups.items()):
+        duties = [duty for duty, _ in gates]
+        rows.append({"group": group, "gates": len(gates), "flops": sum(flops for _, flops in gates),
+                     "duty_min": min(duties), "duty_max": max(duties),
+                     "never_open": sum(1 for duty in duties if duty == 0.0),
+                     "never_closed": sum(1 for duty in duties if duty == 1.0)})
+    return rows
 
 
 def is_flop(cell):
@@ -539,7 +572,8 @@ def change_cells(old, new):
     if old is None or new is None:
         return ["-" if old is None else f"{old:.3f}", "-" if new is None else f"{new:.3f}", "-", "-"]
     percent = f"{100 * (new / old - 1):+.1f}" if abs(old) > 1e-6 else "-"
-    return [f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}", percent]
+    change = new - old if abs(new - old) >= 0.0005 else 0.0
+    return [f"{old:.3f}", f"{new:.3f}", f"{change:+.3f}", percent]
 
 
 def comparison_tables(level, reference, summary):
@@ -555,9 +589,10 @@ def comparison_tables(level, reference, summary):
                             f"Release {old_release} is read from its reference data, {reference['generated']}."))
 
     new_units = {unit: sum(values.values()) for unit, values in summary["units"].items()}
-    order = [unit for unit in new_units] + [unit for unit in reference["units"] if unit not in new_units]
+    known = [unit for unit, _ in UNITS[level]]
+    order = known + sorted(unit for unit in set(new_units) | set(reference["units"]) if unit not in known)
     rows = [[unit] + change_cells(reference["units"].get(unit), new_units.get(unit)) for unit in order
-            if abs(reference["units"].get(unit, 0.0)) > 1e-6 or abs(new_units.get(unit, 0.0)) > 1e-6]
+            if abs(reference["units"].get(unit, 0.0)) >= 0.0005 or abs(new_units.get(unit, 0.0)) >= 0.0005]
     tables.append(rst_table(f"Units of {level} beside release {old_release}", ["unit"] + header, rows,
                             "A dash marks a unit that one release does not have."))
 
@@ -879,6 +914,8 @@ def breakdown(args):
         enable_rows.append((register, len(bits), enable_text, duty, clock_mw))
     enable_rows.sort(key=lambda row: -row[4])
 
+    gates = gate_rows(instances, flop_clock, nets)
+
     # SRAM accesses per cycle
     sram_rows = []
     for label, pattern in SRAM_CLASSES[level]:
@@ -932,6 +969,15 @@ def breakdown(args):
         [[f"``{row[0]}``", row[1], row[2], row[3], f"{row[4]:.4f}"] for row in enable_rows],
         f"The enable is the net that holds D at Q when it is inactive, found for {found} of {len(ungated_enabled)} flops. "
         "The duty is its active share of the workload."))
+    never_open = sum(row["never_open"] for row in gates)
+    never_closed = sum(row["never_closed"] for row in gates)
+    text.append(rst_table(
+        f"Clock gates of {level}", ["clock gates", "count", "flops behind them", "enable duty, lowest", "enable duty, highest",
+                                    "never open", "never closed"],
+        [[f"``{row['group']}``", row["gates"], row["flops"], f"{row['duty_min']:.4f}", f"{row['duty_max']:.4f}",
+          row["never_open"], row["never_closed"]] for row in gates],
+        f"The enable duty is the share of the workload in which a gate's GATE pin is high. Of {sum(row['gates'] for row in gates)}"
+        f" gates, {never_open} never open and {never_closed} never close on the workload."))
     sram_header = ["class", "macro", "enable pins, active share of cycles"]
     text.append(rst_table(
         f"SRAM activity of {level} on the workload", sram_header,
@@ -948,6 +994,7 @@ def breakdown(args):
         "groups": group_totals, "units": {unit: dict(values) for unit, values in by_unit.items()},
         **{key: clock_gating[key] for key in GATING_KEYS[:4]}, "clock_gating": clock_gating,
         "cycles": cycles, "sram": [(label, macro, per_port) for label, macro, per_port in sram_rows],
+        "clock_gates": gates,
     }
     if reference:
         text += comparison_tables(level, reference, summary)
@@ -956,7 +1003,8 @@ def breakdown(args):
     table.write_text("\n".join(text))
 
     (Path(args.power) / "breakdown.json").write_text(json.dumps(summary, indent=1))
-    return f"{total:.3f} mW against sign-off's {signoff_mw:.3f} mW ({100 * deviation:+.2f}%), {table}"
+    return (f"{total:.3f} mW against sign-off's {signoff_mw:.3f} mW ({100 * deviation:+.2f}%),"
+            f" {never_open} clock gates never open and {never_closed} never close, {table}")
 
 
 if __name__ == "__main__":
