@@ -154,6 +154,7 @@ POWER_ANT_ARGS = --level prd_ant --netlist build/prd_ant/5_final.v --liberty $(P
 # power-reference, and stay as records.
 POWER_REFERENCE_ANT := runs/tables/power_prd_ant_1_3.json
 POWER_REFERENCE_TOP := runs/tables/power_prd_top_1_3.json
+POWER_REFERENCE_SRAM := runs/tables/sram_prd_ant_1_3.json
 POWER_REFERENCE_LABEL := run r41 on the release 1.3 layouts of runs/checksums_1_3.txt
 
 .PHONY: power-reference
@@ -163,6 +164,8 @@ power-reference:
 	  --table runs/tables/power_prd_ant.rst --release 1.3 --label "$(POWER_REFERENCE_LABEL)" --out $(POWER_REFERENCE_ANT)
 	$(PYTHON) scripts/power_breakdown.py reference --breakdown $(POWER_REFERENCE_BUILD)/power/prd_top_1_3/sta/breakdown.json \
 	  --table runs/tables/power_prd_top_1_3.rst --release 1.3 --label "$(POWER_REFERENCE_LABEL)" --out $(POWER_REFERENCE_TOP)
+	$(PYTHON) scripts/sram_activity.py reference --json $(POWER_REFERENCE_BUILD)/power/sram/sram.json --release 1.3 \
+	  --label "run r41 on the release 1.3 RTL" --out $(POWER_REFERENCE_SRAM)
 
 runs/tables/power_prd_ant_1_4.rst: $(POWER_ANT)/sta/instances.json $(POWER_REFERENCE_ANT) scripts/power_breakdown.py
 	$(PYTHON) scripts/power_breakdown.py $(POWER_ANT_ARGS) --table $@
@@ -175,9 +178,9 @@ runs/tables/power_prd_top_1_4.rst: $(POWER_TOP)/sta/instances.json runs/tables/p
 	  --partition $(POWER_ANT)/sta/breakdown.json --partition-signoff $(POWER_SIGNOFF_ANT) --label "$(POWER_LABEL)" \
 	  --reference $(POWER_REFERENCE_TOP) --table $@
 
-runs/tables/sram_prd_ant_1_4.rst: $(POWER_SRAM)/banks.vcd scripts/sram_activity.py
+runs/tables/sram_prd_ant_1_4.rst: $(POWER_SRAM)/banks.vcd $(POWER_REFERENCE_SRAM) scripts/sram_activity.py
 	$(PYTHON) scripts/sram_activity.py $< --apb tests/cases/workload/apb.hex --label "$(POWER_LABEL)" \
-	  --out $@ --json $(POWER_SRAM)/sram.json
+	  --reference $(POWER_REFERENCE_SRAM) --out $@ --json $(POWER_SRAM)/sram.json
 
 .PHONY: power-breakdown power-breakdown-selftest power-checksums
 power-checksums:
@@ -189,6 +192,13 @@ power-breakdown: power-checksums $(POWER_TABLES)
 # unreadable or other level's reference must each fail.
 power-breakdown-selftest: runs/tables/power_prd_ant_1_4.rst
 	$(PYTHON) scripts/power_breakdown.py $(POWER_ANT_ARGS) --table $(POWER_ANT)/selftest.rst --selftest
+	head -c 100 $(POWER_REFERENCE_SRAM) > $(POWER_ANT)/sta/selftest/sram_cut.json
+	for reference in none.json sram_cut.json; do \
+	  ! $(PYTHON) scripts/sram_activity.py $(POWER_SRAM)/banks.vcd --apb tests/cases/workload/apb.hex --label self-test \
+	    --reference $(POWER_ANT)/sta/selftest/$$reference --out $(POWER_ANT)/sta/selftest/sram.rst \
+	    --json $(POWER_ANT)/sta/selftest/sram.json || exit 1; \
+	done
+	test ! -e $(POWER_ANT)/sta/selftest/sram.rst
 
 # Two more cases for the integration notes, without a goal: every block of
 # every carrier owned by a slot (full_load), and the frame strobe running with
