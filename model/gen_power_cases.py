@@ -16,7 +16,7 @@ AMPLITUDES = [300, 450, 700, 1000, 1500, 2200]
 
 def full_load():
     # Every block of every carrier belongs to a slot, so the lanes find no
-    # tone to leave out. The slots and the length are the workload's.
+    # tone to leave out. The length and the thresholds are the workload's.
     case = Case("full_load", 201, cell_id=147)
     for carrier in range(CARRIERS):
         for slot, set_offset, set_count in FULL_LOAD_SETS:
