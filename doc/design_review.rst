@@ -443,6 +443,80 @@ word 0x00B taps existing decode nets where it can. Mutants cannot be a pass
 criterion for the new logic alone, so its line and branch coverage must be
 complete and a drawn mutant that lands in it must be killed.
 
+Review of release 1.4
+---------------------
+
+Release 1.4 recovers power by clock gates and held operands in both levels,
+with a new synthesis and layout inside the same outlines. Its plan was
+reviewed by reading, by one reviewer, against the requirements, the plan, the
+power breakdown of release 1.3 (r40), the combiner, report and register RTL,
+the top's clock tree record, the mutant records and the limits. Each finding
+was checked against those files, and the plan carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A combiner gate that closes once a batch is written stops the next
+       batch in flight. Readouts issue as close as 76 cycles apart, a batch's
+       last word leaves the combiner 85 to 88 cycles after its readout
+       request, and a batch dropped at FIFO full is never written, so such a
+       gate would also never close.
+     - wrong function, latency
+     - The gate's enable ``pipe_open`` is a register that is high while any
+       issued readout has not retired. A readout retires with its batch's
+       last trailer, whether the FIFO keeps or drops it, and the enable
+       comes from the issue and retire pointers, never from the beat path.
+     - the combiner gate unit test at 76-cycle spacing with dropped batches
+       and the planted early close (``make unit-power``, ``make
+       unit-power-faults``); the RTL assertion on every beat in every bench
+       run; workload and trace
+   * - G2
+     - A gate near the root has an early clock, so an enable launched at a
+       leaf loses the tree below the gate. The register file's write enable
+       and the report loads on ``rpt_ready`` are among the top's longest
+       paths.
+     - blocks sign-off
+     - Gates whose enables come from decode logic or ports sit beside their
+       sinks or stay ungated. Every enable is timed against its gate's own
+       clock edge with the 240 ps uncertainty.
+     - gating paths of each layout stage in ``reports/*_gating.rpt`` and in
+       the run record; sign-off's slack check at slow
+   * - G3
+     - The bench is locked, and new enables move the mutant draws onto new
+       logic, where one more survivor at release fails the bar.
+     - blocks sign-off
+     - The four draws of each level were run on the 1.4 RTL before its
+       layout. Checks of the new logic stand in ``tb/prd_tb_power.sv`` and
+       the power unit tests, each seen to fail on a planted fault. Sign-off's
+       design check refuses a bench that binds into the design, so the
+       bound checks run outside its draws (``make unit-power-bench``).
+     - mutant draws at sign-off's seed and seeds 1 to 3 before the layout,
+       and sign-off's own draw at release
+   * - G4
+     - No area was set aside for the new gates and flags.
+     - breaks the utilization target
+     - Each level names its offset. The partition's differencing addresses
+       load through gates in place of their hold multiplexers and the banks
+       share one read flag a group. The top's gated registers lose their
+       hold multiplexers where the gate is their only load condition.
+     - area table at synthesis (doc/clock_gates_1_4.rst); floorplan check
+       at 62.0% and 64.0% with the islands counted
+   * - G5
+     - The block's power goal passes on the top's own cells alone when no
+       whole partition run precedes the top's.
+     - goal can pass trivially
+     - The top's goal is at least 50.0 mW, and ``make signoff`` runs the
+       partition first.
+     - the release sign-off in ``make signoff``; the record gives the top's
+       figure as its own cells plus four partitions
+
 Found during design
 -------------------
 
