@@ -1,8 +1,9 @@
-Clock gates of the top in release 1.4
-=====================================
+Clock gates of release 1.4
+==========================
 
-Release 1.4 adds 44 clock gates to the top's own units, so that registers
-which load rarely stop clocking between loads. Every gate is an instance of
+Release 1.4 adds 27 clock gates to the partition and 44 to the top's own
+units, so that registers which load rarely stop clocking between loads, and
+the lanes skip the tones that no flush will write. Every gate is an instance of
 ``prd_clkgate`` with ``scan_en`` on its test enable, so a scan shift clocks
 every flop as before, and synthesis infers no gates of its own. Function,
 report words and their cycles, the report latency of 384 cycles and the
@@ -16,8 +17,90 @@ counter with set and clear), the selects stay in the RTL and the gate opens
 whenever any of them may load. Such a gate is a pure power measure, and a
 fault that keeps it open changes no output.
 
+Partition
+---------
+
+Every lane steps through its twelve tones for each correlated sample, but a
+tone's sum is written only if its block is in the burst's flush set. The
+input hands the lanes that set (``block_owned``, the burst's
+``current_flush``) with the burst's first sample, and each lane carries one
+ownership bit beside the tone through its stages (``mac_owned``,
+``twiddle_owned``, ``product_owned``, ``accumulate_owned``). The phase,
+twiddle and term registers load through gates opened by the bit of their
+stage, so the multipliers see held operands, and a sum word's gate also
+needs the bit. The rule and why it keeps the flushed sums exact are in the
+specification (Tone correlation).
+
+.. list-table:: Partition gates
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - flops behind them
+     - enable
+     - hold multiplexer
+   * - lanes, each of four
+     - 3 (``u_phase_gate``, ``u_twiddle_gate``, ``u_term_gate``)
+     - 50 (phase 8, sine and cosine 16, terms 26)
+     - the tone's ownership bit of that stage, a flop from the second stage
+       on
+     - none before (the registers loaded every cycle); 3 flag flops added
+   * - lane sum words
+     - the existing 12 a lane
+     - 384 a lane
+     - ``accumulate_owned`` added to the word's enable
+     - none
+   * - input
+     - 2 (``u_data_gate``, ``u_action_gate``)
+     - 32 sample and 82 action bits
+     - ``in_valid`` and ``in_valid & in_first``, ports from the top's link
+       registers, so the gates sit beside their sinks
+     - none before
+   * - bank read data
+     - 6 (``u_read_gate`` in each wrapper)
+     - 192
+     - one read flag a bank group, the banks' select without write a cycle
+       before
+     - none before; 2 flag flops added
+   * - flush
+     - 1 (``u_increment_gate``)
+     - 96
+     - ``increment_load``, step 1 of a window whose block the burst writes
+     - none before
+   * - differencing pipeline
+     - 1 (``u_pipe_gate``)
+     - 242 (operands, partial products, products, block shift)
+     - the job's ``active`` flop
+     - none before
+   * - differencing addresses
+     - 4 (``g_pending[*].u_gate``, ``u_rmw_gate``)
+     - 54
+     - the issue and read-modify-write phases
+     - removed, which is the partition's area offset
+   * - readout
+     - 1 (``u_beat_gate``)
+     - 64 (``rd_data``)
+     - ``beat``; ``rd_data`` now holds between beats, and the top reads it
+       only with ``rd_valid``
+     - none before
+
+The flush's increment once loaded in every cycle, and the lanes copy a
+burst's sums into their held bank as step 0 of its flush ends. A first
+version loaded the increment in step 0 and wrote window 0 with the previous
+burst's sums, which three bench runs caught (``r4``, ``reset_apb``,
+``errors``). The load now comes in step 1.
+
+At synthesis the partition has 93 clock gates against 66 in release 1.3, 5,118
+registers against 5,104, and 936,612 um2 against 935,305 um2 with the six
+banks (+1,308 um2). Removing the hold multiplexers of the differencing
+addresses and sharing the read flags took the floorplan from 62.04% to 61.97%
+of the rows with the spare islands counted, inside the limit of 62.0%.
+
+Top
+---
+
 Combiner pipeline
------------------
+~~~~~~~~~~~~~~~~~
 
 The combiner's pipeline (``beat_data``, the antenna sums, both CORDICs and the
 turn and metric registers, 1,062 flops after synthesis) has no enables. It shifts on
@@ -53,8 +136,9 @@ from the cycle in which ``issue`` is high:
      - ``beat_data`` takes the first beat
 
 This leaves seven edges of margin. Readouts issue at least 76 cycles apart
-(``READOUT_SPACING``) while a batch stays about 140 cycles in the pipeline, so
-a second readout can issue while the first batch is still in the CORDIC. Its
+(``READOUT_SPACING``), and a batch's last word leaves the combiner 85 to 88
+cycles after its readout request (the combiner unit test), so a second readout
+can issue while the first batch is still in the CORDIC. Its
 issue keeps ``record_issue`` ahead of ``record_back``, and the gate stays open
 through both batches.
 
@@ -65,7 +149,7 @@ to fail on a planted fault in which ``pipe_open`` also required
 in ``+test=r3`` at 275,052 ns.
 
 Control registers
------------------
+~~~~~~~~~~~~~~~~~
 
 Registers with a rarely active enable were grouped by unit. Flop counts are
 those of the synthesized netlist. The gate's place
@@ -184,7 +268,7 @@ These registers stay on ``clk``:
 * the spare flops.
 
 Synthesis
----------
+~~~~~~~~~
 
 The top was synthesized with ``make synth-prd_top FLOW_THREADS=4``, with the
 partitions as black boxes, after each step. Areas include the report FIFO
@@ -254,7 +338,7 @@ release 1.3 at synthesis. Scan flops and the layout's buffering are not in
 these figures.
 
 Testbench
----------
+~~~~~~~~~
 
 The locked testbench passes unchanged after every step, with the report
 latency at 384 cycles in every run. Its eleven runs took 44.8 s one after
@@ -265,7 +349,7 @@ neither figure shows whether the 40 s limit holds, and sign-off noted 41 to
 gates do not slow the simulation.
 
 Mutant draws
-------------
+~~~~~~~~~~~~
 
 The mutant draws ran on this RTL before any layout, with
 ``--only lock,design,bench,coverage,mutants -j 4`` at sign-off's draw and at
