@@ -103,7 +103,7 @@ Clock cells
 The clock cells were traced by ``scripts/clock_cells.py``, which follows
 ``clk`` and ``pclk`` from the ports through buffers, inverters and clock gates
 up to the clock pins of registers, latches, macros and partitions. It was run
-on the final netlists of both levels of release 1.2 (r32) and on the sky130
+on the final netlists of both levels of release 1.4 (r46) and on the sky130
 reference netlist. No inverter and no multiplexer sits on a clock net in
 either build.
 
@@ -113,14 +113,14 @@ either build.
 
    * - function
      - sky130 reference
-     - IHP, per partition (r32)
-     - IHP, top (r32)
+     - IHP, per partition (r46)
+     - IHP, top (r46)
      - what the wrapper does
      - reason
    * - clock gate, ``prd_clkgate``
-     - ``sky130_fd_sc_hd__sdlclkp_1``, 461
-     - ``sg13g2_slgcp_1``, 66
-     - ``sg13g2_slgcp_1``, 197
+     - ``sky130_fd_sc_hd__sdlclkp_1``, 613
+     - ``sg13g2_slgcp_1``, 93
+     - ``sg13g2_slgcp_1``, 241
      - Maps ``enable`` to ``GATE``, ``test_enable`` to ``SCE`` and
        ``gated_clk`` to ``GCLK`` in both kits. Every instance ties
        ``test_enable`` to ``scan_en``.
@@ -129,11 +129,11 @@ either build.
        edge, so the gated registers load in the same cycles.
    * - clock tree buffers
      - none
-     - ``sg13g2_buf_2`` 1,340, ``sg13g2_buf_4`` 783, ``sg13g2_buf_8`` 189,
+     - ``sg13g2_buf_2`` 1,390, ``sg13g2_buf_4`` 513, ``sg13g2_buf_8`` 426,
        all on ``clk``
-     - ``clk``: ``sg13g2_buf_2`` 2,594, ``sg13g2_buf_4`` 425, ``sg13g2_buf_8``
-       176, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_2`` 2,
-       ``sg13g2_buf_4`` 2, ``sg13g2_buf_8`` 23.
+     - ``clk``: ``sg13g2_buf_2`` 2,520, ``sg13g2_buf_4`` 598, ``sg13g2_buf_8``
+       295, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_2`` 4,
+       ``sg13g2_buf_8`` 21.
      - none, the tree is built in layout
      - The reference is not laid out and keeps ideal clocks. The IHP tree
        builder may use only these three buffers. The top's trunk adds two
@@ -164,6 +164,39 @@ either build.
      - The multiplexer selects a reset, not a clock. Its cell is whatever
        each kit's synthesis picks.
 
+Release 1.4 adds 27 clock gates to each partition and 44 to the top, 613 in
+the sky130 reference against 461 in release 1.3 (four partitions and the
+top). Both kits take them from ``prd_clkgate`` in the RTL, so the reference
+carries the same gates, and synthesis infers none. Every new gate ties
+``test_enable`` to ``scan_en``. Their enables and the flops behind them are in
+doc/clock_gates_1_4.rst.
+
+.. list-table:: New clock gate instances of release 1.4
+   :header-rows: 1
+
+   * - level
+     - instances (``.u_cell`` below each in the IHP netlist)
+   * - ``prd_ant``
+     - ``u_lane[0..3].u_core.u_phase_gate``, ``u_twiddle_gate`` and
+       ``u_term_gate``; ``u_input.u_data_gate``, ``u_input.u_action_gate``;
+       ``u_tone_bank0..2.u_read_gate``, ``u_acc_bank0..2.u_read_gate``;
+       ``u_flush.u_increment_gate``; ``u_diff.u_pipe_gate``,
+       ``u_diff.g_pending[0..2].u_gate``, ``u_diff.u_rmw_gate``;
+       ``u_readout.u_beat_gate``
+   * - ``prd_top``
+     - ``u_combine.u_pipe_gate``; ``u_sched.u_frame_gate``,
+       ``u_sched.u_stage_gate``, ``u_sched.g_burst_index[0..15].u_gate``;
+       ``u_report.g_batch[0..7].u_due_gate`` and ``u_end_gate``,
+       ``u_report.u_skid_gate``; ``u_regs.u_answer_gate``,
+       ``u_cell_id_gate``, ``u_count_gate``, ``u_enable_gate``,
+       ``u_format_gate``, ``u_frame_load_gate``, ``u_pending_gate``;
+       ``u_hop_table.u_run_gate``
+
+The SRAM wrapper of the banks gained a ``scan_en`` and a ``capture`` input in
+both kits, and its read data register loads through its gate only in the cycle
+after a read. Both kits' macros are read into that register at the same edge
+as before, so the trace is unchanged.
+
 The five synchronizers are ``u_core_reset`` and ``u_apb_reset``, the core
 reset seen on ``pclk`` (``u_apb.u_core_seen``) and the APB request and
 acknowledge (``u_apb.u_request_sync``, ``u_apb.u_acknowledge_sync``). The
@@ -180,6 +213,8 @@ build. The sky130 reference is synthesized with the IHP top constraints in
 functional mode. Clock periods, uncertainty, port budgets, output loads,
 derates and the exceptions of the clock crossings and resets are therefore
 the same lines in both builds. The table lists where the two builds differ.
+Release 1.4 changes no constraint. Its new clock gates are timed by the
+clock-gating checks that both kits' gate cells carry.
 
 .. list-table::
    :header-rows: 1
