@@ -1,0 +1,161 @@
+#!/usr/bin/env bash
+# Power logic unit tests: build, run and judge
+#
+#   power_test.sh run BENCH               every seed of a bench, with the bound checks
+#   power_test.sh fault BENCH MODE FAULT PATTERN
+#                                         one planted fault, which must fail with PATTERN
+#   power_test.sh faults                  every planted fault of the table below
+#
+# BENCH is ant (the partition against release 1.3) or combine (the combiner
+# gate). MODE checks builds with tb/prd_tb_power.sv bound in, and MODE plain
+# builds without it and without the RTL's own assertions, so that only the
+# bench's comparison can fail.
+set -euo pipefail
+
+VERILATOR=${VERILATOR:-verilator}
+BUILD=${POWER_BUILD:-build/unit/power}
+SEEDS=${POWER_SEEDS:-"1 2"}
+LIBRARY=$PDK_ROOT/ihp-sg13g2/libs.ref
+RELEASE=tests/unit/release_1_3
+
+# bench, mode, fault and the line that must show it
+FAULTS=(
+  "ant plain owner_early ERROR cycle .* tone bank"
+  "ant plain owner_next ERROR cycle .* tone bank"
+  "combine plain gate_first_batch ERROR cycle .* gate closed with a valid beat"
+  "combine plain gate_never_closes ERROR cycle .* gate does not close"
+  "ant checks owner_early lane ownership changed inside a burst"
+  "ant checks owner_extra lane ownership .* of a burst whose flush writes"
+  "ant checks phase_hold tone .* phase .* expected"
+  "ant checks twiddle_late tone .* twiddle .* expected"
+  "ant checks term_early tone .* term .* expected"
+  "ant checks sum_stage tone .* sum .* expected"
+  "ant checks tone_stage out of step with the accumulate stage"
+  "ant checks bank_group gate closed in the cycle after a read"
+  "ant checks bank_data bank read data .* the macro gave"
+  "ant checks flush_block flush increments .* expected"
+  "combine checks gate_first_batch combiner pipeline gate closed with a readout beat"
+  "combine checks gate_never_closes combiner pipeline gate open with 0 readouts"
+)
+
+command=$1
+
+if [ "$command" = faults ]; then
+  mkdir -p "$BUILD"
+  printf '%s\n' "${FAULTS[@]}" | xargs -d '\n' -n 1 -P "${POWER_JOBS:-4}" "$0" row > "$BUILD/faults.log" 2>&1 || true
+  sort "$BUILD/faults.log"
+  if [ "$(grep -c '^caught' "$BUILD/faults.log")" -eq "${#FAULTS[@]}" ] && ! grep -qv '^caught' "$BUILD/faults.log"; then
+    echo "PASS every one of ${#FAULTS[@]} planted faults caught"
+    exit 0
+  fi
+  echo "FAIL planted faults not all caught"
+  exit 1
+fi
+
+# one row of the table
+if [ "$command" = row ]; then
+  read -r bench mode fault pattern <<< "$2"
+  exec "$0" fault "$bench" "$mode" "$fault" "$pattern"
+fi
+
+bench=$2
+
+case $bench in
+  ant)
+    top=prd_ant_compare_tb
+    plusargs=${POWER_ANT_PLUSARGS:-+bursts=6000}
+    rtl="rtl/prd_pkg.sv rtl/kit/ihp/prd_clkgate.sv rtl/kit/ihp/prd_sram_1p512x32.sv rtl/prd_ant_input.sv
+         rtl/prd_lane.sv rtl/prd_flush.sv rtl/prd_diff.sv rtl/prd_bank_arb.sv rtl/prd_readout.sv rtl/prd_ant.sv"
+    reference="prd_pkg prd_clkgate prd_sram_1p512x32 prd_ant_input prd_lane prd_flush prd_diff prd_bank_arb prd_readout prd_ant"
+    models="sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    ;;
+  combine)
+    top=prd_combine_gate_tb
+    plusargs=${POWER_COMBINE_PLUSARGS:-+batches=2000}
+    rtl="rtl/prd_pkg.sv rtl/kit/ihp/prd_clkgate.sv rtl/kit/ihp/prd_sram_2p256x32.sv rtl/prd_cordic.sv
+         rtl/prd_combine.sv rtl/prd_report.sv"
+    reference="prd_pkg prd_clkgate prd_cordic prd_combine"
+    models="sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+    ;;
+  *)
+    echo "unknown bench $bench" >&2
+    exit 2
+    ;;
+esac
+
+# build FOLDER MODE [FAULT]
+build() {
+  local folder=$1 mode=$2 fault=${3:-}
+  local sources="" options=()
+
+  mkdir -p "$folder"
+  if [ -n "$fault" ]; then
+    python3 tests/unit/plant_fault.py "$fault" "$folder/rtl"
+    local replaced
+    replaced=$(python3 tests/unit/plant_fault.py --source "$fault" x)
+    rtl=${rtl/$replaced/$folder/rtl/$(basename "$replaced")}
+  fi
+  sources="$rtl"
+  for name in $reference; do
+    sources="$sources $RELEASE/${name}_r13.sv"
+  done
+  if [ "$mode" = checks ]; then
+    sources="$sources tb/prd_tb_power.sv"
+  else
+    options+=(--no-assert)
+  fi
+  sources="$sources tests/unit/$top.sv"
+  for model in sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v $models; do
+    options+=(-v "$LIBRARY/$model")
+  done
+
+  # shellcheck disable=SC2086
+  "$VERILATOR" --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+FUNCTIONAL \
+    --timescale 1ns/1ps --top-module "$top" "${options[@]}" -Mdir "$folder/obj" -o "$top" $sources \
+    > "$folder/build.log" 2>&1 || { grep -m 20 '%Error' "$folder/build.log"; return 1; }
+}
+
+case $command in
+  run)
+    folder=$BUILD/$bench
+    build "$folder" checks
+    status=0
+    for seed in $SEEDS; do
+      log=$folder/seed$seed.log
+      start=$EPOCHREALTIME
+      # shellcheck disable=SC2086
+      "$folder/obj/$top" +seed=$seed $plusargs > "$log" 2>&1 || true
+      seconds=$(awk "BEGIN { print $EPOCHREALTIME - $start }")
+      if grep -q '^PASS' "$log"; then
+        printf '%s (%.1f s)\n' "$(grep -h '^PASS' "$log")" "$seconds"
+      else
+        echo "FAIL $top seed $seed, $log ends with"
+        tail -4 "$log"
+        status=1
+      fi
+    done
+    exit $status
+    ;;
+
+  fault)
+    mode=$3
+    fault=$4
+    pattern=$5
+    folder=$BUILD/fault/$bench-$mode-$fault
+    build "$folder" "$mode" "$fault"
+    log=$folder/run.log
+    seed=${SEEDS%% *}
+    # shellcheck disable=SC2086
+    "$folder/obj/$top" +seed=$seed ${POWER_FAULT_PLUSARGS:-$plusargs} > "$log" 2>&1 || true
+    if grep -q '^PASS' "$log"; then
+      echo "FAIL fault $fault ($bench, $mode): the bench passed"
+      exit 1
+    elif grep -m 1 -E "$pattern" "$log" > "$folder/seen.txt"; then
+      echo "caught fault $fault ($bench, $mode): $(cut -c1-160 "$folder/seen.txt")"
+    else
+      echo "FAIL fault $fault ($bench, $mode): no line matches '$pattern', $log ends with"
+      tail -4 "$log"
+      exit 1
+    fi
+    ;;
+esac
