@@ -88,13 +88,16 @@ endmodule
 //
 // A tone of an owned block is followed through the phase, twiddle, term and
 // sum registers against values worked out here from the lane's inputs. Tones of
-// other blocks are not checked, since the lane may hold them.
+// other blocks are not checked, since the lane may hold them. The lane has no
+// reset of its own, so the partition's reset, which empties the input's
+// pipeline, also empties this one.
 module prd_tb_power_lane
   import prd_pkg::*;
 #(
   parameter int LANE = 0
 ) (
   input logic                   clk,
+  input logic                   rst_n,
   input logic                   mac_valid,
   input logic [LANE_TONE_W-1:0] mac_tone,
   input logic [2:0]             mac_sample_index,
@@ -155,63 +158,71 @@ module prd_tb_power_lane
     logic signed [23:0] product_re;
     logic signed [23:0] product_im;
 
-    // sum word written at the end of the accumulate stage
-    if (sum_owned) begin
-      assert (partial[sum_tone] === expected_word)
-        else $error("lane %0d tone %0d sum %08x, expected %08x", LANE, FIRST_TONE + sum_tone, partial[sum_tone], expected_word);
-    end
+    if (!rst_n) begin
+      twiddle_owned <= 1'b0;
+      product_owned <= 1'b0;
+      accumulate_owned <= 1'b0;
+      sum_owned <= 1'b0;
+    end else begin
 
-    // accumulate stage
-    sum_owned <= 1'b0;
-    if (accumulate_owned) begin
-      assert (accumulate_valid && accumulate_tone == accumulate_index)
-        else $error("lane %0d tone %0d out of step with the accumulate stage", LANE, FIRST_TONE + accumulate_index);
-      assert (term_re === expected_re && term_im === expected_im)
-        else $error("lane %0d tone %0d term %0d %0d, expected %0d %0d", LANE, FIRST_TONE + accumulate_index,
-                    term_re, term_im, expected_re, expected_im);
-      sum_owned <= 1'b1;
-      sum_tone <= accumulate_index;
-      if (accumulate_first) begin
-        expected_word <= {16'(expected_re), 16'(expected_im)};
-      end else begin
-        expected_word <= {partial[accumulate_index][31:16] + 16'(expected_re), partial[accumulate_index][15:0] + 16'(expected_im)};
+      // sum word written at the end of the accumulate stage
+      if (sum_owned) begin
+        assert (partial[sum_tone] === expected_word)
+          else $error("lane %0d tone %0d sum %08x, expected %08x", LANE, FIRST_TONE + sum_tone, partial[sum_tone], expected_word);
       end
-    end
 
-    // product stage
-    accumulate_owned <= product_owned;
-    if (product_owned) begin
-      assert (sine === expected_sine && cosine === expected_cosine)
-        else $error("lane %0d tone %0d twiddle %0d %0d, expected %0d %0d", LANE, FIRST_TONE + product_tone,
-                    sine, cosine, expected_sine, expected_cosine);
-      sample_re = mac_sample[31:16];
-      sample_im = mac_sample[15:0];
-      product_re = sample_re * expected_cosine + sample_im * expected_sine;
-      product_im = sample_im * expected_cosine - sample_re * expected_sine;
-      expected_re <= 13'(product_re >>> 11);
-      expected_im <= 13'(product_im >>> 11);
-      accumulate_index <= product_tone;
-      accumulate_first <= product_first;
-    end
+      // accumulate stage
+      sum_owned <= 1'b0;
+      if (accumulate_owned) begin
+        assert (accumulate_valid && accumulate_tone == accumulate_index)
+          else $error("lane %0d tone %0d out of step with the accumulate stage", LANE, FIRST_TONE + accumulate_index);
+        assert (term_re === expected_re && term_im === expected_im)
+          else $error("lane %0d tone %0d term %0d %0d, expected %0d %0d", LANE, FIRST_TONE + accumulate_index,
+                      term_re, term_im, expected_re, expected_im);
+        sum_owned <= 1'b1;
+        sum_tone <= accumulate_index;
+        if (accumulate_first) begin
+          expected_word <= {16'(expected_re), 16'(expected_im)};
+        end else begin
+          expected_word <= {partial[accumulate_index][31:16] + 16'(expected_re), partial[accumulate_index][15:0] + 16'(expected_im)};
+        end
+      end
 
-    // twiddle stage
-    product_owned <= twiddle_owned;
-    if (twiddle_owned) begin
-      assert (phase === expected_phase)
-        else $error("lane %0d tone %0d phase %0d, expected %0d", LANE, FIRST_TONE + twiddle_tone, phase, expected_phase);
-      expected_sine <= sine_of(expected_phase);
-      expected_cosine <= sine_of(expected_phase + 8'd64);
-      product_tone <= twiddle_tone;
-      product_first <= twiddle_first;
-    end
+      // product stage
+      accumulate_owned <= product_owned;
+      if (product_owned) begin
+        assert (sine === expected_sine && cosine === expected_cosine)
+          else $error("lane %0d tone %0d twiddle %0d %0d, expected %0d %0d", LANE, FIRST_TONE + product_tone,
+                      sine, cosine, expected_sine, expected_cosine);
+        sample_re = mac_sample[31:16];
+        sample_im = mac_sample[15:0];
+        product_re = sample_re * expected_cosine + sample_im * expected_sine;
+        product_im = sample_im * expected_cosine - sample_re * expected_sine;
+        expected_re <= 13'(product_re >>> 11);
+        expected_im <= 13'(product_im >>> 11);
+        accumulate_index <= product_tone;
+        accumulate_first <= product_first;
+      end
 
-    // MAC stage
-    tone = FIRST_TONE + int'(mac_tone);
-    block = tone / 12;
-    twiddle_owned <= mac_valid === 1'b1 && int'(mac_tone) < TONES_PER_LANE && tone < TONES && block_owned[block] === 1'b1;
-    twiddle_tone <= mac_tone;
-    twiddle_first <= (mac_sample_index == 3'd0);
-    expected_phase <= 8'((2 * tone + 209) * {block_step[block], mac_sample_index});
+      // twiddle stage
+      product_owned <= twiddle_owned;
+      if (twiddle_owned) begin
+        assert (phase === expected_phase)
+          else $error("lane %0d tone %0d phase %0d, expected %0d", LANE, FIRST_TONE + twiddle_tone, phase, expected_phase);
+        expected_sine <= sine_of(expected_phase);
+        expected_cosine <= sine_of(expected_phase + 8'd64);
+        product_tone <= twiddle_tone;
+        product_first <= twiddle_first;
+      end
+
+      // MAC stage
+      tone = FIRST_TONE + int'(mac_tone);
+      block = tone / 12;
+      twiddle_owned <= mac_valid === 1'b1 && int'(mac_tone) < TONES_PER_LANE && tone < TONES && block_owned[block] === 1'b1;
+      twiddle_tone <= mac_tone;
+      twiddle_first <= (mac_sample_index == 3'd0);
+      expected_phase <= 8'((2 * tone + 209) * {block_step[block], mac_sample_index});
+    end
   end
 
 endmodule
@@ -273,7 +284,7 @@ module prd_tb_power_flush
   logic [2:0][31:0] expected;
 
   always @(posedge clk) begin
-    if (loaded) begin
+    if (loaded && rst_n) begin
       assert (increment === expected)
         else $error("flush increments %h, expected %h", increment, expected);
     end
@@ -317,6 +328,7 @@ bind prd_lane prd_tb_power_lane #(
   .LANE (LANE)
 ) u_power_check (
   .clk              (clk),
+  .rst_n            (prd_ant.rst_n),
   .mac_valid        (mac_valid),
   .mac_tone         (mac_tone),
   .mac_sample_index (mac_sample_index),
