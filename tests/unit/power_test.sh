@@ -5,6 +5,7 @@
 #   power_test.sh fault BENCH MODE FAULT PATTERN
 #                                         one planted fault, which must fail with PATTERN
 #   power_test.sh faults                  every planted fault of the table below
+#   power_test.sh bench [RUN...]          the testbench's runs with tb/prd_tb_power.sv bound in
 #
 # BENCH is ant (the partition against release 1.3) or combine (the combiner
 # gate). MODE checks builds with tb/prd_tb_power.sv bound in, and MODE plain
@@ -50,6 +51,42 @@ if [ "$command" = faults ]; then
   fi
   echo "FAIL planted faults not all caught"
   exit 1
+fi
+
+# The sign-off command does not take a bench file that binds into the design,
+# so the testbench runs here with the checks, built as the sign-off command
+# builds it and judged by the same rule: last line BENCH PASS and no error.
+if [ "$command" = bench ]; then
+  shift
+  folder=$BUILD/bench
+  mkdir -p "$folder"
+  if [ -n "${POWER_BENCH_FAULT:-}" ]; then
+    python3 tests/unit/plant_fault.py "$POWER_BENCH_FAULT" "$folder/rtl"
+    sed "s|^-y rtl\$|-y $folder/rtl\n-y rtl|" tb/prd_tb.f > "$folder/files.f"
+  else
+    cp tb/prd_tb.f "$folder/files.f"
+  fi
+  "$VERILATOR" --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+    --timescale 1ns/1ps -f "$folder/files.f" tb/prd_tb_power.sv --top-module prd_tb -Mdir "$folder/obj" \
+    > "$folder/build.log" 2>&1 || { grep -m 20 '%Error' "$folder/build.log"; exit 1; }
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$folder/runs.txt"
+  if [ $# -gt 0 ]; then
+    printf '+test=%s\n' "$@" > "$folder/runs.txt"
+  fi
+  # shellcheck disable=SC2016
+  xargs -d '\n' -P "${POWER_JOBS:-4}" -I {} bash -c '
+    name=$(echo "$1" | tr -d "+" | tr " " ","); log=$2/$name.log; start=$EPOCHREALTIME
+    # shellcheck disable=SC2086
+    $2/obj/Vprd_tb $1 +period_ns=8.0 > "$log" 2>&1
+    seconds=$(awk "BEGIN { printf \"%.1f\", $EPOCHREALTIME - $start }")
+    if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+      echo "pass $name $seconds s"
+    else
+      echo "FAIL $name $seconds s: $(grep -m 1 "%Error\|BENCH FAIL\|ERROR" "$log" | cut -c1-200)"
+    fi' _ {} "$folder" < "$folder/runs.txt" | sort -k2 | tee "$folder/result.txt"
+  awk '{ total += $3 } END { printf "%.1f s of runs in all\n", total }' "$folder/result.txt"
+  ! grep -q '^FAIL' "$folder/result.txt"
+  exit
 fi
 
 # one row of the table
