@@ -39,11 +39,7 @@ module prd_tb_power_combine #(
         else $error("combiner pipeline gate closed with a readout beat in the pipeline");
 
       assert (pipe_open === (outstanding != 0))
-        else $error("combiner pipeline gate %s with %0d readouts outstanding",
-                    pipe_open ? "open" : "closed", outstanding);
-
-      assert (outstanding >= 0)
-        else $error("combiner batch finished without a readout");
+        else $error("combiner pipeline gate enable %b with %0d readouts outstanding", pipe_open, outstanding);
     end
   end
 

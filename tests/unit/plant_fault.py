@@ -32,7 +32,9 @@ FAULTS = {
                     "(step[1:0] == 2'd1) & burst_flush[step[3:2]];"),
     # gate closed by the first batch's last word while the next batch is in flight
     "gate_first_batch": ("rtl/prd_combine.sv", "pipe_open <= record_issue != record_back;",
-                         "pipe_open <= issue ? 1'b1 : (word_valid && word_last) ? 1'b0 : pipe_open;"),
+                         "pipe_open <= rd_req ? 1'b1 : (word_valid && word_last) ? 1'b0 : pipe_open;"),
+    # gate instance enabled by a term that shuts it while a beat is on the read bus
+    "gate_enable_beat": ("rtl/prd_combine.sv", ".enable      (pipe_open),", ".enable      (pipe_open && !rd_valid[0]),"),
     "gate_never_closes": ("rtl/prd_combine.sv", "pipe_open <= record_issue != record_back;",
                           "pipe_open <= 1'b1;"),
 }

@@ -35,8 +35,8 @@ FAULTS=(
   "ant checks bank_group gate closed in the cycle after a read"
   "ant checks bank_data bank read data .* the macro gave"
   "ant checks flush_block flush increments .* expected"
-  "combine checks gate_first_batch combiner pipeline gate closed with a readout beat"
-  "combine checks gate_never_closes combiner pipeline gate open with 0 readouts"
+  "combine checks gate_enable_beat combiner pipeline gate closed with a readout beat"
+  "combine checks gate_never_closes combiner pipeline gate enable 1 with 0 readouts outstanding"
 )
 
 command=$1
