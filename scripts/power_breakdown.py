@@ -301,25 +301,58 @@ def clock_network(instances, drivers, sinks, functions):
     """Clock buffers and gates from the clock ports, and each flop's gated flag and clock net."""
     network = set()
     flop_clock = {}
-    frontier = [(port, False) for port in CLOCK_PORTS]
+    frontier = [(port, None) for port in CLOCK_PORTS]
     seen = set()
     while frontier:
-        net, gated = frontier.pop()
+        net, gate = frontier.pop()
         if net in seen:
             continue
         seen.add(net)
         for sink, pin in sinks.get(net, []):
             cell, pins = instances[sink]
             if is_flop(cell) and pin == "CLK":
-                flop_clock[sink] = (net, gated)
+                flop_clock[sink] = (net, gate is not None, gate)
             elif cell.startswith("sg13g2_slgcp") and pin == "CLK":
                 network.add(sink)
-                frontier.append((pins["GCLK"], True))
+                frontier.append((pins["GCLK"], sink))
             elif is_buffer(cell, functions):
                 network.add(sink)
                 output = next(net for pin, net in pins.items() if pin in functions.get(cell, {}))
-                frontier.append((output, gated))
+                frontier.append((output, gate))
     return network, flop_clock
+
+
+def gate_rows(instances, flop_clock, nets):
+    """Clock gates grouped by name with indices folded, with the enable's active
+    share and the gates that never open or never close on the workload."""
+    flops_behind = defaultdict(int)
+    for _, _, gate in flop_clock.values():
+        if gate:
+            flops_behind[gate] += 1
+    groups = defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        if not cell.startswith("sg13g2_slgcp"):
+            continue
+        net = pins.get("GATE")
+        if net is None:
+            raise InputError(f"clock gate {name} has no GATE pin")
+        if re.fullmatch(r"1'b[01]", net):
+            duty = float(net[-1])
+        elif net in nets:
+            t0, t1, _ = nets[net]
+            duty = t1 / (t0 + t1)
+        else:
+            raise InputError(f"no activity of {name}/GATE ({net})")
+        group = re.sub(r"\[\d+\]", "[*]", name)
+        groups[group].append((duty, flops_behind[name]))
+    rows = []
+    for group, gates in sorted(groups.items()):
+        duties = [duty for duty, _ in gates]
+        rows.append({"group": group, "gates": len(gates), "flops": sum(flops for _, flops in gates),
+                     "duty_min": min(duties), "duty_max": max(duties),
+                     "never_open": sum(1 for duty in duties if duty == 0.0),
+                     "never_closed": sum(1 for duty in duties if duty == 1.0)})
+    return rows
 
 
 def is_flop(cell):
@@ -439,7 +472,260 @@ def signoff_power(report):
     return figures["power_mw"], partitions_mw
 
 
+# release reference
+
+RARE_DUTY = 0.02
+REFERENCE_KEYS = ("release", "level", "total_mw", "signoff_mw", "groups", "units", "clock_gating")
+GATING_KEYS = ("flops", "gated", "enabled", "ungated_enabled", "ungated_enabled_clock_mw", "rare_enable_clock_mw")
+
+
+def read_reference(path, level):
+    try:
+        reference = json.loads(require(path).read_text())
+    except (OSError, UnicodeDecodeError, json.JSONDecodeError) as error:
+        raise InputError(f"unreadable reference {path}: {error}")
+    if not isinstance(reference, dict):
+        raise InputError(f"unreadable reference {path}: not an object")
+    missing = [key for key in REFERENCE_KEYS if key not in reference]
+    missing += [f"clock_gating.{key}" for key in GATING_KEYS if key not in reference.get("clock_gating", {})]
+    if missing:
+        raise InputError(f"reference {path} lacks {', '.join(missing)}")
+    if reference["level"] != level:
+        raise InputError(f"reference {path} is of {reference['level']}, not {level}")
+    return reference
+
+
+def enabled_clock_power(table, level):
+    """Clock pin power of the ungated enabled flops, all and those whose enable
+    is active in under 2% of cycles, from a table that this script wrote."""
+    title = f"Enabled flops of {level} without a clock gate"
+    lines = require(table).read_text().split("\n")
+    if title not in lines:
+        raise InputError(f"no table '{title}' in {table}")
+    rows = []
+    for line in lines[lines.index(title) + 1:]:
+        if line and not line.startswith((" ", "-")) and rows:
+            break
+        if line.startswith("   * - "):
+            rows.append([line[7:]])
+        elif line.startswith("     - ") and rows:
+            rows[-1].append(line[7:])
+    if len(rows) < 2 or rows[0] != ["register", "bits", "enable", "enable duty", "clock pin power (mW)"]:
+        raise InputError(f"unexpected columns of '{title}' in {table}")
+    total = rare = 0.0
+    for row in rows[1:]:
+        if len(row) != 5:
+            raise InputError(f"row {row[0]} of '{title}' in {table} has {len(row)} columns")
+        try:
+            power = float(row[4])
+        except ValueError:
+            raise InputError(f"unparsed clock pin power '{row[4]}' of {row[0]} in {table}")
+        total += power
+        if re.fullmatch(r"[\d.]+", row[3]) and float(row[3]) < RARE_DUTY:
+            rare += power
+    return total, rare
+
+
+def reference_main(argv):
+    parser = argparse.ArgumentParser(prog="power_breakdown.py reference",
+                                     description="Write a release's breakdown as reference data")
+    parser.add_argument("--breakdown", required=True, help="breakdown.json that this script wrote")
+    parser.add_argument("--table", required=True, help="the table of the same run, for the enabled flops")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--label", required=True, help="run and layout that made the breakdown")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+    try:
+        try:
+            breakdown_data = json.loads(require(args.breakdown).read_text())
+        except json.JSONDecodeError as error:
+            raise InputError(f"unreadable {args.breakdown}: {error}")
+        missing = [key for key in ("level", "total_mw", "signoff_mw", "groups", "units", "flops", "gated",
+                                   "enabled", "ungated_enabled") if key not in breakdown_data]
+        if missing:
+            raise InputError(f"{args.breakdown} lacks {', '.join(missing)}")
+        level = breakdown_data["level"]
+        clock_mw, rare_mw = enabled_clock_power(args.table, level)
+        reference = {
+            "generated": f"generated by scripts/power_breakdown.py reference from {args.label}; do not edit",
+            "release": args.release,
+            "level": level,
+            "total_mw": round(breakdown_data["total_mw"], 4),
+            "signoff_mw": round(breakdown_data["signoff_mw"], 4),
+            "groups": {group: round(value, 4) for group, value in breakdown_data["groups"].items()},
+            "units": {unit: round(sum(values.values()), 4) for unit, values in breakdown_data["units"].items()},
+            "clock_gating": {key: breakdown_data[key] for key in GATING_KEYS[:4]}
+            | {"ungated_enabled_clock_mw": round(clock_mw, 4), "rare_enable_clock_mw": round(rare_mw, 4)},
+        }
+        text = json.dumps(reference, indent=1) + "\n"
+        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.out).write_text(text)
+        read_reference(args.out, level)
+    except InputError as error:
+        print(f"power_breakdown reference: FAIL: {error}")
+        return 1
+    print(f"power_breakdown reference: release {args.release} of {level}, {reference['total_mw']:.3f} mW, {args.out}")
+    return 0
+
+
+def change_cells(old, new):
+    if old is None or new is None:
+        return ["-" if old is None else f"{old:.3f}", "-" if new is None else f"{new:.3f}", "-", "-"]
+    change = new - old if abs(new - old) >= 0.0005 else 0.0
+    percent = f"{100 * change / old:+.1f}" if abs(old) > 1e-6 else "-"
+    return [f"{old:.3f}", f"{new:.3f}", f"{change:+.3f}", percent]
+
+
+def comparison_tables(level, reference, summary):
+    old_release = reference["release"]
+    header = [f"release {old_release} (mW)", "this release (mW)", "change (mW)", "change (%)"]
+    tables = []
+
+    rows = [[group] + change_cells(reference["groups"].get(group), summary["groups"].get(group))
+            for group in summary["groups"]]
+    rows.append(["sum"] + change_cells(reference["total_mw"], summary["total_mw"]))
+    rows.append(["sign-off power_mw"] + change_cells(reference["signoff_mw"], summary["signoff_mw"]))
+    tables.append(rst_table(f"Groups of {level} beside release {old_release}", ["group"] + header, rows,
+                            f"Release {old_release} is read from its reference data, {reference['generated']}."))
+
+    new_units = {unit: sum(values.values()) for unit, values in summary["units"].items()}
+    known = [unit for unit, _ in UNITS[level]]
+    order = known + sorted(unit for unit in set(new_units) | set(reference["units"]) if unit not in known)
+    rows = [[unit] + change_cells(reference["units"].get(unit), new_units.get(unit)) for unit in order
+            if abs(reference["units"].get(unit, 0.0)) >= 0.0005 or abs(new_units.get(unit, 0.0)) >= 0.0005]
+    tables.append(rst_table(f"Units of {level} beside release {old_release}", ["unit"] + header, rows,
+                            "A dash marks a unit that one release does not have."))
+
+    old, new = reference["clock_gating"], summary["clock_gating"]
+    labels = {"flops": "flops", "gated": "behind a clock gate", "enabled": "enabled (hold multiplexer on D)",
+              "ungated_enabled": "enabled and ungated",
+              "ungated_enabled_clock_mw": "their clock pins (mW)",
+              "rare_enable_clock_mw": "of that, enable active in under 2% of cycles (mW)"}
+    rows = []
+    for key, label in labels.items():
+        if key.endswith("_mw"):
+            rows.append([label, f"{old[key]:.3f}", f"{new[key]:.3f}", f"{new[key] - old[key]:+.3f}"])
+        else:
+            rows.append([label, f"{old[key]:,}", f"{new[key]:,}", f"{new[key] - old[key]:+,}"])
+    rows.insert(2, ["share behind a clock gate (%)", f"{100 * old['gated'] / old['flops']:.1f}",
+                    f"{100 * new['gated'] / new['flops']:.1f}",
+                    f"{100 * (new['gated'] / new['flops'] - old['gated'] / old['flops']):+.1f}"])
+    tables.append(rst_table(f"Clock gating of {level} beside release {old_release}",
+                            ["", f"release {old_release}", "this release", "change"], rows,
+                            "The clock pin power of the enabled and ungated flops is the one that a clock gate"
+                            " could remove."))
+    return tables
+
+
+# power cases
+
+def check_annotation(power_dir):
+    annotation = dict(re.findall(r"^(\w+)\s+(\d+)$", require(power_dir / "annotation.txt").read_text(), re.M))
+    annotated = sum(int(count) for source, count in annotation.items() if source != "unannotated")
+    if not annotated:
+        raise InputError(f"no annotated pins in {power_dir / 'annotation.txt'}")
+    coverage = annotated / (annotated + int(annotation.get("unannotated", 0)))
+    if coverage < ANNOTATED_SHARE:
+        raise InputError(f"activity on {100 * coverage:.1f}% of pins in {power_dir}, below {100 * ANNOTATED_SHARE:.0f}%")
+
+
+def saif_cycles(path, period_ns):
+    with require(path).open() as saif:
+        head = saif.read(1 << 16)
+    match = re.search(r"\(DURATION\s+([\d.eE+]+)\)", head)
+    if not match:
+        raise InputError(f"no DURATION in {path}")
+    duration = float(match.group(1))
+    return duration / (period_ns * 1000.0) if duration > 1e7 else duration / period_ns
+
+
+def case_totals_main(argv):
+    parser = argparse.ArgumentParser(prog="power_breakdown.py case-totals",
+                                     description="Total power of both levels on one case")
+    parser.add_argument("--case", required=True)
+    parser.add_argument("--test", required=True, help="the bench's test that ran the case")
+    parser.add_argument("--runs", required=True, help="folder with the prd_ant and prd_top runs of the case")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--period-ns", type=float, default=8.0)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+    try:
+        partitions = set(re.findall(r"^\s*prd_ant\s+(\S+)\s*\(", require(args.top_netlist).read_text(), re.M))
+        if len(partitions) != 4:
+            raise InputError(f"{len(partitions)} partitions in {args.top_netlist}, expected 4")
+        totals = {"case": args.case, "test": args.test}
+        for level in ("prd_ant", "prd_top"):
+            folder = Path(args.runs) / level
+            log = require(folder / "run.log").read_text()
+            if not re.search(r"^BENCH PASS", log, re.M):
+                raise InputError(f"no BENCH PASS in {folder / 'run.log'}")
+            samples = re.search(r"^case \S+: (\d+) samples a link", log, re.M)
+            if not samples:
+                raise InputError(f"no sample count in {folder / 'run.log'}")
+            totals["samples"] = int(samples.group(1))
+            check_annotation(folder / "sta")
+            reported = read_instance_power(folder / "sta" / "instances.json")
+            own = [row for name, row in reported.items() if name not in partitions]
+            if level == "prd_top" and len(own) == len(reported):
+                raise InputError(f"no partition instance in {folder / 'sta' / 'instances.json'}")
+            totals[level] = {"mw": 1e3 * sum(row["internal"] + row["switching"] + row["leakage"] for row in own),
+                             "cycles": saif_cycles(folder / "scoped.saif", args.period_ns)}
+        totals["block_mw"] = totals["prd_top"]["mw"] + len(partitions) * totals["prd_ant"]["mw"]
+    except InputError as error:
+        print(f"power_breakdown case-totals {args.case}: FAIL: {error}")
+        return 1
+    Path(args.out).write_text(json.dumps(totals, indent=1) + "\n")
+    print(f"power_breakdown case-totals {args.case}: partition {totals['prd_ant']['mw']:.3f} mW,"
+          f" top's own cells {totals['prd_top']['mw']:.3f} mW, block {totals['block_mw']:.3f} mW")
+    return 0
+
+
+def case_table_main(argv):
+    parser = argparse.ArgumentParser(prog="power_breakdown.py case-table",
+                                     description="Table of the case totals")
+    parser.add_argument("totals", nargs="+", help="JSON files of case-totals")
+    parser.add_argument("--label", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+    rows = []
+    plain = False
+    try:
+        for path in args.totals:
+            try:
+                totals = json.loads(require(path).read_text())
+                cycles = max(totals["prd_ant"]["cycles"], totals["prd_top"]["cycles"])
+                rows.append([totals["case"].replace("_", " "), f"``+test={totals['test']}``",
+                             f"{totals['samples']:,}", f"{cycles:,.0f}",
+                             f"{totals['prd_ant']['mw']:.3f}", f"{totals['prd_top']['mw']:.3f}",
+                             f"{totals['block_mw']:.3f}"])
+                plain |= totals["test"] != "workload"
+            except (json.JSONDecodeError, KeyError, TypeError) as error:
+                raise InputError(f"unreadable {path}: {error!r}")
+    except InputError as error:
+        print(f"power_breakdown case-table: FAIL: {error}")
+        return 1
+    heading = "Power of the block on the power cases"
+    text = [heading, "=" * len(heading), "",
+            f"Generated by scripts/power_breakdown.py case-table from {args.label} (make power-cases). Do not edit.", ""]
+    text.append(rst_table(
+        "Totals at the typical corner (mW)",
+        ["case", "bench test", "samples a link", "cycles", "partition", "top, own cells", "block"], rows,
+        "Each level runs the case with its routed netlist, as for the workload, and the timer reads that activity."
+        " The block is the top's own cells and four times the partition."
+        + (" A case that the workload test can not run, such as one with no batch, runs as a plain pass offered"
+           " as fast as taken. Without correlation a link then takes a burst in about 12 cycles, against 130 at"
+           " 7.68 Msps, so the figure of such a case is an upper bound." if plain else "")))
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(text))
+    print(f"power_breakdown case-table: {len(rows)} cases, {args.out}")
+    return 0
+
+
 def main():
+    modes = {"reference": reference_main, "case-totals": case_totals_main, "case-table": case_table_main}
+    if len(sys.argv) > 1 and sys.argv[1] in modes:
+        return modes[sys.argv[1]](sys.argv[2:])
+
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(UNITS))
     parser.add_argument("--netlist", required=True)
@@ -454,6 +740,7 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--period-ns", type=float, default=8.0)
     parser.add_argument("--label", required=True, help="run and layout named in the tables")
+    parser.add_argument("--reference", help="reference JSON of an earlier release, printed beside this one")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
@@ -478,11 +765,20 @@ def selftest(args):
     (scratch / "report.json").write_text(json.dumps(report))
     (scratch / "power").mkdir(exist_ok=True)
     (scratch / "power" / "instances.tsv").write_text((Path(args.signoff).parent / "power" / "instances.tsv").read_text())
+    (scratch / "unreadable.json").write_text('{"release": "1.3", "level": ')
+    other_level = "prd_top" if args.level == "prd_ant" else "prd_ant"
+    if args.reference:
+        other = json.loads(require(args.reference).read_text()) | {"level": other_level}
+        (scratch / "other_level.json").write_text(json.dumps(other))
     cases = {
         "missing SAIF": {"saif": str(scratch / "none.saif")},
         "unmatched unit pattern": {"extra_unit": "u_nothing_here.*"},
         "sum 5% off": {"signoff": str(scratch / "report.json")},
+        "missing reference": {"reference": str(scratch / "none.json")},
+        "unreadable reference": {"reference": str(scratch / "unreadable.json")},
     }
+    if args.reference:
+        cases["reference of the other level"] = {"reference": str(scratch / "other_level.json")}
     failures = 0
     for label, change in cases.items():
         bad = argparse.Namespace(**{**vars(args), **change, "table": str(scratch / "table.rst")})
@@ -498,15 +794,12 @@ def selftest(args):
 
 def breakdown(args):
     level = args.level
+    reference = read_reference(args.reference, level) if args.reference else None
     directions, functions = read_liberty(args.liberty)
     instances = read_netlist(args.netlist)
     drivers, sinks = connectivity(instances, directions)
     power_dir = Path(args.power)
-    annotation = dict(re.findall(r"^(\w+)\s+(\d+)$", require(power_dir / "annotation.txt").read_text(), re.M))
-    annotated = sum(int(count) for source, count in annotation.items() if source != "unannotated")
-    coverage = annotated / (annotated + int(annotation.get("unannotated", 0)))
-    if coverage < ANNOTATED_SHARE:
-        raise InputError(f"workload activity on {100 * coverage:.1f}% of pins, below {100 * ANNOTATED_SHARE:.0f}%")
+    check_annotation(power_dir)
     reported = read_instance_power(power_dir / "instances.json")
     clock_pins = read_instance_power(power_dir / "flop_clock_pins.json")
     signoff_mw, signoff_partitions_mw = signoff_power(args.signoff)
@@ -631,6 +924,8 @@ def breakdown(args):
         enable_rows.append((register, len(bits), enable_text, duty, clock_mw))
     enable_rows.sort(key=lambda row: -row[4])
 
+    gates = gate_rows(instances, flop_clock, nets)
+
     # SRAM accesses per cycle
     sram_rows = []
     for label, pattern in SRAM_CLASSES[level]:
@@ -684,23 +979,42 @@ def breakdown(args):
         [[f"``{row[0]}``", row[1], row[2], row[3], f"{row[4]:.4f}"] for row in enable_rows],
         f"The enable is the net that holds D at Q when it is inactive, found for {found} of {len(ungated_enabled)} flops. "
         "The duty is its active share of the workload."))
+    never_open = sum(row["never_open"] for row in gates)
+    never_closed = sum(row["never_closed"] for row in gates)
+    text.append(rst_table(
+        f"Clock gates of {level}", ["clock gates", "count", "flops behind them", "enable duty, lowest", "enable duty, highest",
+                                    "never open", "never closed"],
+        [[f"``{row['group']}``", row["gates"], row["flops"], f"{row['duty_min']:.4f}", f"{row['duty_max']:.4f}",
+          row["never_open"], row["never_closed"]] for row in gates],
+        f"The enable duty is the share of the workload in which a gate's GATE pin is high. Of {sum(row['gates'] for row in gates)}"
+        f" gates, {never_open} never open and {never_closed} never close on the workload."))
     sram_header = ["class", "macro", "enable pins, active share of cycles"]
     text.append(rst_table(
         f"SRAM activity of {level} on the workload", sram_header,
         [[label, f"``{macro}``", ", ".join(f"{pin} {share:.3f}" for pin, share in per_port.items())] for label, macro, per_port in sram_rows],
         f"Shares are the time at one of each enable pin over {cycles:,.0f} cycles of the workload."))
+    clock_gating = {
+        "flops": len(flops), "gated": len(gated), "enabled": len(enabled), "ungated_enabled": len(ungated_enabled),
+        "ungated_enabled_clock_mw": sum(row[4] for row in enable_rows),
+        "rare_enable_clock_mw": sum(row[4] for row in enable_rows
+                                    if re.fullmatch(r"[\d.]+", row[3]) and float(row[3]) < RARE_DUTY),
+    }
+    summary = {
+        "level": level, "total_mw": total, "signoff_mw": signoff_mw, "deviation": deviation,
+        "groups": group_totals, "units": {unit: dict(values) for unit, values in by_unit.items()},
+        **{key: clock_gating[key] for key in GATING_KEYS[:4]}, "clock_gating": clock_gating,
+        "cycles": cycles, "sram": [(label, macro, per_port) for label, macro, per_port in sram_rows],
+        "clock_gates": gates,
+    }
+    if reference:
+        text += comparison_tables(level, reference, summary)
     table = Path(args.table)
     table.parent.mkdir(parents=True, exist_ok=True)
     table.write_text("\n".join(text))
 
-    summary = {
-        "level": level, "total_mw": total, "signoff_mw": signoff_mw, "deviation": deviation,
-        "groups": group_totals, "units": {unit: dict(values) for unit, values in by_unit.items()},
-        "flops": len(flops), "gated": len(gated), "enabled": len(enabled), "ungated_enabled": len(ungated_enabled),
-        "cycles": cycles, "sram": [(label, macro, per_port) for label, macro, per_port in sram_rows],
-    }
     (Path(args.power) / "breakdown.json").write_text(json.dumps(summary, indent=1))
-    return f"{total:.3f} mW against sign-off's {signoff_mw:.3f} mW ({100 * deviation:+.2f}%), {table}"
+    return (f"{total:.3f} mW against sign-off's {signoff_mw:.3f} mW ({100 * deviation:+.2f}%),"
+            f" {never_open} clock gates never open and {never_closed} never close, {table}")
 
 
 if __name__ == "__main__":
