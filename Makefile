@@ -51,7 +51,7 @@ early: early-prd_ant early-prd_top
 
 # the checks that run on every landing
 .PHONY: test
-test: model-test unit-power unit-power-faults function mutant-equivalence mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence
+test: model-test unit-power unit-power-faults unit-power-bench function mutant-equivalence mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence
 
 # router results of the last flow, against the pending list
 build/%/reports/summary.txt: build/%/5_final.odb flow/lib/summary.tcl

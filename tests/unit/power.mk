@@ -7,3 +7,8 @@ unit-power:
 
 unit-power-faults:
 	tests/unit/power_test.sh faults
+
+# the testbench's runs with the bound power checks, which the sign-off command does not take
+.PHONY: unit-power-bench
+unit-power-bench:
+	tests/unit/power_test.sh bench
