@@ -210,6 +210,9 @@ module prd_combine_gate_tb;
   int  overlapped_batches = 0;
   int  dropped_in_flight = 0;
   int  closures = 0;
+  int  issue_cycles [$];
+  int  longest_batch = 0;
+  int  shortest_batch = 1 << 30;
   int  last_issue = -1000;
   int  in_flight = 0;
   bit  batch_dropped = 1'b0;
@@ -247,12 +250,17 @@ module prd_combine_gate_tb;
 
       // cases: closest readouts, two batches in flight, a batch dropped while another is in flight
       if (rd_req) begin
+        issue_cycles.push_back(cycle);
         issues++;
         if (cycle - last_issue == 76) closest_issues++;
         if (in_flight > 0) overlapped_batches++;
         last_issue = cycle;
       end
       if (word_valid && word_last) begin
+        int length;
+        length = cycle - issue_cycles.pop_front();
+        if (length > longest_batch) longest_batch = length;
+        if (length < shortest_batch) shortest_batch = length;
         if (batch_dropped && in_flight > 1) dropped_in_flight++;
         batch_dropped = 1'b0;
       end
@@ -328,6 +336,7 @@ module prd_combine_gate_tb;
     expected_words = (batches - drops) * 52;
     $display("seed %0d: %0d readouts, %0d at 76 cycles, %0d issued with a batch in flight, %0d dropped, %0d of them with a readout in flight",
              seed, issues, closest_issues, overlapped_batches, drops, dropped_in_flight);
+    $display("%0d to %0d cycles from a readout request to its batch's last word", shortest_batch, longest_batch);
     $display("compared %0d combiner words, %0d report words taken, gate checked in %0d cycles with a valid beat, closed %0d times and in %0d of %0d cycles",
              compared_words, report_words, valid_cycles, closures, closed_cycles, cycle);
     if (report_words != expected_words) mismatch($sformatf("%0d report words, %0d expected", report_words, expected_words));
