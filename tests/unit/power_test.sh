@@ -1,16 +1,5 @@
 #!/usr/bin/env bash
 # Power logic unit tests: build, run and judge
-#
-#   power_test.sh run BENCH               every seed of a bench, with the bound checks
-#   power_test.sh fault BENCH MODE FAULT PATTERN
-#                                         one planted fault, which must fail with PATTERN
-#   power_test.sh faults                  every planted fault of the table below
-#   power_test.sh bench [RUN...]          the testbench's runs with tb/prd_tb_power.sv bound in
-#
-# BENCH is ant (the partition against release 1.3) or combine (the combiner
-# gate). MODE checks builds with tb/prd_tb_power.sv bound in, and MODE plain
-# builds without it and without the RTL's own assertions, so that only the
-# bench's comparison can fail.
 set -euo pipefail
 
 VERILATOR=${VERILATOR:-verilator}
@@ -39,7 +28,11 @@ FAULTS=(
   "combine checks gate_never_closes combiner pipeline gate enable 1 with 0 readouts outstanding"
 )
 
-command=$1
+usage="usage: power_test.sh run ant|combine | fault ant|combine checks|plain FAULT PATTERN | faults | bench [RUN...]"
+command=${1:-}
+
+# A plain build leaves out tb/prd_tb_power.sv and the RTL's own assertions, so
+# that only the bench's comparison can catch a planted fault.
 
 if [ "$command" = faults ]; then
   mkdir -p "$BUILD"
@@ -95,7 +88,7 @@ if [ "$command" = row ]; then
   exec "$0" fault "$bench" "$mode" "$fault" "$pattern"
 fi
 
-bench=$2
+bench=${2:-}
 
 case $bench in
   ant)
@@ -115,7 +108,7 @@ case $bench in
     models="sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     ;;
   *)
-    echo "unknown bench $bench" >&2
+    echo "$usage" >&2
     exit 2
     ;;
 esac
