@@ -36,7 +36,7 @@ command=${1:-}
 
 if [ "$command" = faults ]; then
   mkdir -p "$BUILD"
-  printf '%s\n' "${FAULTS[@]}" | xargs -d '\n' -n 1 -P "${POWER_JOBS:-4}" "$0" row > "$BUILD/faults.log" 2>&1 || true
+  printf '%s\n' "${FAULTS[@]}" | xargs -d '\n' -n 1 -P "${POWER_JOBS:-2}" "$0" row > "$BUILD/faults.log" 2>&1 || true
   sort "$BUILD/faults.log"
   if [ "$(grep -c '^caught' "$BUILD/faults.log")" -eq "${#FAULTS[@]}" ] && ! grep -qv '^caught' "$BUILD/faults.log"; then
     echo "PASS every one of ${#FAULTS[@]} planted faults caught"
