@@ -51,7 +51,7 @@ early: early-prd_ant early-prd_top
 
 # the checks that run on every landing
 .PHONY: test
-test: model-test unit-power unit-power-faults unit-power-bench function mutant-equivalence mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence
+test: model-test unit-power unit-power-faults function mutant-equivalence mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence
 
 # router results of the last flow, against the pending list
 build/%/reports/summary.txt: build/%/5_final.odb flow/lib/summary.tcl
@@ -69,7 +69,7 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks trace check-floorplan spares activ-check checksums mutant-equivalence mutant-proofs mutant-proof-selftest mask-r128
+	$(MAKE) own-checks trace check-floorplan spares activ-check checksums mutant-equivalence mutant-proofs mutant-proof-selftest mask-r128 unit-power-bench
 
 # spare islands and revision cells of both final layouts
 .PHONY: spares checksums

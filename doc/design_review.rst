@@ -475,8 +475,8 @@ was checked against those files, and the plan carries the fix.
        comes from the issue and retire pointers, never from the beat path.
      - the combiner gate unit test at 76-cycle spacing with dropped batches
        and the planted early close (``make unit-power``, ``make
-       unit-power-faults``); the RTL assertion on every beat in every bench
-       run; workload and trace
+       unit-power-faults``), the only test that puts two batches into the
+       combiner at once; the RTL assertion on every beat in every bench run
    * - G2
      - A gate near the root has an early clock, so an enable launched at a
        leaf loses the tree below the gate. The register file's write enable
