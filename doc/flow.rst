@@ -344,6 +344,12 @@ buffers long spans far too often. Repair goes back to the platform's
 estimates afterwards and keeps 0.2 ns of setup margin, since long nets behind
 small drivers read up to 0.25 ns better in the estimate than in extraction.
 
+The tree builder treats each clock gate as a node of the tree and builds a
+subtree below it, so a gate's own clock arrives earlier than its flops'.
+Every stage report therefore lists the worst setup paths into the gates'
+enables (``reports/STAGE_gating.rpt``), which are timed against the gate's
+own clock edge with the 240 ps uncertainty.
+
 ``scripts/flat_timing.py`` times the top with its four partitions flat and
 reports clock arrivals at every register and SRAM clock pin. The figures
 below are from the top laid out on the current RTL (run r16).
