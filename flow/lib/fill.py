@@ -138,7 +138,15 @@ def aligned_pieces(room, piece, gap, width):
             for bottom, top_edge in spans(box.bottom, box.top, piece, gap):
                 squares.insert(pya.Box(left, bottom, right, top_edge))
         cut += pya.Region(polygon) & squares
-    return cut.sized(-half).sized(half) & cut
+    pieces = cut.sized(-half).sized(half) & cut
+    # Two room polygons that meet at a corner are cut apart independently, so
+    # their pieces can come closer than the gap there. Both pieces go.
+    close = pieces.space_check(gap)
+    if not close.is_empty():
+        crowded = pieces.interacting(close.polygons())
+        print("fill: %d pieces closer than the gap dropped" % crowded.count())
+        pieces -= crowded
+    return pieces
 
 
 grid = 5
