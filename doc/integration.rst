@@ -97,23 +97,29 @@ own grid. That split uses the whole 3%, so the budget of the specification
 leaves nothing for the chip's wiring up to the straps.
 
 The measured drops are far below their shares. On the testbench's workload at
-the typical corner, the partition drops 0.125% and the top 0.091% (r32),
-0.22% together. The block draws 113.6 mW (r32), which counts each partition
-with the 22.38 mW of its own run. That leaves about 2.8% of the 3%, about
-33 mV of the typical 1.2 V, which we offer to the chip.
+the typical corner, the partition drops 0.095% and the top 0.070% (r46),
+0.17% together. The block draws 77.0 mW (r46), which counts each partition
+with the 16.21 mW of its own run. That leaves about 2.8% of the 3%, about
+34 mV of the typical 1.2 V, which we offer to the chip.
+
+The workload owns 41 of the 64 carrier blocks. With every block owned the
+block draws 95.3 mW, since the lanes then skip no tone, and an idle sector
+with the frame strobe running and no slot enabled draws at most 29.3 mW (r45,
+from the project's own power flow, without a goal). Release 1.3 drew 113.6,
+123.8 and 66.4 mW in the same three cases.
 
 Both figures hold the supply straps of their level at the supply over their
 whole length, since sign-off feeds a block at its pins on their top layer. Fed at its ends
 only, a strap adds its own drop, which we estimate from its resistance. At
-113.6 mW for the block, each of the 27 ``VDD`` straps carries about
-3.5 mA. A strap of 3337.44 x 4.0 um at 0.0145 ohm per square has 12.1 ohm,
-and with the load spread evenly along it the drop at its middle is
+the full-load 95.3 mW, each of the 27 ``VDD`` straps carries about 2.9 mA. A
+strap of 3337.44 x 4.0 um at 0.0145 ohm per square has 12.1 ohm, and with the
+load spread evenly along it the drop at its middle is
 
-``3.5 mA x 12.1 ohm / 8 = 5.3 mV`` (0.44%)
+``2.9 mA x 12.1 ohm / 8 = 4.4 mV`` (0.37%)
 
-when both ends are fed, and four times that (1.8%) from one end. The chip
+when both ends are fed, and four times that (1.5%) from one end. The chip
 should therefore feed every strap at both ends and keep its own drop at the
-strap ends within 2.3%. Each end then carries about 1.8 mA, against the 64 mA
+strap ends within 2.3%. Each end then carries about 1.5 mA, against the 64 mA
 that the technology allows a 4 um TopMetal2 wire. The ``VSS`` straps carry
 the same current.
 

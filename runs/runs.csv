@@ -43,3 +43,7 @@ r39,2026-12-23,prd_top,function,,,,,,,release 1.3 bench: mask_one keeps link 2 o
 r40,2026-12-23,both,power,,,,,,,power breakdown of release 1.3 on the workload at typ_1p20V_25C: partition 22.309 mW (-0.31% against sign-off 22.379) and block 113.296 mW (-0.25% against 113.577); clock network 59.3 mW of the block; top own cells 87% clocking; lanes 54.0 mW; no design change
 r41,2026-12-24,all,signoff,0.462,0.000,0.158,0,0,6900691,hardened bench: --record of prd_ant (PASS 29) prd_top (PASS 30) prd_top_1_3 (PASS 31; setup 0.265) on the release layouts; mutants at sign-off's draw and seeds 1-3 meet both bars in every configuration; power 22.378 / 113.630 / 113.633 mW
 r42,2026-12-24,all,signoff,0.462,0.000,0.158,0,0,6900691,make signoff SIGNOFF_FLAGS=--release from a clean clone of 3571495: SIGNOFF PASS prd_ant (29) prd_top (30) prd_top_1_3 (31; setup 0.265); own scripts traces mutant proofs and both checksum checks pass; 73 min
+r43,2026-12-24,both,function,,,,,,,release 1.4 RTL: partition gates (lanes by ownership; read data; flush; differencing; input; readout) and 44 top gates (combiner pipeline and control registers); synthesis +1308 um2 partition -4386 um2 top; mutants 29/16 29/18 28/16 27/19 partition and 27/18 29/18 27/19 26/17 top at sign-off's draw and seeds 1-3; RTL frozen at 3f17944
+r44,2026-12-24,both,final,0.63,0.000,0.11,0,0,,release 1.4 layouts: partition +0.63/+0.11 top +0.60/+0.15 at the final stage; worst gate enable +0.88 ns partition +1.06 ns top; floorplan 61.97% and 63.4%; own checks fill timing spares activ and trace pass
+r45,2026-12-24,both,power,,,,,,,power of release 1.4 beside 1.3 on the workload: partition 16.182 mW (-0.18% against sign-off 16.211) block 76.888 mW (-0.15% against 77.005); clock network 59.3 to 29.2 mW; full load 95.32 mW; idle 29.27 mW (upper bound)
+r46,2026-12-24,all,signoff,0.542,0.000,0.146,0,0,6900691,release 1.4 --record: prd_ant SIGNOFF PASS (29) 16.211 mW; prd_top FAIL on TM1Fil.b (2 fill pieces 1.3 um apart) with every other check passing and 77.005 mW; fill fixed and the top's drc check rerun alone
