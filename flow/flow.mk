@@ -61,7 +61,7 @@ build/prd_top/synth.v: build/prd_top/stamps/synth
 	  > build/prd_top/logs/synth.log 2>&1 || (tail -30 build/prd_top/logs/synth.log; false)
 
 # partition
-$(eval $(call layout_stage,prd_ant,1_floorplan,flow/prd_ant/floorplan.tcl,build/prd_ant/synth.v flow/prd_ant/pdn.tcl))
+$(eval $(call layout_stage,prd_ant,1_floorplan,flow/prd_ant/floorplan.tcl,build/prd_ant/synth.v flow/prd_ant/pdn.tcl flow/prd_ant/pins.tcl))
 $(eval $(call layout_stage,prd_ant,2_place,flow/prd_ant/place.tcl,build/prd_ant/1_floorplan.odb flow/prd_ant/scan.tcl))
 $(eval $(call layout_stage,prd_ant,3_clock,flow/prd_ant/clock.tcl,build/prd_ant/2_place.odb))
 $(eval $(call layout_stage,prd_ant,4_route,flow/lib/route.tcl,build/prd_ant/3_clock.odb))
@@ -95,7 +95,7 @@ build/prd_ant/scan_chains.txt: build/prd_ant/5_final.odb scripts/chain_lengths.p
 	mv $@.new $@
 
 # top
-$(eval $(call layout_stage,prd_top,1_floorplan,flow/prd_top/floorplan.tcl,build/prd_top/synth.v flow/prd_top/pdn.tcl))
+$(eval $(call layout_stage,prd_top,1_floorplan,flow/prd_top/floorplan.tcl,build/prd_top/synth.v flow/prd_top/pdn.tcl flow/prd_top/pins.tcl))
 $(eval $(call layout_stage,prd_top,2_place,flow/prd_top/place.tcl,build/prd_top/1_floorplan.odb flow/prd_top/scan.tcl build/prd_ant/scan_chains.txt))
 $(eval $(call layout_stage,prd_top,3_clock,flow/prd_top/clock.tcl,build/prd_top/2_place.odb))
 $(eval $(call layout_stage,prd_top,4_route,flow/lib/route.tcl,build/prd_top/3_clock.odb))

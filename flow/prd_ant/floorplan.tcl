@@ -44,17 +44,10 @@ cut_rows -halo_width_x [lindex $bank_halo 0] -halo_width_y [lindex $bank_halo 1]
 
 # pin field
 # Every port sits in one field at the inner end of the spine edge, which the
-# top turns to face the die centre. Buses keep their bit order.
-# The spare pins take the field's inner end, nearest the die centre, where
-# the top's spare-pin ties and the island that their outputs end on stand.
-set field "bottom:[join $pin_field -]"
-set spare_field "bottom:[expr {[lindex $pin_field 1] - $spare_pin_span}]-[lindex $pin_field 1]"
-set_io_pin_constraint -region $spare_field -pin_names [get_ports {spare_in* spare_out*}]
-set_io_pin_constraint -region $field -pin_names [lsearch -all -inline -not -glob [lmap port [get_ports *] { get_name $port }] spare_*]
-foreach bus {in_data in_action rd_carrier rd_data job_carrier cfg_flush_shift cfg_product_shift scan_in scan_out spare_in spare_out} {
-  set_io_pin_constraint -group -order -pin_names [get_ports $bus*]
-}
-place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+# top turns to face the die centre, with the spare pins at the field's inner
+# end. The ports keep the places of release 1.3, which the pin placer would
+# otherwise move with each new netlist.
+source flow/prd_ant/pins.tcl
 
 scan_swap $scan_enable
 

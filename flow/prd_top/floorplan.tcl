@@ -69,20 +69,9 @@ foreach {bottom top island_y} [list 0 $spine_bottom $south_island_y $spine_top $
 # pins
 # Samples and frame strobe on the west end of the spine, reports on the east
 # end below the FIFO, APB, clocks and resets up the south channel, test ports
-# down the north channel.
-set west "left:[expr {$spine_bottom + 5}]-[expr {$spine_top - 5}]"
-set east "right:[expr {$spine_bottom + 5}]-[expr {$spine_top - $fifo_height - 5}]"
-set south "bottom:[expr {$channel_left + 2}]-[expr {$channel_right - 2}]"
-set north "top:[expr {$channel_left + 2}]-[expr {$channel_right - 2}]"
-set_io_pin_constraint -region $west -pin_names [get_ports {smp* frame_strobe}]
-set_io_pin_constraint -region $east -pin_names [get_ports rpt_*]
-set_io_pin_constraint -region $south -pin_names [get_ports {apb_* clk rst_n pclk presetn}]
-set_io_pin_constraint -region $north -pin_names [get_ports {scan_* test_mode}]
-foreach bus {smp0_data smp1_data smp2_data smp3_data rpt_data apb_paddr apb_pwdata apb_prdata} {
-  set_io_pin_constraint -group -order -pin_names [get_ports $bus*]
-}
-# The channel ends hold 85 and 42 pins, so both upright layers are used.
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# down the north channel. The ports keep the places of release 1.3, which the
+# chip's wiring follows.
+source flow/prd_top/pins.tcl
 
 scan_swap $scan_enable
 
