@@ -69,7 +69,7 @@ layout-check: build/prd_ant/reports/summary.txt build/prd_top/reports/summary.tx
 signoff: flow
 	$(SIGNOFF) run signoff/prd_ant.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/prd_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks trace check-floorplan spares activ-check checksums mutant-equivalence mutant-proofs mutant-proof-selftest mask-r128 unit-power-bench
+	$(MAKE) own-checks trace check-floorplan spares pin-check activ-check checksums mutant-equivalence mutant-proofs mutant-proof-selftest mask-r128 unit-power-bench
 
 # spare islands and revision cells of both final layouts
 .PHONY: spares checksums
@@ -78,6 +78,16 @@ spares: build/prd_ant/5_final.odb build/prd_top/5_final.odb
 	$(PYTHON) scripts/spare_report.py prd_top build/prd_top/5_final.def
 	$(PYTHON) scripts/check_floorplan.py --selftest prd_top build/prd_top/5_final.def --final --revision 0x0104 \
 	  --floorplan build/prd_top/1_floorplan.def --partition build/prd_ant/2_place.def
+
+# Every signal pin of both final layouts stands where release 1.3 has it.
+.PHONY: pin-check
+pin-check: build/prd_ant/5_final.odb build/prd_top/5_final.odb
+	for level in prd_ant prd_top; do \
+	  $(PYTHON) scripts/pin_positions.py build/$$level/5_final.def --source "$$level final" --out build/$$level/pins_final.tcl && \
+	  diff <(tail -n +2 flow/$$level/pins.tcl) <(tail -n +2 build/$$level/pins_final.tcl) > build/$$level/pins_diff.txt || \
+	  { echo "pin-check: $$level pins differ from release 1.3"; head build/$$level/pins_diff.txt; exit 1; }; \
+	  echo "pin-check: $$level $$(grep -c place_pin flow/$$level/pins.tcl) pins as in release 1.3"; \
+	done
 
 # The release's final DEF and GDS must come out of every rebuild unchanged.
 RELEASE_CHECKSUMS := runs/checksums_1_4.txt
