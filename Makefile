@@ -80,13 +80,14 @@ spares: build/prd_ant/5_final.odb build/prd_top/5_final.odb
 	  --floorplan build/prd_top/1_floorplan.def --partition build/prd_ant/2_place.def
 
 # Every signal pin of both final layouts stands where release 1.3 has it.
+PINS_REFERENCE ?= flow
 .PHONY: pin-check
 pin-check: build/prd_ant/5_final.odb build/prd_top/5_final.odb
 	for level in prd_ant prd_top; do \
 	  $(PYTHON) scripts/pin_positions.py build/$$level/5_final.def --source "$$level final" --out build/$$level/pins_final.tcl && \
-	  diff <(tail -n +2 flow/$$level/pins.tcl) <(tail -n +2 build/$$level/pins_final.tcl) > build/$$level/pins_diff.txt || \
+	  diff <(tail -n +2 $(PINS_REFERENCE)/$$level/pins.tcl) <(tail -n +2 build/$$level/pins_final.tcl) > build/$$level/pins_diff.txt || \
 	  { echo "pin-check: $$level pins differ from release 1.3"; head build/$$level/pins_diff.txt; exit 1; }; \
-	  echo "pin-check: $$level $$(grep -c place_pin flow/$$level/pins.tcl) pins as in release 1.3"; \
+	  echo "pin-check: $$level $$(grep -c place_pin $(PINS_REFERENCE)/$$level/pins.tcl) pins as in release 1.3"; \
 	done
 
 # The release's final DEF and GDS must come out of every rebuild unchanged.
