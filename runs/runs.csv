@@ -44,6 +44,6 @@ r40,2026-12-23,both,power,,,,,,,power breakdown of release 1.3 on the workload a
 r41,2026-12-24,all,signoff,0.462,0.000,0.158,0,0,6900691,hardened bench: --record of prd_ant (PASS 29) prd_top (PASS 30) prd_top_1_3 (PASS 31; setup 0.265) on the release layouts; mutants at sign-off's draw and seeds 1-3 meet both bars in every configuration; power 22.378 / 113.630 / 113.633 mW
 r42,2026-12-24,all,signoff,0.462,0.000,0.158,0,0,6900691,make signoff SIGNOFF_FLAGS=--release from a clean clone of 3571495: SIGNOFF PASS prd_ant (29) prd_top (30) prd_top_1_3 (31; setup 0.265); own scripts traces mutant proofs and both checksum checks pass; 73 min
 r43,2026-12-24,both,function,,,,,,,release 1.4 RTL: partition gates (lanes by ownership; read data; flush; differencing; input; readout) and 44 top gates (combiner pipeline and control registers); synthesis +1308 um2 partition -4386 um2 top; mutants 29/16 29/18 28/16 27/19 partition and 27/18 29/18 27/19 26/17 top at sign-off's draw and seeds 1-3; RTL frozen at 3f17944
-r44,2026-12-24,both,final,0.63,0.000,0.11,0,0,,release 1.4 layouts: partition +0.63/+0.11 top +0.60/+0.15 at the final stage; worst gate enable +0.88 ns partition +1.06 ns top; floorplan 61.97% and 63.4%; own checks fill timing spares activ and trace pass
-r45,2026-12-24,both,power,,,,,,,power of release 1.4 beside 1.3 on the workload: partition 16.182 mW (-0.18% against sign-off 16.211) block 76.888 mW (-0.15% against 77.005); clock network 59.3 to 29.2 mW; full load 95.32 mW; idle 29.27 mW (upper bound)
-r46,2026-12-24,all,signoff,0.542,0.000,0.146,0,0,6900691,release 1.4 --record: prd_ant SIGNOFF PASS (29) 16.211 mW; prd_top FAIL on TM1Fil.b (2 fill pieces 1.3 um apart) with every other check passing and 77.005 mW; fill fixed and the top's drc check rerun alone
+r44,2026-12-24,both,final,0.56,0.000,0.15,0,0,,release 1.4 layouts with release 1.3's pin positions: partition +0.60/+0.11 top +0.56/+0.15 at the final stage; worst gate enable +0.97 ns partition +1.16 ns top after the clock tree; floorplan 61.97% and 63.4%; own checks fill timing spares pin-check activ and trace pass; an earlier layout had let the pin placer move ports
+r45,2026-12-24,both,power,,,,,,,power of release 1.4 beside 1.3 on the workload: partition 16.201 mW (-0.18% against sign-off 16.231) block 76.644 mW (-0.16% against 76.765); clock network 59.3 to 28.9 mW; full load 95.01 mW; idle 29.05 mW (upper bound)
+r46,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,release 1.4 --record: first round top FAIL on TM1Fil.b (fill fixed; drc alone then passed); second round on pinned layouts SIGNOFF PASS prd_ant (29) 16.231 mW and prd_top (30) 76.765 mW
