@@ -405,16 +405,17 @@ become a memory with eight write clocks, which the proof can not model, so no
 survivor was tried for equivalence. Each entry is now a register of its own
 generate block, and the draw above was run on that RTL.
 
-Not done here
--------------
+Layout and power
+----------------
 
-* The layout, with the clock gating checks at placement and after clock tree
-  synthesis, was not run. The placements in the table above are what the
-  layout must give.
-* The power saving was not measured. It must come from the power breakdown
-  on the 1.4 layout.
-* Gate-level simulation, the fetch proof of the combiner (``make formal``),
-  and the scan shift and four-state reset scripts, which need the layout's
-  netlists, were not run. ``make mutant-equivalence`` was run for the
-  register file's three jobs and still gives equal, equal and not equal.
-* Mutant 91 of seed 1 is open, as described above.
+The gates' enables were timed at every layout stage against each gate's own
+clock edge. After the clock tree the worst is +0.97 ns in the partition (the
+new address gates of the differencing) and +1.16 ns at the top, where the ten
+worst are all slot configuration gates of release 1.3 (r44). Measured on the
+1.4 layouts, the combiner gate saves 7.32 mW, the top's control registers
+5.05 mW, and each partition 1.54 mW in the lanes, 1.16 mW in the banks' read
+data, 2.46 mW in flush and differencing and 1.14 mW in the input and readout
+registers (r45). No gate stays closed or open through the whole workload.
+
+The fetch proof of the combiner (``make formal``) was not run again on this
+RTL. Mutant 91 of seed 1 is open, as described above.

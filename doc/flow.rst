@@ -275,10 +275,10 @@ has its own Metal5 macro grid.
 
 The 3% static drop of the specification is shared as 2.0% in the partition
 and 1.0% in the top, since the drops add. On the testbench's workload at the
-typical corner, release 1.4's partition draws 16.2 mW and drops 1.14 mV
-(0.095%), with the lowest node at its east edge, 36 um beyond the last
+typical corner, release 1.4's partition draws 16.2 mW and drops 1.05 mV
+(0.087%), with the lowest node at its east edge, 36 um beyond the last
 TopMetal1 strap where the rails alone carry the current. The top's own cells
-draw 12.2 mW and drop 0.84 mV (0.070%, r46). That figure leaves out the partitions' current, which
+draw 11.8 mW and drop 1.17 mV (0.097%, r46). That figure leaves out the partitions' current, which
 enters their TopMetal1 pins straight from the TopMetal2 straps above them.
 Both grids are therefore kept as they are, with a margin of about twenty on
 the partition and ten on the top.

@@ -97,21 +97,21 @@ own grid. That split uses the whole 3%, so the budget of the specification
 leaves nothing for the chip's wiring up to the straps.
 
 The measured drops are far below their shares. On the testbench's workload at
-the typical corner, the partition drops 0.095% and the top 0.070% (r46),
-0.17% together. The block draws 77.0 mW (r46), which counts each partition
-with the 16.21 mW of its own run. That leaves about 2.8% of the 3%, about
+the typical corner, the partition drops 0.087% and the top 0.097% (r46),
+0.18% together. The block draws 76.8 mW (r46), which counts each partition
+with the 16.23 mW of its own run. That leaves about 2.8% of the 3%, about
 34 mV of the typical 1.2 V, which we offer to the chip.
 
 The workload owns 41 of the 64 carrier blocks. With every block owned the
-block draws 95.3 mW, since the lanes then skip no tone, and an idle sector
-with the frame strobe running and no slot enabled draws at most 29.3 mW (r45,
+block draws 95.0 mW, since the lanes then skip no tone, and an idle sector
+with the frame strobe running and no slot enabled draws at most 29.1 mW (r45,
 from the project's own power flow, without a goal). Release 1.3 drew 113.6,
 123.8 and 66.4 mW in the same three cases.
 
 Both figures hold the supply straps of their level at the supply over their
 whole length, since sign-off feeds a block at its pins on their top layer. Fed at its ends
 only, a strap adds its own drop, which we estimate from its resistance. At
-the full-load 95.3 mW, each of the 27 ``VDD`` straps carries about 2.9 mA. A
+the full-load 95.0 mW, each of the 27 ``VDD`` straps carries about 2.9 mA. A
 strap of 3337.44 x 4.0 um at 0.0145 ohm per square has 12.1 ohm, and with the
 load spread evenly along it the drop at its middle is
 

@@ -129,11 +129,11 @@ either build.
        edge, so the gated registers load in the same cycles.
    * - clock tree buffers
      - none
-     - ``sg13g2_buf_2`` 1,390, ``sg13g2_buf_4`` 513, ``sg13g2_buf_8`` 426,
+     - ``sg13g2_buf_2`` 1,459, ``sg13g2_buf_4`` 572, ``sg13g2_buf_8`` 337,
        all on ``clk``
-     - ``clk``: ``sg13g2_buf_2`` 2,520, ``sg13g2_buf_4`` 598, ``sg13g2_buf_8``
-       295, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_2`` 4,
-       ``sg13g2_buf_8`` 21.
+     - ``clk``: ``sg13g2_buf_2`` 2,563, ``sg13g2_buf_4`` 340, ``sg13g2_buf_8``
+       357, ``sg13g2_buf_16`` 2. ``pclk``: ``sg13g2_buf_2`` 1,
+       ``sg13g2_buf_4`` 2, ``sg13g2_buf_8`` 21.
      - none, the tree is built in layout
      - The reference is not laid out and keeps ideal clocks. The IHP tree
        builder may use only these three buffers. The top's trunk adds two
