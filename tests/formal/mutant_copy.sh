@@ -1,7 +1,7 @@
 #!/bin/bash
 # Build copy of one module with one mutation applied
 # usage: tests/formal/mutant_copy.sh NAME OUT [MODULE]
-set -eu
+set -euo pipefail
 name=$1
 out=$2
 module=${3:-prd_ant_input}
