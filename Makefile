@@ -182,4 +182,4 @@ $(MASK_R128)/errors.log: $(MASK_R128)/cases/mask_all/case.txt $(RTL_FILES_prd_to
 .PHONY: mask-r128
 mask-r128: $(MASK_R128)/errors.log
 	@tail -n 3 $<
-	@test "$$(grep -v '^- ' $< | tail -n 1)" = "BENCH PASS" && ! grep -q 'BENCH FAIL\|simulator exit status' $<
+	@grep -q '^BENCH PASS$$' $< && ! grep -q 'BENCH FAIL\|^ERROR\|simulator exit status' $<
