@@ -47,3 +47,4 @@ r43,2026-12-24,both,function,,,,,,,release 1.4 RTL: partition gates (lanes by ow
 r44,2026-12-24,both,final,0.56,0.000,0.15,0,0,,release 1.4 layouts with release 1.3's pin positions: partition +0.60/+0.11 top +0.56/+0.15 at the final stage; worst gate enable +0.97 ns partition +1.16 ns top after the clock tree; floorplan 61.97% and 63.4%; own checks fill timing spares pin-check activ and trace pass; an earlier layout had let the pin placer move ports
 r45,2026-12-24,both,power,,,,,,,power of release 1.4 beside 1.3 on the workload: partition 16.201 mW (-0.18% against sign-off 16.231) block 76.644 mW (-0.16% against 76.765); clock network 59.3 to 28.9 mW; full load 95.01 mW; idle 29.05 mW (upper bound)
 r46,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,release 1.4 --record: first round top FAIL on TM1Fil.b (fill fixed; drc alone then passed); second round on pinned layouts SIGNOFF PASS prd_ant (29) 16.231 mW and prd_top (30) 76.765 mW
+r47,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,make signoff SIGNOFF_FLAGS=--release from a clean clone of 44956da: SIGNOFF PASS prd_ant (29) and prd_top (30) with the power goals; bench 35.3 and 35.9 s; own checks trace pin-check activ and checksums pass; mutant patches rewritten and mask-r128 check fixed then the remaining steps pass at the fixed commits; CI dry run 31.5 min under load
