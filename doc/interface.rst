@@ -170,11 +170,21 @@ phase and seven cycles of access phase, because it is carried out in the
 after it starts and raises its request. The request crosses into ``clk``
 through a two-stage synchronizer, the register file performs the access in
 the third ``clk`` cycle after the request is captured, and the acknowledge
-crosses back through another synchronizer, so ``apb_pready`` rises on the
-fourth ``pclk`` edge after the request. The figures hold with ``clk`` at
-8.0 ns and ``pclk`` at 25.0 ns. A slot register access can take a cycle more
-while the scheduler or the combiner holds the carrier port, and an access
-made while the core is in reset takes four cycles.
+rises one ``clk`` cycle later and crosses back through another synchronizer.
+
+With T the ``clk`` period and P the ``pclk`` period, the request is captured
+on the first ``clk`` edge after it rises, so the cycle of the access ends
+more than 3T and at most 4T after the ``pclk`` edge that raised the request,
+and the acknowledge rises 4T to 5T after that edge. For every T from P/4 up
+to but not including 2P/5 (6.25 to 10 ns with ``pclk`` at 25.0 ns), that is
+between the first and the second ``pclk`` edge after the request, so
+``apb_pready`` rises on the fourth ``pclk`` edge after the request, 4P after
+it, and the counts above hold. An access to a global register then takes
+200 ns, which is 25 ``clk`` cycles at 8.0 ns and 30 at 6.666 ns. The times
+take each synchronizer to capture a level on the first edge after it
+changes. A slot register access can take a ``clk`` cycle more while the
+scheduler or the combiner holds the carrier port, and an access made while
+the core is in reset takes four ``pclk`` cycles.
 ``apb_pslverr`` reports a refused access. A refused write changes nothing,
 and a refused read returns 0.
 
@@ -394,15 +404,17 @@ Where requests meet
        link k around its APB completion
      - The register file performs the write in one ``clk`` cycle, and a
        sample taken at the port in that cycle or later follows the new bit.
-       ``apb_pready`` rises on the ``pclk`` edge 68 to 76 ns (8.5 to 9.5
-       ``clk`` cycles) after the end of that cycle, depending on the phase
-       between the clocks, and the access completes on the next ``pclk``
-       edge. A sample taken on a ``clk`` edge 76 ns or more before the
-       ``pclk`` edge that raises ``apb_pready`` keeps the old bit, and one
-       taken 68 ns or less before it, or later, gets the new bit. A sample
-       taken in between (at most one ``clk`` edge) may get either. Software
-       that must know the outcome for each sample writes the mask while the
-       link takes no sample.
+       ``apb_pready`` rises on the ``pclk`` edge 4P - 4T to 4P - 3T after
+       the end of that cycle, depending on the phase between the clocks (see
+       APB above), and the access completes on the next ``pclk`` edge. A
+       sample taken on a ``clk`` edge 4P - 3T or more before the ``pclk``
+       edge that raises ``apb_pready`` keeps the old bit, and one taken
+       4P - 4T or less before it, or later, gets the new bit. A sample taken
+       in between (at most one ``clk`` edge) may get either. With ``pclk``
+       at 25.0 ns the window runs from 68 to 76 ns (8.5 to 9.5 ``clk``
+       cycles) at 8.0 ns, and from 73.3 to 80.0 ns (11 to 12 ``clk``
+       cycles) at 6.666 ns. Software that must know the outcome for each
+       sample writes the mask while the link takes no sample.
    * - an APB reset during an ``ANTENNA_MASK`` write
      - The write is performed once or not at all, as for any access, and a
        mask written earlier is kept.
