@@ -13,6 +13,7 @@ include flow/flow.mk
 include tools/tools.mk
 include tests/unit/unit.mk
 include tests/unit/power.mk
+include tests/period.mk
 include model/model.mk
 include tests/formal/formal.mk
 include flow/port.mk

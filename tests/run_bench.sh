@@ -3,8 +3,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: tests/run_bench.sh sim|verilator|both [RUN...]"
+usage="usage: tests/run_bench.sh [--period NS] sim|verilator|both [RUN...]"
 all_runs="workload trace reset_core reset_frame reset_apb apb errors r3 r4 r8 r10"
+
+# core clock period, as the sign-off command passes it last
+period=8
+if [ "${1:-}" = --period ]; then
+  period=${2:-}
+  shift 2 || true
+fi
+if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "$usage" >&2
+  exit 2
+fi
+
 simulators=${1:-}
 shift || true
 runs=${*:-$all_runs}
@@ -29,7 +41,7 @@ print(entry[0] if entry else "+test=" + sys.argv[1])
 EOF
 }
 
-logs=build/tb/logs
+logs=build/tb/logs/$period
 mkdir -p "$logs"
 failed=0
 
@@ -49,7 +61,7 @@ for simulator in $simulators; do
   for run in $runs; do
     log=$logs/$simulator-$run.log
     start=$(date +%s.%N)
-    $run_command $(plusargs_of "$run") +period_ns=8 > "$log" 2>&1
+    $run_command $(plusargs_of "$run") +period_ns="$period" > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
@@ -62,7 +74,7 @@ for simulator in $simulators; do
       result=FAIL
       failed=1
     fi
-    printf '%-10s %-11s %-5s %9s cycles %7.1f s\n' "$simulator" "$run" "$result" "${cycles:--}" "$seconds"
+    printf '%-10s %-6s %-11s %-5s %9s cycles %7.1f s\n' "$simulator" "$period" "$run" "$result" "${cycles:--}" "$seconds"
   done
 done
 exit $failed
