@@ -10,3 +10,9 @@ bench-periods:
 	  tests/run_bench.sh --period $$period verilator || status=1; \
 	done; \
 	exit $$status
+
+# The errors run passes on the RTL and fails on the copies with the mask
+# applied one cycle early or late.
+.PHONY: mask-faults
+mask-faults:
+	MASK_PERIODS="$(BENCH_PERIODS)" tests/mask/mask_faults.sh
