@@ -65,8 +65,10 @@ for simulator in $simulators; do
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
-    # Verilator adds its own report lines, which start with a dash.
-    last=$(grep -v '^- ' "$log" | tail -n 1)
+    # Verilator adds its own report lines, which start with a dash, and the
+    # simulator may add a summary of its warnings, so the bench's own last
+    # line is the last line with the word BENCH.
+    last=$(grep -v '^- ' "$log" | grep 'BENCH' | tail -n 1)
     cycles=$(sed -n 's/^FIGURE cycles //p' "$log")
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' "$log"; then
       result=pass
