@@ -16,3 +16,11 @@ bench-periods:
 .PHONY: mask-faults
 mask-faults:
 	MASK_PERIODS="$(BENCH_PERIODS)" tests/mask/mask_faults.sh
+
+# the power tests' planted faults and the bench with the bound checks
+.PHONY: unit-power-faults-periods unit-power-bench-periods
+unit-power-faults-periods:
+	POWER_PERIODS="$(BENCH_PERIODS)" POWER_BUILD=build/unit/power-periods tests/unit/power_test.sh faults
+
+unit-power-bench-periods:
+	POWER_PERIODS="$(BENCH_PERIODS)" POWER_BUILD=build/unit/power-periods tests/unit/power_test.sh bench

@@ -5,6 +5,7 @@ set -euo pipefail
 VERILATOR=${VERILATOR:-verilator}
 BUILD=${POWER_BUILD:-build/unit/power}
 SEEDS=${POWER_SEEDS:-"1 2"}
+PERIODS=${POWER_PERIODS:-8.0}
 LIBRARY=$PDK_ROOT/ihp-sg13g2/libs.ref
 RELEASE=tests/unit/release_1_3
 
@@ -66,18 +67,26 @@ if [ "$command" = bench ]; then
   if [ $# -gt 0 ]; then
     printf '+test=%s\n' "$@" > "$folder/runs.txt"
   fi
+  # every run at every period, the period first on each line
+  for period in $PERIODS; do
+    sed "s/^/$period /" "$folder/runs.txt"
+  done > "$folder/period_runs.txt"
   # shellcheck disable=SC2016
   xargs -d '\n' -P "${POWER_JOBS:-4}" -I {} bash -c '
-    name=$(echo "$1" | tr -d "+" | tr " " ","); log=$2/$name.log; start=$EPOCHREALTIME
+    period=${1%% *}; plusargs=${1#* }
+    name=$(echo "$plusargs" | tr -d "+" | tr " " ","); log=$2/$period-$name.log; start=$EPOCHREALTIME
     # shellcheck disable=SC2086
-    $2/obj/Vprd_tb $1 +period_ns=8.0 > "$log" 2>&1
+    $2/obj/Vprd_tb $plusargs +period_ns=$period > "$log" 2>&1
     seconds=$(awk "BEGIN { printf \"%.1f\", $EPOCHREALTIME - $start }")
     if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
-      echo "pass $name $seconds s"
+      echo "pass $period $name $seconds s"
     else
-      echo "FAIL $name $seconds s: $(grep -m 1 "%Error\|BENCH FAIL\|ERROR" "$log" | cut -c1-200)"
-    fi' _ {} "$folder" < "$folder/runs.txt" | sort -k2 | tee "$folder/result.txt"
-  awk '{ total += $3 } END { printf "%.1f s of runs in all\n", total }' "$folder/result.txt"
+      echo "FAIL $period $name $seconds s: $(grep -m 1 "%Error\|BENCH FAIL\|ERROR" "$log" | cut -c1-200)"
+    fi' _ {} "$folder" < "$folder/period_runs.txt" | sort -k2,3 | tee "$folder/result.txt"
+  for period in $PERIODS; do
+    awk -v period="$period" '$2 == period { total += $4 } END { printf "%.1f s of runs in all at %s ns\n", total, period }' \
+      "$folder/result.txt"
+  done
   ! grep -q '^FAIL' "$folder/result.txt"
   exit
 fi
@@ -154,7 +163,7 @@ case $command in
       log=$folder/seed$seed.log
       start=$EPOCHREALTIME
       # shellcheck disable=SC2086
-      "$folder/obj/$top" +seed=$seed $plusargs > "$log" 2>&1 || true
+      "$folder/obj/$top" +seed=$seed +period_ns=${PERIODS%% *} $plusargs > "$log" 2>&1 || true
       seconds=$(awk "BEGIN { print $EPOCHREALTIME - $start }")
       if grep -q '^PASS' "$log"; then
         printf '%s (%.1f s)\n' "$(grep -h '^PASS' "$log")" "$seconds"
@@ -173,19 +182,20 @@ case $command in
     pattern=$5
     folder=$BUILD/fault/$bench-$mode-$fault
     build "$folder" "$mode" "$fault"
-    log=$folder/run.log
     seed=${SEEDS%% *}
-    # shellcheck disable=SC2086
-    "$folder/obj/$top" +seed=$seed ${POWER_FAULT_PLUSARGS:-$plusargs} > "$log" 2>&1 || true
-    if grep -q '^PASS' "$log"; then
-      echo "FAIL fault $fault ($bench, $mode): the bench passed"
-      exit 1
-    elif grep -m 1 -E "$pattern" "$log" > "$folder/seen.txt"; then
-      echo "caught fault $fault ($bench, $mode): $(cut -c1-160 "$folder/seen.txt")"
-    else
-      echo "FAIL fault $fault ($bench, $mode): no line matches '$pattern', $log ends with"
-      tail -4 "$log"
-      exit 1
-    fi
+    for period in $PERIODS; do
+      log=$folder/run-$period.log
+      # shellcheck disable=SC2086
+      "$folder/obj/$top" +seed=$seed +period_ns=$period ${POWER_FAULT_PLUSARGS:-$plusargs} > "$log" 2>&1 || true
+      if grep -q '^PASS' "$log"; then
+        echo "FAIL fault $fault ($bench, $mode, $period ns): the bench passed"
+        exit 1
+      elif ! grep -m 1 -E "$pattern" "$log" > "$folder/seen-$period.txt"; then
+        echo "FAIL fault $fault ($bench, $mode, $period ns): no line matches '$pattern', $log ends with"
+        tail -4 "$log"
+        exit 1
+      fi
+    done
+    echo "caught fault $fault ($bench, $mode) at $PERIODS ns: $(cut -c1-160 "$folder/seen-${PERIODS%% *}.txt")"
     ;;
 esac

@@ -24,7 +24,13 @@ module prd_ant_compare_tb;
   logic             old_rd_valid;
   logic [63:0]      old_rd_data;
 
-  always #4 clk = ~clk;
+  // core clock, 8.0 ns unless +period_ns gives another
+  real period_ns = 8.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   prd_ant dut (
     .clk               (clk),

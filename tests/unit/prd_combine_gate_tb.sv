@@ -8,7 +8,13 @@ module prd_combine_gate_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #4 clk = ~clk;
+  // core clock, 8.0 ns unless +period_ns gives another
+  real period_ns = 8.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   // scheduler and partition side
   logic                   occurrence_valid = 1'b0;
