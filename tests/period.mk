@@ -12,10 +12,12 @@ bench-periods:
 	exit $$status
 
 # The errors run passes on the RTL and fails on the copies with the mask
-# applied one cycle early or late.
+# applied one cycle early or late, in Verilator, the simulator (sim) or both.
+MASK_SIMULATORS ?= verilator
+
 .PHONY: mask-faults
 mask-faults:
-	MASK_PERIODS="$(BENCH_PERIODS)" tests/mask/mask_faults.sh
+	MASK_PERIODS="$(BENCH_PERIODS)" MASK_SIMULATORS="$(MASK_SIMULATORS)" tests/mask/mask_faults.sh
 
 # the power tests' planted faults and the bench with the bound checks
 .PHONY: unit-power-faults-periods unit-power-bench-periods

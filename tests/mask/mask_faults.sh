@@ -53,8 +53,9 @@ for variant in $VARIANTS; do
   done
 done | xargs -P "$JOBS" -L 1 bash -c 'run_one "$0" "$1" "$2"'
 
-# The clean RTL must pass. A copy is caught when the bench placed every
-# sample as planned and the run fails on the report words.
+# The clean RTL must pass, judged by the bench's own last BENCH line as in
+# run_bench.sh. A copy is caught when the bench placed every sample as planned
+# and the run fails on the report words.
 failed=0
 for variant in $VARIANTS; do
   for period in $PERIODS; do
@@ -63,9 +64,10 @@ for variant in $VARIANTS; do
       placed=$(grep -c '^ANTENNA_MASK .* taken .* before apb_pready' "$log")
       misplaced=$(grep -c 'rose at .* ps\|taken in cycle .*, expected\|no pclk rise within\|rises after the start' "$log")
       words=$(grep -m 1 'ERROR .* errors: report word\|ERROR .* errors: .*outcome' "$log")
-      last=$(grep -v '^- \|^exit status' "$log" | tail -n 1)
+      last=$(grep -v '^- ' "$log" | grep 'BENCH' | tail -n 1)
       if [ "$variant" = clean ]; then
-        if [ "$last" = "BENCH PASS" ] && ! grep -q '^ERROR\|BENCH FAIL\|%Error' "$log" && [ "$placed" -eq 3 ]; then
+        if [ "$last" = "BENCH PASS" ] && grep -q '^exit status 0$' "$log" && ! grep -q '^ERROR\|BENCH FAIL\|%Error' "$log" \
+          && [ "$placed" -eq 3 ]; then
           echo "pass   $variant $period $simulator: $(grep -c '^ANTENNA_MASK' "$log") mask writes placed, BENCH PASS"
         else
           echo "FAIL   $variant $period $simulator: the RTL does not pass, $log"
