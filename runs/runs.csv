@@ -48,3 +48,4 @@ r44,2026-12-24,both,final,0.56,0.000,0.15,0,0,,release 1.4 layouts with release 
 r45,2026-12-24,both,power,,,,,,,power of release 1.4 beside 1.3 on the workload: partition 16.201 mW (-0.18% against sign-off 16.231) block 76.644 mW (-0.16% against 76.765); clock network 59.3 to 28.9 mW; full load 95.01 mW; idle 29.05 mW (upper bound)
 r46,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,release 1.4 --record: first round top FAIL on TM1Fil.b (fill fixed; drc alone then passed); second round on pinned layouts SIGNOFF PASS prd_ant (29) 16.231 mW and prd_top (30) 76.765 mW
 r47,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,make signoff SIGNOFF_FLAGS=--release from a clean clone of 44956da: SIGNOFF PASS prd_ant (29) and prd_top (30) with the power goals; bench 35.3 and 35.9 s; own checks trace pin-check activ and checksums pass; mutant patches rewritten and mask-r128 check fixed then the remaining steps pass at the fixed commits; CI dry run 31.5 min under load
+r48,2026-12-24,both,function,,,,,,,testbench at any core period: ANTENNA_MASK window 4P-4T to 4P-3T from the period and the bench's own pclk edges; pacing ksps and hop tolerance from period_ns; every run passes at 8.0 and 6.666 ns in sign-off (all four configurations) the simulator and with the bound checks; rtl_simulation_s of the top 33.9 s (8.0) and 33.8 s (6.666) at low load and 40.0 to 48.5 s under load; 0.7% more cycles at 6.666 with equal instructions per cycle; mask one cycle early and late fail at both periods; 16 power faults caught at both; prd_ant_150 draw 29/30 16/20
