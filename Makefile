@@ -19,6 +19,7 @@ include flow/port.mk
 include tools/equivalence.mk
 include tools/mutant_equivalence.mk
 include scripts/own.mk
+include flow/trial150/trial.mk
 
 LEVEL_CONFIGS := signoff/prd_ant.toml signoff/prd_top.toml
 

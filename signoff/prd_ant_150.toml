@@ -2,9 +2,9 @@ include = "signoff/prd_ant_150.limits.toml"
 design = "designs/prd_ant_150.json"
 
 [files]
-synth = "build/trial150/prd_ant/synth.v"
-def = "build/trial150/prd_ant/5_final.def"
-gds = "build/trial150/prd_ant/5_final.gds"
+synth = "build/trial150/build/prd_ant/synth.v"
+def = "build/trial150/build/prd_ant/5_final.def"
+gds = "build/trial150/build/prd_ant/5_final.gds"
 
 [[mode]]
 name = "func"

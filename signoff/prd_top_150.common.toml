@@ -18,9 +18,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "prd_ant"
-lef = "build/trial150/prd_ant/abstract/prd_ant.lef"
-gds = "build/trial150/prd_ant/5_final.gds"
-lib = { slow = "build/trial150/prd_ant/abstract/prd_ant_slow.lib", typical = "build/trial150/prd_ant/abstract/prd_ant_typ.lib", fast = "build/trial150/prd_ant/abstract/prd_ant_fast.lib" }
+lef = "build/trial150/build/prd_ant/abstract/prd_ant.lef"
+gds = "build/trial150/build/prd_ant/5_final.gds"
+lib = { slow = "build/trial150/build/prd_ant/abstract/prd_ant_slow.lib", typical = "build/trial150/build/prd_ant/abstract/prd_ant_typ.lib", fast = "build/trial150/build/prd_ant/abstract/prd_ant_fast.lib" }
 
 # scan and test ports in shift mode, a quarter of the period on the tester side
 [[timing.port]]
