@@ -20,6 +20,15 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# bank clock lead
+# A bank gives its read data 6.7 to 7.0 ns after its clock at the slow corner,
+# more than a period, so the banks' clock pins are built 1.2 ns ahead of the
+# read data registers. Until the tree exists the lead is stated here, so that
+# synthesis and placement time the reads and the writes as they will be.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set_clock_latency -1.2 [get_pins -hierarchical */A_CLK]
+}
+
 # test control
 # Functional mode holds the scan muxes on the data inputs.
 if {$mode eq "func"} {
