@@ -14,7 +14,7 @@ sdc = ["constraints/prd_ant_150.sdc"]
 name = "shift"
 sdc = ["constraints/prd_ant_150.sdc"]
 
-# partition boundary budgets, derived in the description of the layout flow
+# partition boundary budgets of the grade, derived in the run record of the partition's 150 MHz trial
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 3.2]
@@ -32,9 +32,16 @@ load_ff = 20
 modes = ["shift"]
 
 [[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["func"]
+
+[[timing.port]]
 name = "*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 modes = ["func"]

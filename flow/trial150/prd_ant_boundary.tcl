@@ -32,12 +32,12 @@ set period [get_property [get_clocks clk] period]
 # last cell inside to the top's register, with its setup and the uncertainty.
 set channel [open $build_dir/reports/boundary.tsv w]
 puts $channel "partition\tport\tdirection\toutside_ns\tslack_ns"
+set register_clocks [all_registers -edge_triggered -clock_pins]
 foreach partition $partitions {
-  set clocks [get_pins -hierarchical $partition/*/CLK]
   set total 0.0
   set count 0
-  foreach pin $clocks {
-    if {![string match sg13g2_sdfrbp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  foreach pin $register_clocks {
+    if {![string match $partition/* [get_full_name $pin]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq ""} continue
     set total [expr {$total + $arrival}]

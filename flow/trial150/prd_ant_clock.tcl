@@ -1,7 +1,7 @@
 # Antenna partition clock tree of the 150 MHz trial, with the banks' lead
 
 source flow/lib/common.tcl
-source flow/trial150/prd_ant_banks.tcl
+source flow/trial150/prd_ant_trial.tcl
 
 open_stage 2_place
 
@@ -33,7 +33,7 @@ estimate_parasitics -placement
 # The buffer stands beside the tree net's driver and drives the wire to the
 # bank, so the tree's own nets keep their loads. The nearest candidates by
 # arrival are each tried and timed, and the best is kept.
-set bank_lead 1.2
+set bank_lead 1.3
 set bank_driver sg13g2_buf_8
 set bank_tries 8
 set tree_points [ungated_tree_points]

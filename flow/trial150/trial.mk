@@ -21,8 +21,10 @@ $(TRIAL)/workspace.txt: flow/trial150/trial.mk FORCE
 # A trial stage takes the trial's own script where flow/trial150 has one
 # (LEVEL_STAGE.tcl), and the release script otherwise.
 trial_script = $(firstword $(wildcard flow/trial150/$(1)_$(2).tcl) flow/$(1)/$(2).tcl)
-TRIAL_INPUTS_prd_ant := constraints/prd_ant_150.sdc $(TRIAL)/workspace.txt
-TRIAL_INPUTS_prd_top := constraints/prd_top_150.sdc $(TRIAL)/workspace.txt
+# Every trial script of a level counts as an input of each of its stages,
+# since a stage script may source the level's procs.
+TRIAL_INPUTS_prd_ant := constraints/prd_ant_150.sdc $(TRIAL)/workspace.txt $(wildcard flow/trial150/prd_ant_*.tcl)
+TRIAL_INPUTS_prd_top := constraints/prd_top_150.sdc $(TRIAL)/workspace.txt $(wildcard flow/trial150/prd_top_*.tcl)
 
 # $(call trial_stage,LEVEL,STAGE,SCRIPT,INPUTS): SCRIPT writes TRIAL_BUILD/LEVEL/STAGE.odb
 define trial_stage

@@ -1,4 +1,4 @@
-# Bank clock lead of the antenna partition: tree points and bank timing
+# Procs of the partition trial: the banks' clock lead and timing by endpoint
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -108,6 +108,17 @@ proc report_banks {file} {
     puts $channel [format "%-22s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" $name $clock $lead $read \
       $din $enable $address [expr {$lead - $read}] [expr {$lead + min($din, $enable, $address)}] \
       [worst_slack $inputs slack_min] [worst_slack $data slack_min]]
+  }
+  close $channel
+}
+
+# Worst path of every endpoint under a slack, setup (max) or hold (min).
+proc write_endpoints {file kind {below 0.0}} {
+  set channel [open $file w]
+  puts $channel "slack\tstartpoint\tendpoint"
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -slack_max $below] {
+    puts $channel [format "%.3f\t%s\t%s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   close $channel
 }
