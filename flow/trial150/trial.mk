@@ -11,11 +11,20 @@ TRIAL_BUILD := $(TRIAL)/build
 TRIAL_SOURCES := flow tools scripts rtl designs model tb tests
 TRIAL_CORES ?= 4
 
-$(TRIAL)/workspace.txt: flow/trial150/trial.mk FORCE
+# An RTL fix is measured in a workspace of its own, on a copy of the RTL
+# with a patch applied (TRIAL=build/trial150_NAME
+# TRIAL_RTL_PATCH=flow/trial150/LEVEL_NAME.patch); rtl/ itself stays as it is.
+TRIAL_RTL_PATCH ?=
+TRIAL_LINKS := $(filter-out $(if $(TRIAL_RTL_PATCH),rtl),$(TRIAL_SOURCES))
+
+$(TRIAL)/workspace.txt: flow/trial150/trial.mk $(TRIAL_RTL_PATCH) FORCE
 	@mkdir -p $(TRIAL_BUILD) $(TRIAL)/constraints
-	@for name in $(TRIAL_SOURCES); do ln -sfn $(CURDIR)/$$name $(TRIAL)/$$name; done
+	@for name in $(TRIAL_LINKS); do ln -sfn $(CURDIR)/$$name $(TRIAL)/$$name; done
 	@for level in prd_ant prd_top; do ln -sfn $(CURDIR)/constraints/$${level}_150.sdc $(TRIAL)/constraints/$$level.sdc; done
-	@cd $(TRIAL) && for name in $(TRIAL_SOURCES) constraints/*.sdc; do echo "$$name -> $$(readlink $$name)"; done > workspace.txt.new
+	@if [ -n "$(TRIAL_RTL_PATCH)" ]; then \
+	  rm -rf $(TRIAL)/rtl && cp -r rtl $(TRIAL)/rtl && patch -s -p0 -d $(TRIAL) < $(TRIAL_RTL_PATCH); fi
+	@cd $(TRIAL) && for name in $(TRIAL_LINKS) constraints/*.sdc; do echo "$$name -> $$(readlink $$name)"; done > workspace.txt.new
+	@if [ -n "$(TRIAL_RTL_PATCH)" ]; then sha256sum $(TRIAL_RTL_PATCH) $$(cd $(TRIAL) && find rtl -type f | sort | sed 's|^|$(TRIAL)/|') >> $@.new; fi
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # A trial stage takes the trial's own script where flow/trial150 has one
