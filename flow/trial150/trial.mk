@@ -21,10 +21,9 @@ $(TRIAL)/workspace.txt: flow/trial150/trial.mk $(TRIAL_RTL_PATCH) FORCE
 	@mkdir -p $(TRIAL_BUILD) $(TRIAL)/constraints
 	@for name in $(TRIAL_LINKS); do ln -sfn $(CURDIR)/$$name $(TRIAL)/$$name; done
 	@for level in prd_ant prd_top; do ln -sfn $(CURDIR)/constraints/$${level}_150.sdc $(TRIAL)/constraints/$$level.sdc; done
-	@if [ -n "$(TRIAL_RTL_PATCH)" ]; then \
-	  rm -rf $(TRIAL)/rtl && cp -r rtl $(TRIAL)/rtl && patch -s -p0 -d $(TRIAL) < $(TRIAL_RTL_PATCH); fi
+	$(if $(TRIAL_RTL_PATCH),@rm -rf $(TRIAL)/rtl && cp -r rtl $(TRIAL)/rtl && patch -s -p0 -d $(TRIAL) < $(TRIAL_RTL_PATCH))
 	@cd $(TRIAL) && for name in $(TRIAL_LINKS) constraints/*.sdc; do echo "$$name -> $$(readlink $$name)"; done > workspace.txt.new
-	@if [ -n "$(TRIAL_RTL_PATCH)" ]; then sha256sum $(TRIAL_RTL_PATCH) $$(cd $(TRIAL) && find rtl -type f | sort | sed 's|^|$(TRIAL)/|') >> $@.new; fi
+	$(if $(TRIAL_RTL_PATCH),@sha256sum $(TRIAL_RTL_PATCH) $$(find $(TRIAL)/rtl -type f | sort) >> $@.new)
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # A trial stage takes the trial's own script where flow/trial150 has one
