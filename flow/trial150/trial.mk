@@ -46,12 +46,28 @@ $(TRIAL_BUILD)/$(1)/$(2).odb: $(TRIAL_BUILD)/$(1)/stamps/$(2)
 endef
 
 # synthesis
-$(TRIAL_BUILD)/prd_ant/stamps/synth: $(RTL_FILES_prd_ant) $(TRIAL_INPUTS_prd_ant) tools/synth.tcl FORCE
+# The partition's synthesis may aim at another period than the layout
+# (TRIAL_SYNTH_PERIOD, in ns) and take further constraints of its own
+# (TRIAL_SYNTH_EXTRA, a file appended to the grade's constraints), so that
+# layout at 6.666 ns can start from a netlist that was not sized for it.
+TRIAL_SYNTH_PERIOD ?=
+TRIAL_SYNTH_EXTRA ?=
+TRIAL_SYNTH_CHANGED := $(TRIAL_SYNTH_PERIOD)$(TRIAL_SYNTH_EXTRA)
+TRIAL_SYNTH_SDC := $(if $(TRIAL_SYNTH_CHANGED),synth/prd_ant.sdc,constraints/prd_ant.sdc)
+
+$(TRIAL)/synth/prd_ant.sdc: constraints/prd_ant_150.sdc $(TRIAL_SYNTH_EXTRA) FORCE
+	@mkdir -p $(@D)
+	@sed 's/ : 6\.666}/ : $(or $(TRIAL_SYNTH_PERIOD),6.666)}/' $< $(TRIAL_SYNTH_EXTRA) > $@.new
+	@grep -q -F ' : $(or $(TRIAL_SYNTH_PERIOD),6.666)}' $@.new || { echo "trial: no period in $<"; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TRIAL_BUILD)/prd_ant/stamps/synth: $(RTL_FILES_prd_ant) $(TRIAL_INPUTS_prd_ant) \
+  $(if $(TRIAL_SYNTH_CHANGED),$(TRIAL)/$(TRIAL_SYNTH_SDC)) tools/synth.tcl FORCE
 	$(update_stamp)
 
 $(TRIAL_BUILD)/prd_ant/synth.v: $(TRIAL_BUILD)/prd_ant/stamps/synth
 	@mkdir -p $(TRIAL_BUILD)/prd_ant/logs
-	cd $(TRIAL) && $(SYNTHESIZE) top=prd_ant out=build/prd_ant sdc=constraints/prd_ant.sdc threads=$(FLOW_THREADS) \
+	cd $(TRIAL) && $(SYNTHESIZE) top=prd_ant out=build/prd_ant sdc=$(TRIAL_SYNTH_SDC) threads=$(FLOW_THREADS) \
 	  reset=rst_n -- $(RTL_FILES_prd_ant) \
 	  > build/prd_ant/logs/synth.log 2>&1 || (tail -30 build/prd_ant/logs/synth.log; false)
 
