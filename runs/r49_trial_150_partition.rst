@@ -440,3 +440,482 @@ it. Hold was judged on placement and route estimates only, and the power
 estimate was not run. ``flow/trial150/prd_ant_classes.py`` was seen to stop on a file with a
 wrong header ("classes: unexpected header ['slack', 'start']") and on a
 short line ("classes: line 2 has 2 fields").
+
+Second round
+------------
+
+The first round left the partition 5,245 um2 over the floorplan limit, and
+the question was whether that area can be found at its cause. This round lays
+out, at 6.666 ns and with the 1.3 ns bank lead, netlists that synthesis built
+for a slower clock, so that placement repair sizes only what the layout
+needs, and it measures where the area of the 6.666 ns netlist goes. Synthesis
+reads the grade's constraints with only the core period changed
+(``TRIAL_SYNTH_PERIOD`` in ``flow/trial150/trial.mk``), so the stated bank
+lead and the port budgets stay as they are. Every layout stage reads the
+grade's constraints at 6.666 ns. All runs used ``FLOW_THREADS=6``, one
+synthesis and one placement each. The first round's 6.666 ns workspace, run
+again at six threads, gave the same netlist and the same DEFs byte for byte.
+
+Cell area below is standard-cell area in the partition's rows (865,075 um2)
+from ``scripts/check_floorplan.py``, without the banks. The limit is 62.0% at
+the floorplan, that is 536,346 um2. Cells that the stages add, remove or
+resize come from ``flow/trial150/prd_ant_repair.py``, which compares the DEFs
+of two stages, and the breakdown by cell function and drive from
+``flow/trial150/prd_ant_drives.py``.
+
+Synthesis target
+~~~~~~~~~~~~~~~~
+
+Note that the floorplan figure of a netlist synthesized for a slower clock
+does not count the repair that placement and the tree then add to reach
+6.666 ns. The floorplan check therefore favours a relaxed synthesis, and we
+compare the cell area after the tree, which holds every repair, as the fair
+measure. Release 1.4 had 602,392 um2 (69.63%) after its tree at 8.0 ns, and
+with its 269 um2 of room 602,662 um2 (69.67%) is the figure that the
+partition would reach after the tree with a floorplan exactly at the limit.
+
+.. list-table:: Release 1.4 RTL laid out at 6.666 ns, by synthesis target, slow corner setup in ns
+   :header-rows: 1
+
+   * - synthesis period
+     - synthesis cells
+     - before repair (endpoints, worst)
+     - placement
+     - after the tree
+     - global route
+     - hold after the tree / global route
+   * - 6.666 (first round)
+     - 27,074
+     - 454, -1.198
+     - +0.31
+     - +0.01
+     - +0.19
+     - +0.10 / +0.05
+   * - 7.0
+     - 26,870
+     - 586, -1.760
+     - +0.35
+     - +0.17
+     - +0.18
+     - +0.10 / +0.05
+   * - 7.3
+     - 26,896
+     - 469, -1.357
+     - +0.47
+     - +0.15
+     - +0.25
+     - +0.10 / +0.05
+   * - 7.6
+     - 27,001
+     - 364, -1.212
+     - +0.38
+     - -0.06 (72 bank reads)
+     - +0.14
+     - +0.10 / +0.04
+   * - 7.9
+     - 26,626
+     - 537, -1.529
+     - +0.28
+     - +0.04
+     - +0.18
+     - +0.10 / +0.04
+   * - 8.0
+     - 26,612
+     - 462, -1.132
+     - +0.28
+     - +0.13
+     - +0.23
+     - +0.10 / +0.06
+   * - 8.1
+     - 26,620
+     - 485, -1.562
+     - +0.16
+     - +0.13
+     - +0.11
+     - +0.10 / +0.08
+   * - 8.5
+     - 26,722
+     - 751, -1.514
+     - +0.12
+     - -0.02 (28 bank reads, 8 lane)
+     - -0.27 (one bank write)
+     - +0.10 / +0.06
+
+The 8.0 ns netlist meets 6.666 ns after placement repair, after the tree and
+at global route, so the intermediate target was not needed for timing. We
+ran 7.3 ns anyway, and a sweep from 7.0 to 8.5 ns to see the spread of a
+single synthesis. Before repair every netlist misses in the lanes' running
+sums behind ``accumulate_tone`` (364 to 670 endpoints, -0.73 to -1.76 ns).
+That path is the lane fix's, and synthesis at 6.666 ns does not mend it. The
+relaxed netlists also miss in the flush and the differencing before repair
+(down to -1.36 ns at 7.3 ns and -1.53 ns at 7.9 ns). The misses after the
+tree at 7.6 and 8.5 ns are reads of ``u_tone_bank0``, whose built lead came
+out at 0.94 and 1.18 ns, and at global route one write into ``A_DIN``, so
+they come from the lead's tree net and the placement, not from the netlist.
+
+.. list-table:: Area of the same runs, um2
+   :header-rows: 1
+
+   * - synthesis period
+     - floorplan (utilization)
+     - against the limit
+     - after the tree (utilization)
+     - against 602,662
+     - of which tree buffers
+     - of which hold buffers
+   * - release 1.4, 8.0 ns layout
+     - 536,077 (61.97%)
+     - 269 under
+     - 602,392 (69.63%)
+     - 270 under
+     - 29,488
+     - 10,088
+   * - 6.666
+     - 541,591 (62.61%)
+     - 5,244 over
+     - 617,206 (71.35%)
+     - 14,544 over
+     - 30,796
+     - 8,174
+   * - 7.0
+     - 537,957 (62.19%)
+     - 1,610 over
+     - 607,506
+     - 4,844 over
+     - 28,236
+     - 1,464
+   * - 7.3
+     - 539,187 (62.33%)
+     - 2,840 over
+     - 607,819
+     - 5,157 over
+     - 28,903
+     - 5,692
+   * - 7.6
+     - 540,671 (62.50%)
+     - 4,324 over
+     - 606,470
+     - 3,808 over
+     - 28,716
+     - 5,870
+   * - 7.9
+     - 535,393 (61.89%)
+     - 954 under
+     - 607,209
+     - 4,547 over
+     - 29,847
+     - 4,329
+   * - 8.0
+     - 535,745 (61.93%)
+     - 602 under
+     - 612,561 (70.81%)
+     - 9,899 over
+     - 30,743
+     - 1,711
+   * - 8.1
+     - 534,996 (61.84%)
+     - 1,350 under
+     - 614,174
+     - 11,512 over
+     - 27,606
+     - 1,223
+   * - 8.5
+     - 536,427 (62.01%)
+     - 80 over
+     - 614,457
+     - 11,795 over
+     - 29,479
+     - 1,902
+
+Synthesis at 7.9 to 8.1 ns passes the floorplan check, and placement then
+takes the area back. For the 8.0 ns netlist placement repair leaves 5,790
+repair buffers (45,962 um2) where it removed 1,604 of synthesis's
+(11,719 um2), and 1,250 cells end at another size (+3,930 um2), against 4,929
+buffers (37,554 um2), 1,264 removed (9,270 um2) and 1,060 resized
+(+742 um2) for the 6.666 ns netlist. The repair made 9,985 resizing moves on
+the 8.0 ns netlist and 4,392 on the 6.666 ns one, most of them on paths that
+already met, because the layout tool's setup repair before the tree sizes
+all cells together for slack and area. So placement does not size only the
+paths that need it, and it adds 9,161 um2 more to the 8.0 ns netlist than
+to the 6.666 ns one, more than the 5,846 um2 that synthesis saved.
+
+.. list-table:: Cells that repair adds, removes and resizes, 6.666 ns against 8.0 ns synthesis
+   :header-rows: 1
+
+   * - stage, change
+     - 6.666 ns netlist (cells, um2)
+     - 8.0 ns netlist (cells, um2)
+   * - placement, repair buffers added
+     - 4,929, +37,554
+     - 5,790, +45,962
+   * - placement, buffers and inverters removed
+     - 1,264, -9,270
+     - 1,604, -11,719
+   * - placement, port buffers added
+     - 208, +1,535
+     - 208, +1,550
+   * - placement, cells resized (net)
+     - 1,060, +742
+     - 1,250, +3,930
+   * - placement, all (with the 666 tie cells)
+     - +4,538, +35,388
+     - +5,059, +44,549
+   * - tree, clock buffers
+     - 2,446, +30,796
+     - 2,430, +30,743
+   * - tree, hold buffers
+     - 875, +8,174
+     - 192, +1,711
+   * - tree, repair buffers and resizing
+     - 101 added, 971 resized, +1,257
+     - 85 added, 1,572 resized, -187
+   * - tree, all
+     - +3,422, +40,227
+     - +2,707, +32,267
+
+After the tree the 8.0 ns netlist is 4,645 um2 smaller than the 6.666 ns
+one, but 6,463 um2 of that is hold buffers, which vary from 1,200 to
+8,200 um2 between runs with no trend in the synthesis target. Without the
+tree and the hold buffers the 8.0 ns netlist is 1,871 um2 larger (580,107
+against 578,236 um2). Over the sweep the area after the tree lies between
+606,470 and 617,206 um2, 3,800 to 14,500 um2 over the figure of release 1.4,
+and the targets from 7.0 to 7.9 ns land within 1,400 um2 of each other.
+
+Where the 6.666 ns area goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared the floorplans of the 6.666 ns and the 8.0 ns netlists. By
+unit (``scripts/area_table.py``) the lanes take 4,599 um2 of the 5,846, the
+differencing 824, the flush 125 and the six banks' write logic about 300.
+Sharing each logic cell among the registers it feeds
+(``prd_ant_drives.py --by-register``) puts the lanes' growth in the products
+into ``term_re`` and ``term_im`` (+1,950 and +1,061 um2, the twiddle times
+the sample, two 16x8 products and their sum) and in the running sums into
+``value`` (+1,522 um2, the 12:1 read, the 16-bit add and the first-term
+select), and the differencing's in its low product words (``im_low`` +450,
+``re_low`` +205 um2).
+
+.. list-table:: Floorplan area by cell function, 8.0 ns against 6.666 ns synthesis
+   :header-rows: 1
+
+   * - function
+     - cells
+     - um2 at 8.0 ns
+     - um2 at 6.666 ns
+     - difference
+   * - and, or (drive 1 / 2)
+     - 590 to 894
+     - 5,244 / 459
+     - 7,702 / 1,012
+     - +2,459 / +553
+   * - xor, xnor (drive 1)
+     - 2,420 to 2,526
+     - 35,127
+     - 36,665
+     - +1,539
+   * - nand, nor (drive 1 / 2)
+     - 6,403 to 6,413
+     - 51,103 / 365
+     - 49,784 / 2,326
+     - -1,319 / +1,961
+   * - and-or-invert (drive 1 / 2)
+     - 9,172 to 9,113
+     - 93,273 / 682
+     - 91,734 / 2,250
+     - -1,539 / +1,568
+   * - flops (drive 1 / 2)
+     - 5,142
+     - 324,442 / 2,156
+     - 319,235 / 7,512
+     - -5,207 / +5,356
+   * - buffers and inverters
+     - 2,947 to 3,039
+     - 19,327
+     - 19,619
+     - +292
+   * - muxes
+     - 21 to 30
+     - 381
+     - 564
+     - +183
+   * - all
+     - 26,838 to 27,300
+     - 535,745
+     - 541,591
+     - +5,846
+
+The netlist has no full-adder cells, so the adders and multipliers are
+built from the gates above. About 4,550 um2 of the growth is more cells,
+304 and/or gates and 106 xor gates more, which are the faster carry
+structures of the lanes' products and sums. Drive strength adds little net.
+The 165 nand/nor and 108 and-or-invert gates more at drive 2 stand in place
+of drive-1 cells, for +671 um2, 82 flops at drive 2 add +149 um2, and the
+buffers +292 um2.
+
+The synthesis script takes no synthesis setting other than its constraints, and among
+the commands it already uses only the cell list (``set_dont_use``) can reach
+sizing through them. With every logic cell and flop held to drive 1
+(``flow/trial150/prd_ant_synth_single_drive.sdc``, through
+``TRIAL_SYNTH_EXTRA``) synthesis still met 6.666 ns by its estimate, but
+with 27,713 cells and 545,750 um2 at the floorplan (63.09%, 9,404 um2 over),
+since it built still more logic in place of the larger cells. After the tree
+it came to 608,553 um2 with +0.04 ns, and +0.21 ns at global route. The one
+sizing setting that the constraints can carry therefore does not recover the
+area at the floorplan. Area recovery, the balance of area against the period and the
+effort of the search are settings of the synthesis command itself, which the
+synthesis script does not take. That would be a new option of the synthesis
+script, so it was not tried in this round.
+
+Lane fix with each synthesis target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane fix (``flow/trial150/prd_ant_accumulate_select.patch``) was laid out
+with the same targets.
+
+.. list-table:: Lane fix at 6.666 ns, by synthesis target
+   :header-rows: 1
+
+   * - synthesis period
+     - before repair
+     - placement / tree / global route (ns)
+     - floorplan (utilization)
+     - against the limit
+     - after the tree
+     - against 602,662
+     - hold buffers
+   * - 6.666 (first round)
+     - 23, -0.209
+     - +0.46 / +0.25 / +0.30
+     - 540,971 (62.53%)
+     - 4,624 over
+     - 603,317 (69.74%)
+     - 655 over
+     - 2,212
+   * - 7.0
+     - 161, -0.455
+     - +0.57 / +0.03 / +0.24
+     - 540,212 (62.45%)
+     - 3,866 over
+     - 601,439 (69.52%)
+     - 1,223 under
+     - 2,606
+   * - 7.3
+     - 239, -0.776
+     - +0.32 / -0.10 / +0.13
+     - 537,980 (62.19%)
+     - 1,634 over
+     - 605,734
+     - 3,072 over
+     - 2,277
+   * - 7.9
+     - 463, -1.333
+     - +0.29 / +0.15 / +0.24
+     - 537,717 (62.16%)
+     - 1,370 over
+     - 607,746
+     - 5,084 over
+     - 2,800
+   * - 8.0
+     - 313, -0.857
+     - +0.37 / +0.20 / +0.34
+     - 537,973 (62.19%)
+     - 1,626 over
+     - 612,115
+     - 9,453 over
+     - 1,896
+   * - 8.1
+     - 470, -2.025
+     - +0.17 / +0.05 / +0.23
+     - 536,540 (62.02%)
+     - 194 over
+     - 611,656
+     - 8,994 over
+     - 1,259
+   * - 8.5
+     - 455, -0.955
+     - +0.24 / +0.09 / +0.17
+     - 536,077 (61.97%)
+     - 270 under
+     - 613,193 (70.88%)
+     - 10,531 over
+     - 1,651
+   * - 6.666, drive 1 only
+     - 115, -0.357
+     - +0.43 / +0.08 / +0.33
+     - 545,641 (63.07%)
+     - 9,294 over
+     - 604,486
+     - 1,824 over
+     - 1,820
+
+The miss after the tree at 7.3 ns is again the bank reads of
+``u_tone_bank0`` (32 endpoints, -0.099 ns) with a built lead of 1.11 ns,
+and two lane, two differencing and two ``rst_n`` endpoints within 0.03 ns.
+With the fix, synthesis at 6.666 or 7.0 ns gives the smallest layout after
+the tree, about the same as release 1.4 at 8.0 ns, and the most setup
+margin after the tree (+0.25 ns) at 6.666 ns. Relaxed targets move the
+area from synthesis into repair. At 8.5 ns the floorplan is under the limit
+and the area after the tree 10,531 um2 over.
+
+Verdict of the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Partition area by measure, best runs of each combination
+   :header-rows: 1
+
+   * - combination
+     - setup after the tree / global route
+     - floorplan against 536,346 um2
+     - after the tree against 602,662 um2
+   * - release 1.4 RTL, synthesis at 6.666 ns
+     - +0.01 / +0.19 ns
+     - 5,244 over
+     - 14,544 over
+   * - release 1.4 RTL, synthesis at 7.9 to 8.1 ns
+     - +0.04 to +0.13 / +0.11 to +0.23 ns
+     - 602 to 1,350 under
+     - 4,547 to 11,512 over
+   * - lane fix, synthesis at 6.666 ns
+     - +0.25 / +0.30 ns
+     - 4,624 over
+     - 655 over
+   * - lane fix, synthesis at 7.0 ns
+     - +0.03 / +0.24 ns
+     - 3,866 over
+     - 1,223 under
+   * - lane fix, synthesis at 8.5 ns
+     - +0.09 / +0.17 ns
+     - 270 under
+     - 10,531 over
+
+No combination fits under both measures. By the floorplan check as it
+stands, the release 1.4 RTL synthesized at 7.9 to 8.1 ns, or the lane fix at
+8.5 ns, fits, with +0.04 to +0.13 ns after the tree. That fit comes only from
+leaving the sizing to placement, and each of those layouts is 4,500 to
+11,500 um2 larger after the tree than one whose floorplan sat exactly at the
+limit in release 1.4. By the area after the tree, the release 1.4 RTL is
+3,800 to 14,500 um2 over at every target, while the lane fix with synthesis
+at 6.666 or 7.0 ns comes within -1,200 to +700 um2 of it. That is inside the
+spread of a single run, with part of the gain in hold buffers (2,200 to
+2,600 um2 against 10,088 in release 1.4). The lane fix with synthesis at
+6.666 ns is the best candidate on timing and area together, and its floorplan
+figure is 4,624 um2 over the limit. So the area is found at its cause only
+if the partition's limit is judged after the tree. Held at the floorplan,
+the partition stays over with every netlist that is sized for 6.666 ns.
+
+Not run in the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No detailed route, extraction or sign-off timing was run, and no early
+sign-off on the new netlists. The figures are the layout tool's estimates
+from one synthesis and one placement per netlist, and neighbouring targets
+in the sweep differ by up to 5,300 um2 at the floorplan (7.6 against 7.9 ns)
+and after the tree (7.9 against 8.0 ns). Hold buffers alone vary from 1,200 to
+8,200 um2. Synthesis's own area settings were not tried, because the
+synthesis script would need a new option. A setup repair before the tree
+that changes only failing paths was not tried either, since the layout tool
+offers it only outside OpenROAD's commands. The lane fix is still not proved
+equivalent. ``prd_ant_repair.py`` was seen to stop on a DEF without
+standard cells ("repair: no standard cells in ...") and on a single DEF
+("repair: give at least two DEF files"), and ``prd_ant_drives.py`` on a DEF
+without standard cells.

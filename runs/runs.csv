@@ -49,3 +49,4 @@ r45,2026-12-24,both,power,,,,,,,power of release 1.4 beside 1.3 on the workload:
 r46,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,release 1.4 --record: first round top FAIL on TM1Fil.b (fill fixed; drc alone then passed); second round on pinned layouts SIGNOFF PASS prd_ant (29) 16.231 mW and prd_top (30) 76.765 mW
 r47,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,make signoff SIGNOFF_FLAGS=--release from a clean clone of 44956da: SIGNOFF PASS prd_ant (29) and prd_top (30) with the power goals; bench 35.3 and 35.9 s; own checks trace pin-check activ and checksums pass; mutant patches rewritten and mask-r128 check fixed then the remaining steps pass at the fixed commits; CI dry run 31.5 min under load
 r49,2026-12-24,prd_ant,global_route,0.19,0.000,0.05,0,,1095526,150 MHz trial of the release 1.4 partition at 6.666 ns with a 1.3 ns bank clock lead built on the tree: +0.31 placed / +0.01 and +0.10 after the tree / +0.19 and +0.05 at global route (estimates); 454 lane endpoints at -1.198 ns before placement repair; floorplan 62.6% (5245 um2 over 62.0%); lane one-hot read select +0.25 ns after the tree and 62.5%; budgets re-derived; early sign-off PARTIAL with sdc passing
+r49b,2026-12-24,prd_ant,global_route,0.30,0.000,0.05,0,,1081636,150 MHz partition trial second round: synthesis targets 6.666 to 8.5 ns laid out at 6.666 ns with the 1.3 ns bank lead; 8.0 ns synthesis meets (+0.13 after the tree) at 61.93% floorplan but 612561 um2 of cells after the tree against 602662 for release 1.4 at the limit; lane fix with 6.666 ns synthesis (this row) +0.25 after the tree and 603317 um2 after the tree but 62.53% floorplan; no combination fits under both measures (estimates)
