@@ -26,11 +26,29 @@ set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # clk and pclk crossings
-# The two clocks are asynchronous, and only the APB request and acknowledge
-# handshake, the status snapshot and the resets cross. Each crossing is
-# bounded to one core period so that the handshake latency stays as specified.
-set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 6.666 -from [get_clocks pclk] -to [get_clocks clk]
+# The two clocks are asynchronous. Only the APB request and acknowledge, the
+# address and data held while they run, and the resets cross. The bounds
+# come from the bridge's synchronizers at the functional core period, in
+# every mode.
+set core_period 6.666
+
+# The request and the acknowledge each pass a two-stage synchronizer. The
+# register file performs an access in the third clk cycle after the request
+# is captured and raises the acknowledge two cycles later, so apb_pready
+# comes on the fourth pclk edge after the request only while the two paths
+# together take at most 2 x 25.0 - 5 x 6.666 = 16.7 ns. One core period each
+# leaves 3.4 ns of that for clock-to-output and setup.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
+
+# The held address, direction and write data leave on the pclk edge that
+# raises the request, and no clk register takes them before the perform
+# cycle, three clk cycles after the synchronizer's first stage has captured
+# the request. Two core periods keep a whole period of that for the spread
+# of the clk tree.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] \
+  -from [get_cells {u_apb.access_address* u_apb.access_write*}] -to [get_clocks clk]
+
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Hold between asynchronous clocks has no meaning.
@@ -63,9 +81,15 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # resets
-# Both resets are asynchronous at the pins. They are bounded to one core
-# period up to the synchronizers and, in shift mode, to every register.
-set_max_delay -ignore_clock_latency 6.666 -from [get_ports {rst_n presetn}]
+# Both resets are asynchronous at the pins, and their release passes the
+# synchronizers, so the pin's delay only moves the whole reset. The bridge
+# must release after the core, so that an access it passes finds the core
+# running. Its synchronizer of rst_n releases 25 to 50 ns after the pin's edge
+# reaches it, the core's 6.7 to 13.3 ns after, so their two pin delays may
+# differ by up to 11.7 ns. In shift mode the bound lets the release settle at
+# every register within a fifth of the 40 ns shift period. Neither depends on
+# the core clock, so the chip keeps release 1.4's 8.0 ns.
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n presetn}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -94,20 +118,20 @@ set_output_delay {*}$apb -max 11.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # scan ports
-# A quarter of the period on the tester side. Chain 3 holds the pclk
+# The tester's side is a board and wire delay, not a share of the core clock,
+# so outside shift mode the ports keep release 1.4's 2.0 ns. Shift mode gives
+# the tester a quarter of the 40 ns shift period. Chain 3 holds the pclk
 # registers and shifts on pclk, all other chains shift on clk.
-set scan_share 0.25
+if {$mode eq "shift"} {
+  set scan_delay [expr {0.25 * $clk_period}]
+} else {
+  set scan_delay 2.0
+}
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max [expr {$scan_share * $clk_period}] $test_inputs
+set_input_delay {*}$core -max $scan_delay $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 for {set chain 0} {$chain < 20} {incr chain} {
-  if {$chain == 3} {
-    set launch $apb
-    set scan_delay [expr {$scan_share * $pclk_period}]
-  } else {
-    set launch $core
-    set scan_delay [expr {$scan_share * $clk_period}]
-  }
+  set launch [expr {$chain == 3 ? $apb : $core}]
   set_input_delay {*}$launch -max $scan_delay [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$launch -min 0.0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$launch -max $scan_delay [get_ports "scan_out\[$chain\]"]
