@@ -20,6 +20,7 @@ include tools/equivalence.mk
 include tools/mutant_equivalence.mk
 include scripts/own.mk
 include flow/trial150/trial.mk
+include flow/trial150/prd_top.mk
 
 LEVEL_CONFIGS := signoff/prd_ant.toml signoff/prd_top.toml
 

@@ -11,8 +11,12 @@ PARTITION = re.compile(r"^(u_ant\d)/")
 
 # First match wins, so crossings, enables and ports come before the units.
 CLASSES = (
+    # The flow's own mode leaves scan_en and test_mode free, and sign-off's
+    # modes hold them, so these paths count apart.
+    ("test control, flow mode only", lambda p: p["start"].split("/")[0] in ("scan_en", "test_mode")),
     ("APB crossings", lambda p: p["start_clock"] != p["end_clock"] and "pclk" in (p["start_clock"], p["end_clock"])),
-    ("resets", lambda p: p["start"].split("/")[0] in ("rst_n", "presetn") or p["check"] in ("recovery", "removal")),
+    ("resets", lambda p: p["start"].split("/")[0] in ("rst_n", "presetn") or p["check"] in ("recovery", "removal")
+               or p["end"].endswith("/RESET_B")),
     ("clock gate enables", lambda p: p["end"].endswith("/GATE")),
     ("scan lockup latches", lambda p: p["end"].startswith("scan_lockup_")),
     ("flat paths between levels", lambda p: p["flat"] and level(p["start"]) != level(p["end"])),
@@ -71,14 +75,19 @@ def read_signoff(path):
 def read_endpoints(path):
     """Lines 'endpoint slack check end start start_clock end_clock' of the trial's own sessions."""
     paths = []
+    listed = None
     for line in Path(path).read_text().splitlines():
         fields = line.split()
-        if len(fields) != 7 or fields[0] != "endpoint":
-            continue
-        paths.append({"check": fields[2], "slack": float(fields[1]), "end": fields[3], "start": fields[4],
-                      "start_clock": fields[5], "end_clock": fields[6]})
-    if not paths:
-        raise SystemExit(f"prd_top_paths: no endpoint lines in {path}")
+        if fields[:1] == ["listed"] and len(fields) == 2:
+            listed = int(fields[1])
+        elif len(fields) == 7 and fields[0] == "endpoint":
+            paths.append({"check": fields[2], "slack": float(fields[1]), "end": fields[3], "start": fields[4],
+                          "start_clock": fields[5], "end_clock": fields[6]})
+        else:
+            raise SystemExit(f"prd_top_paths: unread line in {path}: {line}")
+    # The session ends the list with its count, so a cut list fails.
+    if listed is None or listed != len(paths):
+        raise SystemExit(f"prd_top_paths: {path} lists {len(paths)} endpoints against its count {listed}")
     return paths
 
 

@@ -1,0 +1,62 @@
+# Top's trial: partition views from another build, flat timing and path classes
+
+# The top can be laid out before the trial partition has its own views. Its
+# abstract and chain lengths are then copied from another build's prd_ant
+# folder (PARTITION_VIEWS, release 1.4's or the partition trial's), and
+# while PARTITION_VIEWS is given, make takes the copies as they are.
+TRIAL_PARTITION_FILES := $(TRIAL_ANT_ABSTRACT) $(TRIAL_BUILD)/prd_ant/scan_chains.txt
+PARTITION_VIEWS ?=
+
+.PHONY: trial-partition-views
+trial-partition-views: $(TRIAL)/workspace.txt
+	test -n "$(PARTITION_VIEWS)"
+	@mkdir -p $(TRIAL_BUILD)/prd_ant/abstract
+	cp $(PARTITION_VIEWS)/abstract/prd_ant.lef $(PARTITION_VIEWS)/abstract/prd_ant_*.lib $(TRIAL_BUILD)/prd_ant/abstract/
+	cp $(PARTITION_VIEWS)/scan_chains.txt $(TRIAL_BUILD)/prd_ant/scan_chains.txt
+	echo "$(PARTITION_VIEWS)" > $(TRIAL_BUILD)/prd_ant/views_from.txt
+
+ifneq ($(PARTITION_VIEWS),)
+MAKEFLAGS += $(foreach file,$(TRIAL_PARTITION_FILES),--old-file=$(file))
+endif
+
+# Classes of the top's failing endpoints at a stage, from its own report.
+trial-classes-prd_top-%: trial-report-prd_top-%
+	$(PYTHON) flow/trial150/prd_top_paths.py --endpoints $(TRIAL_BUILD)/prd_top/reports/$*_endpoints.txt --below 0 \
+	  | tee $(TRIAL_BUILD)/prd_top/reports/$*_classes.txt
+
+# Netlist and estimated SPEFs of a level's stage, as trial-spef-LEVEL-STAGE.
+define trial_spef
+.PHONY: trial-spef-$(1)-$(2)
+trial-spef-$(1)-$(2): $(TRIAL_BUILD)/$(1)/$(2).odb
+	cd $(TRIAL) && FLOW_LEVEL=$(1) TRIAL_STAGE=$(2) $$(LAYOUT) -log build/$(1)/logs/spef_$(2).log \
+	  flow/trial150/prd_top_spef.tcl > /dev/null || (tail -30 build/$(1)/logs/spef_$(2).log; false)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,3_clock 4_global_route,$(eval $(call trial_spef,$(level),$(stage)))))
+
+# Flat timing of the trial top with four trial partitions, each mode at the
+# slow and fast corners, on the netlists and SPEFs of FLAT_STAGE at both
+# levels. Neither level is routed, so the figures rest on the router's
+# estimates.
+FLAT_STAGE ?= 4_global_route
+TRIAL_FLAT := $(TRIAL_BUILD)/flat
+
+.PHONY: trial-flat
+trial-flat:
+	@mkdir -p $(TRIAL_FLAT)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    (cd $(TRIAL) && FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_TOP_NETLIST=build/prd_top/$(FLAT_STAGE).v FLAT_TOP_SPEF=build/prd_top/$(FLAT_STAGE)_$$corner.spef \
+	      FLAT_PARTITION_NETLIST=build/prd_ant/$(FLAT_STAGE).v \
+	      FLAT_PARTITION_SPEF=build/prd_ant/$(FLAT_STAGE)_$$corner.spef \
+	      FLAT_ENDPOINTS=build/flat/$${mode}_$${corner}_endpoints.txt \
+	      $(OWN_LAYOUT) -log build/flat/$${mode}_$$corner.log flow/trial150/prd_top_flat.tcl > /dev/null) || exit 1; \
+	    grep -q "^flat: done" $(TRIAL_FLAT)/$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
+	grep -h "^flat: \(setup\|hold\)" $(TRIAL_FLAT)/*.log
+	for mode in func shift; do \
+	  $(PYTHON) flow/trial150/prd_top_paths.py --flat --below 0 --endpoints $(TRIAL_FLAT)/$${mode}_slow_endpoints.txt \
+	    > $(TRIAL_FLAT)/$${mode}_classes.txt || exit 1; \
+	done
+	cat $(TRIAL_FLAT)/func_classes.txt
