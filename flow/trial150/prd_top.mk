@@ -2,9 +2,10 @@
 
 # The top can be laid out before the trial partition has its own views. Its
 # abstract and chain lengths are then copied from another build's prd_ant
-# folder (PARTITION_VIEWS, release 1.4's or the partition trial's), and
-# while PARTITION_VIEWS is given, make takes the copies as they are.
-TRIAL_PARTITION_FILES := $(TRIAL_ANT_ABSTRACT) $(TRIAL_BUILD)/prd_ant/scan_chains.txt
+# folder (PARTITION_VIEWS, release 1.4's or the partition trial's), with its
+# placed databases where it has them for flat timing.
+TRIAL_PARTITION_FILES := $(TRIAL_ANT_ABSTRACT) $(TRIAL_BUILD)/prd_ant/scan_chains.txt \
+  $(TRIAL_BUILD)/prd_ant/3_clock.odb $(TRIAL_BUILD)/prd_ant/4_global_route.odb
 PARTITION_VIEWS ?=
 
 .PHONY: trial-partition-views
@@ -13,11 +14,15 @@ trial-partition-views: $(TRIAL)/workspace.txt
 	@mkdir -p $(TRIAL_BUILD)/prd_ant/abstract
 	cp $(PARTITION_VIEWS)/abstract/prd_ant.lef $(PARTITION_VIEWS)/abstract/prd_ant_*.lib $(TRIAL_BUILD)/prd_ant/abstract/
 	cp $(PARTITION_VIEWS)/scan_chains.txt $(TRIAL_BUILD)/prd_ant/scan_chains.txt
+	for stage in 3_clock 4_global_route; do \
+	  if test -e $(PARTITION_VIEWS)/$$stage.odb; then cp $(PARTITION_VIEWS)/$$stage.odb $(TRIAL_BUILD)/prd_ant/; \
+	  else rm -f $(TRIAL_BUILD)/prd_ant/$$stage.odb; fi; \
+	done
 	echo "$(PARTITION_VIEWS)" > $(TRIAL_BUILD)/prd_ant/views_from.txt
 
-ifneq ($(PARTITION_VIEWS),)
-MAKEFLAGS += $(foreach file,$(TRIAL_PARTITION_FILES),--old-file=$(file))
-endif
+# trial-alone-TARGET makes TARGET with the copies held as they are.
+trial-alone-%:
+	$(MAKE) $(foreach file,$(TRIAL_PARTITION_FILES),-o $(file)) $*
 
 # Classes of the top's failing endpoints at a stage, from its own report.
 trial-classes-prd_top-%: trial-report-prd_top-%
