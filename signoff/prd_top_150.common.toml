@@ -22,7 +22,9 @@ lef = "build/trial150/build/prd_ant/abstract/prd_ant.lef"
 gds = "build/trial150/build/prd_ant/5_final.gds"
 lib = { slow = "build/trial150/build/prd_ant/abstract/prd_ant_slow.lib", typical = "build/trial150/build/prd_ant/abstract/prd_ant_typ.lib", fast = "build/trial150/build/prd_ant/abstract/prd_ant_fast.lib" }
 
-# scan and test ports in shift mode, a quarter of the period on the tester side
+# scan and test ports: 2.0 ns on the tester side outside shift mode, a board
+# and wire delay that does not follow the core clock, and a quarter of the
+# 40 ns shift period in shift mode
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 2.0]
