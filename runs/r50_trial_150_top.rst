@@ -11,17 +11,21 @@ hold uncertainty. The top was laid out twice: first on release 1.4's
 partition abstract and chain lengths (copied with ``make
 trial-partition-views PARTITION_VIEWS=...`` from the release 1.4 build), then
 on the trial partition, which the same workspace builds from the partition
-trial's scripts (its banks' clock 1.2 ns ahead of their read registers).
-Flat timing ran on both trial levels after global route (``make
-trial-flat``), and on the routed release 1.4 layouts with the grade's
-constraints.
+trial's scripts (its banks' clock 1.2 ns ahead of their read registers, and
+its abstract written from its global route). The second top was then routed
+and finished with the release route and final scripts (``make
+trial-final-prd_top``), so that sign-off's own extraction and timing could
+read it (``signoff run signoff/prd_top_150.toml --only slack,electrical -j 4
+--out build/ci/trial-top-slack``).
 
-Neither level is routed, so every trial figure rests on the router's
-placement or global-route estimates. The flat sessions scale the estimated
-capacitance by 1.11 at slow and 0.89 at fast, as the release flow scales
-extraction. Sign-off's extraction has read the top's worst path 0.1 to
-0.3 ns below the flow's estimates before (r19), so a class within 0.3 ns
-here is at risk at sign-off.
+Flat timing ran on both trial levels after global route (``make
+trial-flat``), on the routed trial top with the four trial partitions, and on
+the routed release 1.4 layouts with the grade's constraints. The trial
+partition is not routed, so its side of every flat figure rests on the
+router's global-route estimates, with the capacitance scaled by 1.11 at slow
+and 0.89 at fast as the release flow scales extraction. The top's figures
+before routing rest on the router's estimates too, and sign-off's extraction
+has read the top 0.1 to 0.3 ns below them before (r19).
 
 Constraints of the grade
 ------------------------
@@ -141,13 +145,13 @@ Trial at 6.666 ns
 
 Synthesis at 6.666 ns met its own estimate with 0.12 ns to spare. Worst
 slack of each stage in the flow's own mode, which leaves ``scan_en`` and
-``test_mode`` free (setup at slow, hold at fast, ns):
+``test_mode`` free (setup at slow, hold at fast, ns), then sign-off's:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - release 1.4 at 8.0 ns (r44)
+     - release 1.4 at 8.0 ns (r44, r46)
      - trial, 1.4 partition abstract
      - trial, trial partition
    * - placement, ideal clocks
@@ -162,115 +166,141 @@ slack of each stage in the flow's own mode, which leaves ``scan_en`` and
      - +0.47 / -0.03
      - -0.03 / -0.02
      - -0.07 / -0.11
-   * - flat after global route, func
-     - (+0.524 / +0.102 routed, r44)
+   * - detailed route, repaired
+     - +0.47 / +0.14
      -
-     - -0.109 / -0.059
+     - +0.14 / +0.15
+   * - final, repaired on extracted routes
+     - +0.56 / +0.15
+     -
+     - +0.21 / +0.15
+   * - sign-off's slack, top with the partition's Liberty view
+     - +0.512 / +0.143
+     -
+     - +0.114 / +0.144
+   * - flat, functional mode
+     - +0.524 / +0.102
+     -
+     - +0.114 / +0.074 (after global route: -0.109 / -0.059)
 
-Placed timing is within 5% of the period at the top. The worst enable of a
-clock gate after the tree is +0.16 ns on the trial partition and -0.11 ns on
-the 1.4 abstract (release 1.4 at 8.0 ns: +1.16 ns).
+Sign-off's check on the routed trial top::
+
+  PASS  electrical   19 of 19 items passed, 126 s
+  PASS  slack        45 of 45 items passed, 126 s
+          note: timed by the project's Liberty views as given, not flat: prd_ant
+  figures: period_ns=6.666 setup_slack_ns=0.11388 hold_slack_ns=0.1443
+
+The detailed route left no violation. Shift mode reads +2.680 ns setup at
+slow and +0.144 ns hold at fast. Placed timing is within 5% of the period.
+The worst enable of a clock gate after the tree is +0.16 ns on the trial
+partition and -0.11 ns on the 1.4 abstract (release 1.4 at 8.0 ns:
++1.16 ns), and +0.114 ns at sign-off, where it is the worst path of the top.
 
 Path classes
 ------------
 
-Counts and worst slack at slow after global route, top alone and flat with
-the four trial partitions, for endpoints under 0.3 ns (failing in
-brackets). Hold is at fast.
+Endpoints under 0.3 ns at slow, with failing ones in brackets, after global
+route on the router's estimates and on the routed top at sign-off. The flat
+figures of the routed top are within 0.02 ns of sign-off's for every top
+class, and flat adds no path between the levels.
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - top, under 0.3 (failing), worst
-     - flat, under 0.3 (failing), worst
+     - global route, top / flat
+     - routed top, sign-off / flat
      - cause read from the path
      - planned fix at cause
      - cells
    * - carrier port into the slot gates' enables, slot enables and the
        scheduler's slot state
-     - 41, 3, 0 (0); +0.150 ns
-     - 97, 20, 225 (0); +0.019 ns
+     - 47 (0), +0.150 / 340 (0), +0.019 ns
+     - 73 (0), +0.114 / 73 (0), +0.114 ns
      - The refusal of a slot write reads the slot configuration through
        the shared carrier port, whose select comes from the combiner's or
-       scheduler's request register, and drives all 144 gate enables. A
-       slot write performs only while the port is free, but the timer
-       follows the select. On the 1.4 abstract the same class failed by
+       the scheduler's request register, and drives all 144 gate enables.
+       A slot write performs only while the port is free, but the timer
+       follows the select. On the 1.4 abstract the class failed by
        0.107 ns at 58 gates after the tree.
-     - Placement first: the slot registers and the port multiplexer as a
-       region between the scheduler and the combiner. In the RTL, the
-       refusal and the write select registered after the port read, one
-       ``clk`` cycle more for a slot write, which stays on the fourth
-       ``pclk`` edge at 6.666 ns and must be shown by the bench at both
-       periods.
+     - None needed at 6.666 ns. To keep margin in the 1.5 layout, the slot
+       registers and the port multiplexer go in a region between the
+       scheduler and the combiner. The RTL fallback registers the refusal
+       and the write select after the port read: a slot write then takes
+       one ``clk`` cycle more, still inside the fourth ``pclk`` edge at
+       6.666 ns, which the bench must show at both periods.
      - 0 (region); RTL about 3 flops and 10 gates, about 200 um2
    * - report link, ``rpt_ready`` into the skid buffer and ``rpt_data``
-     - 104 (5); -0.036 ns
-     - 102 (0); +0.029 ns
-     - 4.0 ns outside leave 2.43 ns less setup. The path is a 0.26 ns hold
-       delay cell at the pin, the input buffer and nine gates of the take,
-       refill and skid selects. The skid registers already sit within
-       150 um of the pin, and their clock arrives 0.23 ns before the mean
-       arrival that the budget counts from.
-     - The output stage's 131 registers on a tree branch at the mean
-       arrival, with hold at the pin checked again. In the RTL, if that is
-       short, ``rpt_ready`` as the last select of next states computed
-       from registers, which keeps every port's cycle.
+     - 104 (5), -0.036 / 102 (0), +0.029 ns
+     - 92 (0), +0.202 / 88 (0), +0.216 ns
+     - 4.0 ns outside leave 2.43 ns less setup. After global route the path
+       was a 0.26 ns hold delay cell at the pin, the input buffer and nine
+       gates of the take, refill and skid selects. The skid registers sit
+       within 150 um of the pin, and their clock arrives 0.23 ns before
+       the mean arrival that the budget counts from.
+     - None needed. If the 1.5 layout reads it short: the output stage's
+       131 registers on a branch at the mean arrival, with hold at the pin
+       checked again, and then ``rpt_ready`` as the last select of next
+       states computed from registers, which keeps every port's cycle.
      - 1 or 2 clock buffers; RTL about 130 mux2, about 2,400 um2
    * - scheduler, hop table build (``u_hop_table.word`` to
        ``table_entry``)
-     - 1 (1); -0.065 ns
-     - 2 (2); -0.109 ns
-     - Two hold delay cells (0.64 ns each at slow) that the tree stage's
-       hold repair put at the endpoint, shared with the 4.9 ns setup path.
-       Its short path now has +0.58 ns of hold at fast.
-     - Hold repair after global route with setup protected, or the delay
-       on the short branch only. No RTL change.
-     - -2 cells
+     - 2 (1), -0.065 / 2 (2), -0.109 ns
+     - over +0.3 ns
+     - After global route: two hold delay cells (0.64 ns each at slow)
+       that the tree stage's hold repair put at the endpoint, shared with
+       the 4.9 ns setup path. The route stage's repair mended it.
+     - none beyond the release flow
+     - 0
    * - combiner and CORDIC
-     - 0; over +0.3 ns
-     - 10 (0); +0.246 ns
+     - 0 / 10 (0), +0.246 ns
+     - over +0.3 ns
      - Two 20-bit add-subtract iterations a stage. Synthesis at 6.666 ns
        built them faster (+3,361 um2 in the combiner at the floorplan).
-     - None planned. Splitting the stages costs about 670 flops, far over
-       the room.
+     - None. Splitting the stages would cost about 670 flops, far over the
+       room.
      - 0
    * - report FIFO
-     - read +0.296 ns, write data hold -0.036 ns (4)
-     - read +0.282 ns, write data hold -0.059 ns (7)
-     - See below. The hold misses are on the combiner's word into
-       ``A_DIN``, before any repair on route estimates.
-     - Hold repair after global route, as the release flow's route stage
-       does.
-     - a few hold buffers
+     - read +0.296, write hold -0.036 ns (4) / read +0.282, write hold
+       -0.059 ns (7)
+     - read +0.265, write hold +0.168 ns / read +0.261 ns
+     - See below. The hold misses after global route were on the
+       combiner's word into ``A_DIN``, before the route stage's repair.
+     - None: no skew needed, hold mended by the release flow.
+     - 0
    * - register file reads across the spine, links, APB crossings, resets,
        partition ports and flat paths between levels
-     - 0
-     - 0
-     - over +0.3 ns
+     - 0 (over +0.3 ns)
+     - 0 (over +0.3 ns)
+     -
      -
      - 0
-   * - bank reads and writes (inside the partition, with its lead)
-     -
-     - 52 (0); +0.184 ns
+   * - bank reads (inside the partition, with its lead)
+     - flat 52 (0), +0.184 ns
+     - flat 52 (0), +0.184 ns
      - the partition trial's record has the cause
      -
      -
    * - test control, flow mode only (``test_mode`` into the reset bypass
        and the partitions' ``rst_n``)
      - 0 (up to -0.475 ns on the 1.4 abstract after the tree)
-     -
+     - not timed by sign-off
      - ``test_mode`` is free in the flow's mode and timed at the core
        period, while sign-off holds it at 0 in func and at 1 in shift.
      - None for sign-off. The repair spends buffers on it.
      -
 
+Hold at fast on the routed top is +0.144 ns at sign-off. Flat, the worst hold
+is +0.074 ns inside the partitions' lanes, whose trial stops before the route
+stage's hold repair.
+
 Report FIFO and its skew
 ------------------------
 
 The two-port 256x32 macro reads in 5.25 ns, and no skew was built for it.
-The tree builder put its clock pin 0.010 to 0.017 ns ahead of the mean of
-its 32 read registers.
+The tree builder put its clock pin 0.010 to 0.017 ns ahead of the mean of its
+32 read registers before routing, and 0.012 ns behind it on the routed top
+(slow corner, without derates).
 
 .. list-table::
    :header-rows: 1
@@ -278,28 +308,31 @@ its 32 read registers.
    * - figure
      - after the clock tree
      - after global route
+     - routed top, sign-off
    * - read, ``B_DOUT`` to ``read_data`` (slow)
      - +0.219 ns
      - +0.296 ns
+     - +0.265 ns
    * - read hold (fast)
      - +1.748 ns
      - +1.774 ns
+     - +1.791 ns
    * - write enables ``A_MEN``, ``A_WEN`` (slow)
      - +2.251 ns
      - +2.312 ns
+     - +2.232 ns
    * - write data and address (slow)
      - over +4.9 ns
      - over +4.9 ns
-   * - write data and address hold (fast)
+     - over +4.7 ns
+   * - write enables, data and address hold (fast)
      - +0.151 ns
      - -0.036 ns (4 endpoints)
-   * - macro clock against its read registers' mean
-     - 0.017 ns earlier
-     - 0.010 ns earlier
+     - +0.168 ns
 
-Skew needed: none on these estimates. A lead of up to about 2.2 ns would be
-allowed by the write enables, and each 0.1 ns of lead adds 0.1 ns to the
-write side's hold margin.
+Skew needed: none. A lead of up to about 2.2 ns would be allowed by the write
+enables, and each 0.1 ns of lead would add 0.1 ns to the write side's hold
+margin and take it from the read side's, which has 1.8 ns.
 
 Area
 ----
@@ -344,44 +377,70 @@ on the trial partition's abstract::
   PASS  exceptions   3 of 3 items passed, 38 s
   PASS  sdc          21 of 21 items passed, 38 s
   figures: timed_endpoints=43693 exceptions=11 excepted_endpoints=30760 max_delays_ns=27.998
-  SIGNOFF PARTIAL prd_top_150 (not signed off): 4 passed; not applicable: placement
+  SIGNOFF PARTIAL prd_top_150 (not signed off): 4 passed; not applicable: placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
 
 Every one of the 11 exceptions matches a path, the held-data bound included.
-The router warns once at the floorplan that the held-data bound names
-registers that the scan swap has just replaced (STA-3294). The later stages
-read the constraints again and keep it.
+At the floorplan the router drops the held-data bound once with a warning,
+because the scan swap has just replaced the registers that it names. The
+later stages read the constraints again and keep it.
 
 Power at 150 MHz
 ----------------
 
-This is an estimate, scaled by group from release 1.4's breakdown on the
-workload (run r45). The workload is paced in real time, so the data activity
-per second stays, and only the clock network's power rises with the clock,
-by the full 1.2:
+The release power flow ran on the trial netlists after the clock tree, with
+their placement-estimated typical SPEFs and the grade's constraints, and the
+testbench of the grade ran the workload at ``+period_ns=6.666`` on each
+(``make trial-power``: the partition's netlist in ``u_ant0``, the top's with
+the partitions as RTL). Both runs passed (``BENCH PASS``, latency 384 cycles
+min = max). Power at the typical corner, by the timer's groups:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - release 1.4, clock network / rest (mW)
-     - 150 MHz estimate (mW)
-     - goal (mW)
+     - registers with their clock pins
+     - combinational
+     - clock tree and gates
+     - SRAM
+     - total, release 1.4 (r45)
+     - total, 150 MHz trial
+     - goal
    * - ``prd_ant``
-     - 4.647 / 11.554
-     - 17.13
-     - at most 20.5
+     - 8.716
+     - 6.957
+     - 3.605
+     - 0.890
+     - 16.202 mW
+     - 20.167 mW
+     - at most 20.5 mW
    * - top's own cells
-     - 10.275 / 1.565
-     - 13.90
+     - 8.002
+     - 0.342
+     - 5.658
+     - 0.000
+     - 11.839 mW
+     - 14.002 mW
      -
    * - block, own cells and four partitions
-     - 28.863 / 47.781
-     - 82.42
-     - 50 to 96
+     -
+     -
+     -
+     -
+     - 76.65 mW
+     - 94.67 mW
+     - 50 to 96 mW
 
-Upsizing is left out: the top's synthesis at 6.666 ns grew by 0.6% of its
-cell area, and the partition's growth and its bank clock buffers are in the
-partition trial's record.
+Both goals hold, by 0.33 mW in the partition and 1.33 mW in the block. The
+plan expected only the clock network to rise by the full fifth, because the
+workload would be paced in real time. The workload test does not do that: it
+offers 42,952 of each link's 43,136 samples as fast as they are taken and
+paces only the last 184, so it covers 504,664 cycles at 6.666 ns against
+503,571 in release 1.4. Its data activity per second therefore rises with the
+clock as well. Scaled by group on that assumption (clock network by 1.2, the
+rest by 1.0) release 1.4 would have given 17.13 and 82.42 mW, against the
+20.17 and 94.67 mW measured. The measured rise is 24.5% in the partition,
+where the clock tree and gates grew by a third, and 18.3%
+in the top's own cells.
 
 Checks of the trial's own scripts
 ---------------------------------
@@ -397,24 +456,30 @@ Verdict
 -------
 
 At the top and flat, 6.666 ns is reachable with the memories and the outline
-as they are. After global route the top fails at 6 endpoints by at most
-0.065 ns and the flat hierarchy at 2 by 0.109 ns, all from a hold delay cell
-on a shared endpoint or at the report port, and the worst gate enable has
-+0.16 ns. The top needs no RTL change on this evidence. Two classes sit
-within 0.03 ns flat, the carrier port into the slot gates and the report
-link, and they decide the clock at sign-off, since extraction has read up to
-0.3 ns below these estimates. Their RTL fallbacks above keep every port's
-cycle, and together fit in the 3,055 um2 of room.
+as they are. The routed trial top passes sign-off's slack and electrical
+checks at +0.114 ns setup and +0.144 ns hold on the trial partition's view,
+and flat timing with the four trial partitions reads +0.114 and +0.074 ns.
+The top needs no RTL change for 1.5, and its synthesis at 6.666 ns leaves
+3,055 um2 of room, so it takes no offset. What limits the clock at the top is
+the carrier port into the register file's slot gate enables (+0.114 ns), then
+the report link (+0.202 ns), the scheduler's slot state (+0.250 ns) and the
+FIFO read (+0.265 ns). Flat, the partition's bank read (+0.184 ns) comes
+second. Power, not timing, is the tighter limit: the goals hold by 0.33 mW a
+partition and 1.33 mW for the block on netlists that are not routed yet.
 
 What went unchecked
 -------------------
 
-* No detailed route, extraction or sign-off timing of a trial layout. Hold
-  was not repaired after global route.
-* The top on the trial partition used the abstract that this workspace built
-  from the partition trial's scripts at d8f398c, not a copy of that task's
-  own build.
+* The trial partition was not routed, and the top was timed with its view
+  from the partition's global route. Its side of the flat figures, and the
+  view's arcs, rest on estimates.
+* On the routed top only sign-off's slack and electrical checks ran, without
+  fill. Routing, antennas, DRC, LVS, the grid and drop were not judged.
+* The top on the trial partition used the view that this workspace built from
+  the partition trial's scripts at d8f398c, not a copy of that task's own
+  build.
+* Power rests on netlists after the clock tree with placement-estimated
+  parasitics, before routing, the route stage's repair and fill.
 * The RTL fallbacks were not written or simulated, and the slot write's
   extra cycle has not met the bench.
-* Shift mode was timed flat (+3.557 ns setup, -0.053 ns hold at slow), but
-  no scan shift simulation ran on the trial netlists.
+* No scan shift or four-state simulation ran on the trial netlists.

@@ -48,4 +48,4 @@ r44,2026-12-24,both,final,0.56,0.000,0.15,0,0,,release 1.4 layouts with release 
 r45,2026-12-24,both,power,,,,,,,power of release 1.4 beside 1.3 on the workload: partition 16.201 mW (-0.18% against sign-off 16.231) block 76.644 mW (-0.16% against 76.765); clock network 59.3 to 28.9 mW; full load 95.01 mW; idle 29.05 mW (upper bound)
 r46,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,release 1.4 --record: first round top FAIL on TM1Fil.b (fill fixed; drc alone then passed); second round on pinned layouts SIGNOFF PASS prd_ant (29) 16.231 mW and prd_top (30) 76.765 mW
 r47,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,make signoff SIGNOFF_FLAGS=--release from a clean clone of 44956da: SIGNOFF PASS prd_ant (29) and prd_top (30) with the power goals; bench 35.3 and 35.9 s; own checks trace pin-check activ and checksums pass; mutant patches rewritten and mask-r128 check fixed then the remaining steps pass at the fixed commits; CI dry run 31.5 min under load
-r50,2026-12-24,prd_top,global_route,-0.065,-0.16,-0.107,0,,740087,150 MHz trial of the top on the release 1.4 RTL at 6.666 ns (router estimates): synthesis 30159 cells +4434 um2; floorplan 63.7% (3055 um2 left under 64.0%); after the tree +0.04/+0.15 on the trial partition and -0.11 worst gate enable on the 1.4 abstract; after global route 6 endpoints to -0.065 (hold cells on a shared endpoint and at rpt_ready) and FIFO write hold -0.036 fast before repair; flat -0.109/-0.059; FIFO read +0.296 with no skew built; early sign-off passes; crossings and resets re-derived
+r50,2026-12-24,prd_top,final,0.114,0.000,0.144,0,0,740087,150 MHz trial of the top on the release 1.4 RTL at 6.666 ns: synthesis 30159 cells +4434 um2; floorplan 63.7% (3055 um2 left under 64.0%); after global route -0.065 top and -0.109 flat on estimates (hold cells on shared endpoints); routed top at sign-off slack and electrical PASS +0.114/+0.144 on the trial partition's view; flat +0.114/+0.074; worst class the carrier port into the slot gate enables; FIFO read +0.265 with no skew; power 20.167 mW partition and 94.67 mW block on the netlists after the tree; crossings and resets re-derived

@@ -43,7 +43,14 @@ $(foreach level,$(LEVELS),$(foreach stage,3_clock 4_global_route,$(eval $(call t
 # levels. Neither level is routed, so the figures rest on the router's
 # estimates.
 FLAT_STAGE ?= 4_global_route
-TRIAL_FLAT := $(TRIAL_BUILD)/flat
+TRIAL_FLAT ?= $(TRIAL_BUILD)/flat
+
+# The top's netlist and SPEFs can come from elsewhere, such as sign-off's
+# extraction of the routed trial top (FLAT_TOP_SPEF_slow, FLAT_TOP_SPEF_fast,
+# paths from the workspace).
+FLAT_TOP_NETLIST ?= build/prd_top/$(FLAT_STAGE).v
+FLAT_TOP_SPEF_slow ?= build/prd_top/$(FLAT_STAGE)_slow.spef
+FLAT_TOP_SPEF_fast ?= build/prd_top/$(FLAT_STAGE)_fast.spef
 
 .PHONY: trial-flat
 trial-flat:
@@ -51,11 +58,11 @@ trial-flat:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    (cd $(TRIAL) && FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	      FLAT_TOP_NETLIST=build/prd_top/$(FLAT_STAGE).v FLAT_TOP_SPEF=build/prd_top/$(FLAT_STAGE)_$$corner.spef \
+	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$(test $$corner = slow && echo $(FLAT_TOP_SPEF_slow) || echo $(FLAT_TOP_SPEF_fast)) \
 	      FLAT_PARTITION_NETLIST=build/prd_ant/$(FLAT_STAGE).v \
 	      FLAT_PARTITION_SPEF=build/prd_ant/$(FLAT_STAGE)_$$corner.spef \
-	      FLAT_ENDPOINTS=build/flat/$${mode}_$${corner}_endpoints.txt \
-	      $(OWN_LAYOUT) -log build/flat/$${mode}_$$corner.log flow/trial150/prd_top_flat.tcl > /dev/null) || exit 1; \
+	      FLAT_ENDPOINTS=$(abspath $(TRIAL_FLAT))/$${mode}_$${corner}_endpoints.txt \
+	      $(OWN_LAYOUT) -log $(abspath $(TRIAL_FLAT))/$${mode}_$$corner.log flow/trial150/prd_top_flat.tcl > /dev/null) || exit 1; \
 	    grep -q "^flat: done" $(TRIAL_FLAT)/$${mode}_$$corner.log || exit 1; \
 	  done; \
 	done
@@ -65,3 +72,49 @@ trial-flat:
 	    > $(TRIAL_FLAT)/$${mode}_classes.txt || exit 1; \
 	done
 	cat $(TRIAL_FLAT)/func_classes.txt
+
+# Detailed route and the final stage of the top, with the release scripts,
+# so that sign-off's timing can read a routed trial top. The partition stays
+# at its abstract.
+$(eval $(call trial_stage,prd_top,4_route,flow/lib/route.tcl,$(TRIAL_BUILD)/prd_top/3_clock.odb))
+$(eval $(call trial_stage,prd_top,5_final,flow/lib/final.tcl,$(TRIAL_BUILD)/prd_top/4_route.odb))
+
+.PHONY: trial-final-prd_top
+trial-final-prd_top: $(TRIAL_BUILD)/prd_top/5_final.odb
+
+# Power at 150 MHz
+# The release power flow runs in a folder of its own, whose build/prd_ant and
+# build/prd_top hold the trial netlists and typical SPEFs after the clock tree
+# under the release names, and whose constraints are the grade's. Its own
+# recipes run the workload at 8.0 ns, so the two benches are run here at
+# 6.666 ns, and make then takes their activity as it stands.
+TRIAL_POWER := $(TRIAL_BUILD)/power150
+TRIAL_POWER_SOURCES := Makefile flow tools scripts rtl designs model tb tests signoff design.json runs doc
+TRIAL_POWER_RUN = +test=workload +period_ns=6.666
+TRIAL_POWER_THREADS ?= 3
+
+.PHONY: trial-power
+trial-power: $(TRIAL_BUILD)/prd_ant/3_clock.v $(TRIAL_BUILD)/prd_ant/3_clock_typ.spef \
+  $(TRIAL_BUILD)/prd_top/3_clock.v $(TRIAL_BUILD)/prd_top/3_clock_typ.spef
+	@mkdir -p $(TRIAL_POWER)/constraints $(TRIAL_POWER)/build/prd_ant $(TRIAL_POWER)/build/prd_top
+	for name in $(TRIAL_POWER_SOURCES); do ln -sfn $(CURDIR)/$$name $(TRIAL_POWER)/$$name; done
+	for level in prd_ant prd_top; do \
+	  ln -sfn $(CURDIR)/constraints/$${level}_150.sdc $(TRIAL_POWER)/constraints/$$level.sdc; \
+	  ln -sfn $(abspath $(TRIAL_BUILD))/$$level/3_clock.v $(TRIAL_POWER)/build/$$level/5_final.v; \
+	  ln -sfn $(abspath $(TRIAL_BUILD))/$$level/3_clock_typ.spef $(TRIAL_POWER)/build/$$level/5_final_typ.spef; \
+	done
+	ln -sfn $(abspath $(TRIAL_BUILD))/prd_ant/abstract $(TRIAL_POWER)/build/prd_ant/abstract
+	$(MAKE) -C $(TRIAL_POWER) -j 2 POWER_THREADS=$(TRIAL_POWER_THREADS) \
+	  build/power/prd_ant/Vprd_power_dump build/power/prd_top/Vprd_power_dump
+	for level in prd_ant prd_top; do \
+	  (cd $(TRIAL_POWER) && build/power/$$level/Vprd_power_dump $(TRIAL_POWER_RUN) \
+	    +dump=build/power/$$level/activity.saif > build/power/$$level/run.log 2>&1) & \
+	done; wait
+	for level in prd_ant prd_top; do \
+	  grep -q '^BENCH PASS' $(TRIAL_POWER)/build/power/$$level/run.log || { tail -20 $(TRIAL_POWER)/build/power/$$level/run.log; exit 1; }; \
+	done
+	$(MAKE) -C $(TRIAL_POWER) $(foreach level,prd_ant prd_top,-o build/power/$(level)/activity.saif \
+	  -o build/power/$(level)/Vprd_power_dump build/power/$(level)/sta/instances.json)
+	for level in prd_ant prd_top; do \
+	  echo "$$level: $$(grep '^Total' $(TRIAL_POWER)/build/power/$$level/sta/groups.txt)"; \
+	done

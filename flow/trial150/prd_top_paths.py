@@ -33,7 +33,8 @@ CLASSES = (
     ("register file, other", lambda p: p["end"].startswith("u_regs.")),
     ("report FIFO", lambda p: p["end"].startswith("u_report.") or p["start"].startswith("u_report.u_fifo")),
     ("combiner and CORDIC", lambda p: p["end"].startswith("u_combine.")),
-    ("scheduler", lambda p: p["end"].startswith(("u_sched.", "u_hop_table.", "u_action_queue."))),
+    ("hop table", lambda p: p["end"].startswith("u_hop_table.")),
+    ("scheduler", lambda p: p["end"].startswith(("u_sched.", "u_action_queue."))),
     ("links", lambda p: p["end"].startswith("u_link")),
     ("APB bridge", lambda p: p["end"].startswith(("u_apb.", "u_apb_reset.", "u_core_reset."))),
 )
