@@ -11,18 +11,28 @@ TRIAL_BUILD := $(TRIAL)/build
 TRIAL_SOURCES := flow tools scripts rtl designs model tb tests
 TRIAL_CORES ?= 4
 
-$(TRIAL)/workspace.txt: flow/trial150/trial.mk FORCE
+# An RTL fix is measured in a workspace of its own, on a copy of the RTL
+# with a patch applied (TRIAL=build/trial150_NAME
+# TRIAL_RTL_PATCH=flow/trial150/LEVEL_NAME.patch); rtl/ itself stays as it is.
+TRIAL_RTL_PATCH ?=
+TRIAL_LINKS := $(filter-out $(if $(TRIAL_RTL_PATCH),rtl),$(TRIAL_SOURCES))
+
+$(TRIAL)/workspace.txt: flow/trial150/trial.mk $(TRIAL_RTL_PATCH) FORCE
 	@mkdir -p $(TRIAL_BUILD) $(TRIAL)/constraints
-	@for name in $(TRIAL_SOURCES); do ln -sfn $(CURDIR)/$$name $(TRIAL)/$$name; done
+	@for name in $(TRIAL_LINKS); do ln -sfn $(CURDIR)/$$name $(TRIAL)/$$name; done
 	@for level in prd_ant prd_top; do ln -sfn $(CURDIR)/constraints/$${level}_150.sdc $(TRIAL)/constraints/$$level.sdc; done
-	@cd $(TRIAL) && for name in $(TRIAL_SOURCES) constraints/*.sdc; do echo "$$name -> $$(readlink $$name)"; done > workspace.txt.new
+	$(if $(TRIAL_RTL_PATCH),@rm -rf $(TRIAL)/rtl && cp -r rtl $(TRIAL)/rtl && patch -s -p0 -d $(TRIAL) < $(TRIAL_RTL_PATCH))
+	@cd $(TRIAL) && for name in $(TRIAL_LINKS) constraints/*.sdc; do echo "$$name -> $$(readlink $$name)"; done > workspace.txt.new
+	$(if $(TRIAL_RTL_PATCH),@sha256sum $(TRIAL_RTL_PATCH) $$(find $(TRIAL)/rtl -type f | sort) >> $@.new)
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # A trial stage takes the trial's own script where flow/trial150 has one
 # (LEVEL_STAGE.tcl), and the release script otherwise.
 trial_script = $(firstword $(wildcard flow/trial150/$(1)_$(2).tcl) flow/$(1)/$(2).tcl)
-TRIAL_INPUTS_prd_ant := constraints/prd_ant_150.sdc $(TRIAL)/workspace.txt
-TRIAL_INPUTS_prd_top := constraints/prd_top_150.sdc $(TRIAL)/workspace.txt
+# Every trial script of a level counts as an input of each of its stages,
+# since a stage script may source the level's procs.
+TRIAL_INPUTS_prd_ant := constraints/prd_ant_150.sdc $(TRIAL)/workspace.txt $(wildcard flow/trial150/prd_ant_*.tcl)
+TRIAL_INPUTS_prd_top := constraints/prd_top_150.sdc $(TRIAL)/workspace.txt $(wildcard flow/trial150/prd_top_*.tcl)
 
 # $(call trial_stage,LEVEL,STAGE,SCRIPT,INPUTS): SCRIPT writes TRIAL_BUILD/LEVEL/STAGE.odb
 define trial_stage
