@@ -67,6 +67,13 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
+# The flow's own mode leaves test_mode free so that one repair covers both
+# modes, but test_mode is static in each of them, so its own paths (through
+# the reset bypass into the registers and the partitions' rst_n) are cut. At
+# the core period they would hold repair on paths that no mode has.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports test_mode]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -7,16 +7,20 @@ that ``flow/trial150/trial.mk`` prepares (``make trial-route-prd_top
 FLOW_THREADS=8``). The release scripts ran unchanged on the grade's
 constraints, with release 1.4's outline, pins, partition placement, spine,
 FIFO place, scan flops, clock gates, 5% OCV and the 240 ps setup and 50 ps
-hold uncertainty. The top was laid out twice: first on release 1.4's
-partition abstract and chain lengths (copied with ``make
-trial-partition-views PARTITION_VIEWS=...`` from the release 1.4 build), then
-on the trial partition, which the same workspace builds from the partition
-trial's scripts (its banks' clock 1.2 ns ahead of their read registers, and
-its abstract written from its global route). The second top was then routed
-and finished with the release route and final scripts (``make
-trial-final-prd_top``), so that sign-off's own extraction and timing could
-read it (``signoff run signoff/prd_top_150.toml --only slack,electrical -j 4
---out build/ci/trial-top-slack``).
+hold uncertainty. The top was laid out three times: first on release 1.4's partition abstract
+and chain lengths (copied with ``make trial-partition-views
+PARTITION_VIEWS=...`` from the release 1.4 build), then on two versions of
+the trial partition, which the same workspace builds from the partition
+trial's scripts, with its abstract written from its global route. The first
+version (d8f398c) has the banks' clock 1.2 ns ahead of their read registers
+and its port budgets at half the period as in release 1.4, and the second
+(c988b04) a 1.3 ns lead and port budgets re-derived for 6.666 ns. The second
+is reported unless stated.
+The tops on both trial partitions were routed and finished with the release
+route and final scripts (``make trial-final-prd_top``), so that sign-off's
+own extraction and timing could read them (``signoff run
+signoff/prd_top_150.toml --only slack,electrical -j 4 --out
+build/ci/trial-top-slack``).
 
 Flat timing ran on both trial levels after global route (``make
 trial-flat``), on the routed trial top with the four trial partitions, and on
@@ -83,6 +87,14 @@ uncertainty.
      - 10.0 ns
      - 10.0 ns
      - a quarter of the 40 ns shift period, unchanged
+   * - ``test_mode`` in the flow's own mode
+     - free, timed at the core period
+     - false path from the port, in that mode only
+     - ``test_mode`` is static in both modes that sign-off times (0 in func,
+       1 in shift), so its own paths exist in neither. Timed at 6.666 ns
+       into the partitions' ``rst_n``, whose re-derived budget leaves 2.0 ns
+       outside, they failed by 1.4 ns in the flow's mode, and the route
+       stage's repair was then taken back as a whole.
 
 With the first constraints of the grade (every bound at 6.666 ns), the held
 APB data alone would have failed at 1,055 endpoints by the estimate from
@@ -143,66 +155,82 @@ picture directly, with 3,670 endpoints failing at 6.666 ns:
 Trial at 6.666 ns
 -----------------
 
-Synthesis at 6.666 ns met its own estimate with 0.12 ns to spare. Worst
-slack of each stage in the flow's own mode, which leaves ``scan_en`` and
-``test_mode`` free (setup at slow, hold at fast, ns), then sign-off's:
+Synthesis at 6.666 ns met its own estimate with 0.09 ns to spare. Worst
+slack of each stage in the flow's own mode, which leaves ``scan_en`` free
+(setup at slow, hold at fast, ns), then sign-off's and flat:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - release 1.4 at 8.0 ns (r44, r46)
-     - trial, 1.4 partition abstract
-     - trial, trial partition
+     - trial, 1.4 partition view
+     - trial, partition d8f398c
+     - trial, partition c988b04
    * - placement, ideal clocks
      - +0.31 / -0.51
      - +0.04 / -0.62
      - +0.18 / -0.62
+     - +0.31 / -0.55
    * - clock tree and repair
      - +0.22 / +0.15
-     - -0.39 / +0.15 (-0.11 without test control)
+     - -0.11 / +0.15
      - +0.04 / +0.15
+     - -0.08 / +0.15
    * - global route, before repair
      - +0.47 / -0.03
      - -0.03 / -0.02
      - -0.07 / -0.11
+     - -0.15 / -0.03
    * - detailed route, repaired
      - +0.47 / +0.14
      -
      - +0.14 / +0.15
+     - +0.11 / +0.14
    * - final, repaired on extracted routes
      - +0.56 / +0.15
      -
      - +0.21 / +0.15
-   * - sign-off's slack, top with the partition's Liberty view
+     - +0.06 / +0.15
+   * - sign-off's slack, top with the partition's view
      - +0.512 / +0.143
      -
      - +0.114 / +0.144
+     - -0.050 / +0.140
    * - flat, functional mode
      - +0.524 / +0.102
      -
-     - +0.114 / +0.074 (after global route: -0.109 / -0.059)
+     - +0.114 / +0.074
+     - -0.050 / +0.044
+   * - flat, shift mode
+     - +0.732 / +0.102
+     -
+     - +2.680 / +0.074
+     - -1.157 / +0.044
 
-Sign-off's check on the routed trial top::
+The flow's mode still timed ``test_mode``'s own paths in the first two
+trial columns, where they reached -0.39 ns after the tree on the 1.4 view
+(the figure shown leaves them out). With the second partition's budgets they
+failed by 1.4 ns, the route stage's repair was taken back because of them,
+and the top ended at -0.87 ns in the flow's mode and -0.079 ns at sign-off.
+The constraints now cut them in that mode, which gave the last column. Sign-off's check on the last routed top::
 
-  PASS  electrical   19 of 19 items passed, 126 s
-  PASS  slack        45 of 45 items passed, 126 s
+  PASS  electrical   19 of 19 items passed, 140 s
+  FAIL  slack        43 of 45 items passed, 141 s
           note: timed by the project's Liberty views as given, not flat: prd_ant
-  figures: period_ns=6.666 setup_slack_ns=0.11388 hold_slack_ns=0.1443
+  figures: period_ns=6.666 setup_slack_ns=-0.049763 hold_slack_ns=0.13963
 
-The detailed route left no violation. Shift mode reads +2.680 ns setup at
-slow and +0.144 ns hold at fast. Placed timing is within 5% of the period.
-The worst enable of a clock gate after the tree is +0.16 ns on the trial
-partition and -0.11 ns on the 1.4 abstract (release 1.4 at 8.0 ns:
-+1.16 ns), and +0.114 ns at sign-off, where it is the worst path of the top.
+On the first partition the same check passed (``setup_slack_ns=0.11388``,
+``hold_slack_ns=0.1443``). The detailed routes left no violation. Placed
+timing is within 5% of the period. The worst enable of a clock gate after
+the tree is -0.08 ns (release 1.4 at 8.0 ns: +1.16 ns).
 
 Path classes
 ------------
 
-Endpoints under 0.3 ns at slow, with failing ones in brackets, after global
-route on the router's estimates and on the routed top at sign-off. The flat
-figures of the routed top are within 0.02 ns of sign-off's for every top
-class, and flat adds no path between the levels.
+Endpoints under 0.3 ns at slow on the last trial, with failing ones in
+brackets, after global route on the router's estimates and on the routed
+top at sign-off. Flat adds no path between the levels in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -213,94 +241,104 @@ class, and flat adds no path between the levels.
      - cause read from the path
      - planned fix at cause
      - cells
-   * - carrier port into the slot gates' enables, slot enables and the
-       scheduler's slot state
-     - 47 (0), +0.150 / 340 (0), +0.019 ns
-     - 73 (0), +0.114 / 73 (0), +0.114 ns
-     - The refusal of a slot write reads the slot configuration through
-       the shared carrier port, whose select comes from the combiner's or
-       the scheduler's request register, and drives all 144 gate enables.
-       A slot write performs only while the port is free, but the timer
-       follows the select. On the 1.4 abstract the class failed by
-       0.107 ns at 58 gates after the tree.
-     - None needed at 6.666 ns. To keep margin in the 1.5 layout, the slot
-       registers and the port multiplexer go in a region between the
-       scheduler and the combiner. The RTL fallback registers the refusal
-       and the write select after the port read: a slot write then takes
-       one ``clk`` cycle more, still inside the fourth ``pclk`` edge at
-       6.666 ns, which the bench must show at both periods.
-     - 0 (region); RTL about 3 flops and 10 gates, about 200 um2
-   * - report link, ``rpt_ready`` into the skid buffer and ``rpt_data``
-     - 104 (5), -0.036 / 102 (0), +0.029 ns
-     - 92 (0), +0.202 / 88 (0), +0.216 ns
+   * - slot write decode into the slot gates' enables, the slot enables and
+       the scheduler's slot state (the carrier port)
+     - 527 (1), -0.002 / 30 failing, -0.128 ns
+     - 923 (11), -0.050 / 923 (11), -0.050 ns
+     - The slot write's select and its refusal drive all 144 slot gate
+       enables across the spine. The refusal reads the slot configuration
+       through the shared carrier port, whose select comes from the
+       combiner's or the scheduler's request register or the bridge's
+       ``access``. A slot write performs only while the port is free, but
+       the timer follows every select. On the first partition the class
+       passed at +0.114 ns, so it moves by about 0.16 ns with the layout.
+     - Placement first: the slot registers, their gates and the port
+       multiplexer in a region between the scheduler and the combiner. The
+       RTL fix registers the refusal and the write select after the port
+       read: a slot write then takes one ``clk`` cycle more, still inside
+       the fourth ``pclk`` edge at 6.666 ns, which the bench must show at
+       both periods.
+     - 0 (region); RTL about 3 flops and 10 gates, about 300 um2
+   * - resets in shift mode (``rst_n`` through the bypass to every
+       register, against the 8.0 ns bound)
+     - not in the flow's report
+     - top 483 (46), -0.040 / flat 318 failing, -1.157 ns
+     - The top takes ``rst_n`` from the south pin to the bypass and on to
+       the partitions' pins through a chain of about 30 repair buffers,
+       mostly buf_1 and buf_2 (5.2 ns to the partition pin), and the
+       partition's own tree adds about 4 ns. On the first partition flat
+       shift mode passed at +2.680 ns.
+     - A buffered reset trunk up the south channel to the spine centre, as
+       the clock has, and the same 8.0 ns bound kept for the chip.
+     - about 10 sg13g2_buf_16, about 450 um2
+   * - report link, ``rpt_ready`` into the skid buffer, its gate and
+       ``rpt_data``
+     - 121 (62), -0.149 / 57 failing, -0.139 ns
+     - 98 (0), +0.146 / 106 (0), +0.095 ns
      - 4.0 ns outside leave 2.43 ns less setup. After global route the path
-       was a 0.26 ns hold delay cell at the pin, the input buffer and nine
-       gates of the take, refill and skid selects. The skid registers sit
-       within 150 um of the pin, and their clock arrives 0.23 ns before
-       the mean arrival that the budget counts from.
-     - None needed. If the 1.5 layout reads it short: the output stage's
-       131 registers on a branch at the mean arrival, with hold at the pin
-       checked again, and then ``rpt_ready`` as the last select of next
-       states computed from registers, which keeps every port's cycle.
+       is a hold delay cell at the pin, the input buffer and nine gates of
+       the take, refill and skid selects. The skid registers sit within
+       150 um of the pin, and their clock arrives 0.23 ns before the mean
+       arrival that the budget counts from.
+     - None needed after the route stage. If the 1.5 layout reads it short:
+       the output stage's 131 registers on a branch at the mean arrival,
+       with hold at the pin checked again, and then ``rpt_ready`` as the
+       last select of next states computed from registers, which keeps
+       every port's cycle.
      - 1 or 2 clock buffers; RTL about 130 mux2, about 2,400 um2
-   * - scheduler, hop table build (``u_hop_table.word`` to
-       ``table_entry``)
-     - 2 (1), -0.065 / 2 (2), -0.109 ns
-     - over +0.3 ns
-     - After global route: two hold delay cells (0.64 ns each at slow)
-       that the tree stage's hold repair put at the endpoint, shared with
-       the 4.9 ns setup path. The route stage's repair mended it.
-     - none beyond the release flow
-     - 0
+   * - register file reads across the spine (r19's path)
+     - over +0.3 ns / +0.216 ns
+     - 21 (0), +0.032 / +0.033 ns
+     - the same carrier port into ``access_read_data``
+     - as the slot write decode
+     -
    * - combiner and CORDIC
-     - 0 / 10 (0), +0.246 ns
-     - over +0.3 ns
+     - +0.299 / +0.219 ns
+     - 2 (0), +0.273 / +0.272 ns
      - Two 20-bit add-subtract iterations a stage. Synthesis at 6.666 ns
-       built them faster (+3,361 um2 in the combiner at the floorplan).
+       built them faster (+3,304 um2 in the combiner at the floorplan).
      - None. Splitting the stages would cost about 670 flops, far over the
        room.
      - 0
+   * - scheduler, hop table build
+     - on the first partition only: -0.065 / -0.109 ns
+     - over +0.3 ns
+     - Two hold delay cells (0.64 ns each at slow) that the tree stage's
+       hold repair put at an endpoint shared with a 4.9 ns setup path. The
+       route stage mended it.
+     - none beyond the release flow
+     - 0
    * - report FIFO
-     - read +0.296, write hold -0.036 ns (4) / read +0.282, write hold
-       -0.059 ns (7)
-     - read +0.265, write hold +0.168 ns / read +0.261 ns
-     - See below. The hold misses after global route were on the
-       combiner's word into ``A_DIN``, before the route stage's repair.
+     - read +0.340, write hold -0.021 ns / write hold -0.043 ns
+     - read +0.223, write hold +0.184 ns / read +0.223 ns
+     - See below. The hold misses before the route stage are on the
+       combiner's word into ``A_DIN``.
      - None: no skew needed, hold mended by the release flow.
      - 0
-   * - register file reads across the spine, links, APB crossings, resets,
-       partition ports and flat paths between levels
-     - 0 (over +0.3 ns)
-     - 0 (over +0.3 ns)
+   * - links, APB crossings, partition ports and flat paths between levels
+     - over +0.3 ns
+     - over +0.3 ns
      -
      -
      - 0
-   * - bank reads (inside the partition, with its lead)
-     - flat 52 (0), +0.184 ns
-     - flat 52 (0), +0.184 ns
-     - the partition trial's record has the cause
+   * - inside the partition, flat: lane MACs, flush and differencing, bank
+       reads
+     - +0.081, +0.096, +0.292 ns
+     - the same
+     - the partition trial's record has the causes
      -
-     -
-   * - test control, flow mode only (``test_mode`` into the reset bypass
-       and the partitions' ``rst_n``)
-     - 0 (up to -0.475 ns on the 1.4 abstract after the tree)
-     - not timed by sign-off
-     - ``test_mode`` is free in the flow's mode and timed at the core
-       period, while sign-off holds it at 0 in func and at 1 in shift.
-     - None for sign-off. The repair spends buffers on it.
      -
 
-Hold at fast on the routed top is +0.144 ns at sign-off. Flat, the worst hold
-is +0.074 ns inside the partitions' lanes, whose trial stops before the route
-stage's hold repair.
+Hold at fast on the routed top is +0.140 ns at sign-off, and +0.044 ns flat,
+where the partitions' trial stops before the route stage's hold repair.
 
 Report FIFO and its skew
 ------------------------
 
 The two-port 256x32 macro reads in 5.25 ns, and no skew was built for it.
-The tree builder put its clock pin 0.010 to 0.017 ns ahead of the mean of its
-32 read registers before routing, and 0.012 ns behind it on the routed top
-(slow corner, without derates).
+The tree builder put its clock pin 0.03 to 0.04 ns ahead of the mean of its
+32 read registers before routing, and 0.020 ns ahead on the routed top (slow
+corner, without derates).
 
 .. list-table::
    :header-rows: 1
@@ -310,27 +348,27 @@ The tree builder put its clock pin 0.010 to 0.017 ns ahead of the mean of its
      - after global route
      - routed top, sign-off
    * - read, ``B_DOUT`` to ``read_data`` (slow)
-     - +0.219 ns
-     - +0.296 ns
-     - +0.265 ns
+     - +0.253 ns
+     - +0.340 ns
+     - +0.223 ns
    * - read hold (fast)
-     - +1.748 ns
-     - +1.774 ns
-     - +1.791 ns
+     - +1.756 ns
+     - +1.781 ns
+     - +1.790 ns
    * - write enables ``A_MEN``, ``A_WEN`` (slow)
-     - +2.251 ns
-     - +2.312 ns
-     - +2.232 ns
+     - +1.989 ns
+     - +2.131 ns
+     - +1.921 ns
    * - write data and address (slow)
      - over +4.9 ns
-     - over +4.9 ns
-     - over +4.7 ns
+     - over +5.0 ns
+     - over +4.8 ns
    * - write enables, data and address hold (fast)
      - +0.151 ns
-     - -0.036 ns (4 endpoints)
-     - +0.168 ns
+     - -0.021 ns
+     - +0.184 ns
 
-Skew needed: none. A lead of up to about 2.2 ns would be allowed by the write
+Skew needed: none. A lead of up to about 1.9 ns would be allowed by the write
 enables, and each 0.1 ns of lead would add 0.1 ns to the write side's hold
 margin and take it from the read side's, which has 1.8 ns.
 
@@ -345,32 +383,35 @@ Area
      - trial at 6.666 ns
    * - cells at synthesis, registers
      - 29,721, 8,129
-     - 30,159, 8,129
+     - 30,126, 8,129
    * - area at synthesis, with the FIFO macro
      - 709,288 um2
-     - 713,722 um2
+     - 713,852 um2
    * - utilization at the floorplan, spares counted (limit 64.0%)
      - 63.4% (735,656 of 1,161,159 um2)
-     - 63.7% (740,087 um2)
+     - 63.7% (740,215 um2)
    * - room under 64.0%
      - 7,486 um2
-     - 3,055 um2
+     - 2,927 um2
    * - utilization after placement
      - 67.5%
-     - 69.2%
+     - 68.9%
 
 By unit at the floorplan (``scripts/area_table.py``), the combiner grew by
-3,361 um2, the register file by 537 and the scheduler by 444. The planned
-fixes need no area beyond a few clock and hold buffers. If both RTL fallbacks
-were taken, they would take about 2,600 of the 3,055 um2 left, so the top
-needs no offset, and it keeps its spare islands.
+3,304 um2, the register file by 902 and the scheduler by 417. The planned
+fixes at the top take about 750 um2 (the slot write decode registered and
+the reset trunk), so the top needs no offset and keeps its spare islands.
+With the report link's RTL fallback as well they would take about 3,150 of
+the 2,927 um2 left, and the top would then need about 250 um2 of recovery
+at cause.
 
 Early sign-off
 --------------
 
 ``signoff run signoff/prd_top_150.toml --early
 build/trial150/build/prd_top/2_place.def -j 4 --out build/ci/trial-top-early``
-on the trial partition's abstract::
+on the trial partition's abstract (first partition; the same four checks
+passed again with ``-j 2`` on the last one)::
 
   PASS  constrained  19 of 19 items passed, 38 s
           note: timed by set_max_delay alone, with no port budget: presetn, rst_n
@@ -456,30 +497,41 @@ Verdict
 -------
 
 At the top and flat, 6.666 ns is reachable with the memories and the outline
-as they are. The routed trial top passes sign-off's slack and electrical
-checks at +0.114 ns setup and +0.144 ns hold on the trial partition's view,
-and flat timing with the four trial partitions reads +0.114 and +0.074 ns.
-The top needs no RTL change for 1.5, and its synthesis at 6.666 ns leaves
-3,055 um2 of room, so it takes no offset. What limits the clock at the top is
-the carrier port into the register file's slot gate enables (+0.114 ns), then
-the report link (+0.202 ns), the scheduler's slot state (+0.250 ns) and the
-FIFO read (+0.265 ns). Flat, the partition's bank read (+0.184 ns) comes
-second. Power, not timing, is the tighter limit: the goals hold by 0.33 mW a
-partition and 1.33 mW for the block on netlists that are not routed yet.
+as they are, but not yet with margin. On the first trial partition the
+routed top passed sign-off's slack and electrical checks at +0.114 ns setup
+and +0.144 ns hold, and flat timing read +0.114 and +0.074 ns. On the last
+one it misses by 0.050 ns at 11 slot gate enables in functional mode, and by
+0.040 ns on the reset in shift mode, 1.157 ns flat into the partitions.
+
+Both misses have fixes at cause that keep every port's cycle. The 1.5 RTL of
+the top should register the slot write's select and refusal after the
+carrier port read (about 300 um2, one more ``clk`` cycle inside an APB slot
+write at 6.666 ns), since that class moved by 0.16 ns between two layouts of
+the same RTL. The reset needs a buffered trunk in the layout (about
+450 um2). The top's synthesis at 6.666 ns leaves 2,927 um2 of room, so it
+takes no offset. What limits the clock at the top is the slot write decode
+into the register file's 144 slot gates through the shared carrier port,
+then the register file's reads across the spine and the scheduler's slot
+state behind the same port (+0.032 ns), the report link (+0.146 ns) and the
+FIFO read (+0.223 ns). The FIFO needs no skew. POWER_VERDICT
 
 What went unchecked
 -------------------
 
-* The trial partition was not routed, and the top was timed with its view
-  from the partition's global route. Its side of the flat figures, and the
-  view's arcs, rest on estimates.
-* On the routed top only sign-off's slack and electrical checks ran, without
+* The trial partitions were not routed, and the top was timed with their
+  views from the partition's global route. Their side of the flat figures,
+  and the views' arcs, rest on estimates.
+* On the routed tops only sign-off's slack and electrical checks ran, without
   fill. Routing, antennas, DRC, LVS, the grid and drop were not judged.
-* The top on the trial partition used the view that this workspace built from
-  the partition trial's scripts at d8f398c, not a copy of that task's own
-  build.
+* The tops on the trial partition used views that this workspace built from
+  the partition trial's scripts at d8f398c and c988b04, not copies of that
+  task's own builds.
+* Sign-off never reads the flow's own mode, so the cut of ``test_mode``'s
+  paths there was judged only by the flow's results, and by the early run
+  passing on the other two modes.
 * Power rests on netlists after the clock tree with placement-estimated
   parasitics, before routing, the route stage's repair and fill.
-* The RTL fallbacks were not written or simulated, and the slot write's
-  extra cycle has not met the bench.
+* The RTL fixes were not written or simulated, and the slot write's extra
+  cycle has not met the bench. The reset trunk and the slot register region
+  were not tried.
 * No scan shift or four-state simulation ran on the trial netlists.
