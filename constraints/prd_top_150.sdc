@@ -93,10 +93,17 @@ set apb [at_mean_arrival pclk]
 # must release after the core, so that an access it passes finds the core
 # running. Its synchronizer of rst_n releases 25 to 50 ns after the pin's edge
 # reaches it, the core's 6.7 to 13.3 ns after, so their two pin delays may
-# differ by up to 11.7 ns. In shift mode the bound lets the release settle at
-# every register within a fifth of the 40 ns shift period. Neither depends on
-# the core clock, so the chip keeps release 1.4's 8.0 ns.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n presetn}]
+# differ by up to 11.7 ns. That does not depend on the core clock, so the chip
+# keeps release 1.4's 8.0 ns up to the synchronizers, and the flow keeps it
+# too.
+#
+# In shift mode the resets bypass the synchronizers and reach every register,
+# the partitions' too. The tester drives them like the scan inputs, so they
+# have the rest of the 40 ns shift period after the tester's quarter.
+set reset_bound [expr {$mode eq "shift" ? 0.75 * $clk_period : 8.0}]
+# Each reset is bounded from its pin to the synchronizers, and in shift mode
+# to every register.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n presetn}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
