@@ -443,8 +443,9 @@ The release power flow ran on the trial netlists after the clock tree, with
 their placement-estimated typical SPEFs and the grade's constraints, and the
 testbench of the grade ran the workload at ``+period_ns=6.666`` on each
 (``make trial-power``: the partition's netlist in ``u_ant0``, the top's with
-the partitions as RTL). Both runs passed (``BENCH PASS``, latency 384 cycles
-min = max). Power at the typical corner, by the timer's groups:
+the partitions as RTL). Every run passed (``BENCH PASS``, latency 384 cycles
+min = max). Power at the typical corner by the timer's groups, in mW, on the
+last trial and, for the partition and the block, on the first:
 
 .. list-table::
    :header-rows: 1
@@ -455,44 +456,55 @@ min = max). Power at the typical corner, by the timer's groups:
      - clock tree and gates
      - SRAM
      - total, release 1.4 (r45)
-     - total, 150 MHz trial
+     - total, first trial
+     - total, last trial
      - goal
    * - ``prd_ant``
-     - 8.716
-     - 6.957
-     - 3.605
+     - 8.671
+     - 7.265
+     - 3.837
      - 0.890
-     - 16.202 mW
-     - 20.167 mW
-     - at most 20.5 mW
+     - 16.202
+     - 20.167
+     - 20.663
+     - at most 20.5
    * - top's own cells
-     - 8.002
-     - 0.342
-     - 5.658
+     - 7.999
+     - 0.328
+     - 5.870
      - 0.000
-     - 11.839 mW
-     - 14.002 mW
+     - 11.839
+     - 14.002
+     - 14.197
      -
    * - block, own cells and four partitions
      -
      -
      -
      -
-     - 76.65 mW
-     - 94.67 mW
-     - 50 to 96 mW
+     - 76.65
+     - 94.67
+     - 96.85
+     - 50 to 96
 
-Both goals hold, by 0.33 mW in the partition and 1.33 mW in the block. The
-plan expected only the clock network to rise by the full fifth, because the
-workload would be paced in real time. The workload test does not do that: it
-offers 42,952 of each link's 43,136 samples as fast as they are taken and
-paces only the last 184, so it covers 504,664 cycles at 6.666 ns against
-503,571 in release 1.4. Its data activity per second therefore rises with the
-clock as well. Scaled by group on that assumption (clock network by 1.2, the
-rest by 1.0) release 1.4 would have given 17.13 and 82.42 mW, against the
-20.17 and 94.67 mW measured. The measured rise is 24.5% in the partition,
-where the clock tree and gates grew by a third, and 18.3%
-in the top's own cells.
+On the last trial both goals are missed, by 0.16 mW in the partition and
+0.85 mW in the block. The first trial met them by 0.33 and 1.33 mW. Against
+release 1.4 the partition's clock tree and gates rose by 42% (2.707 to
+3.837 mW) and its combinational power by 31% (5.530 to 7.265 mW), both more
+than the clock ratio of 1.2, while the top's own groups rose by 19 to 21%.
+
+The plan expected only the clock network to rise by the full fifth, because
+the workload would be paced in real time. The workload test does not do
+that: it offers 42,952 of each link's 43,136 samples as fast as they are
+taken and paces only the last 184, so it covers 504,664 cycles at 6.666 ns
+against 503,571 in release 1.4, and its data activity per second rises with
+the clock as well. Scaled by group on the plan's assumption (clock network by
+1.2, the rest by 1.0), release 1.4 would have given 17.13 and 82.42 mW.
+A miss is recovered at its cause: in the partition the bank clock buffers
+and the tree's growth, and the gates that synthesis sized up for 6.666 ns,
+which the partition trial's record measures. Neither level is routed, so the
+routed figures will differ, most likely upward with the route stage's hold
+buffers.
 
 Checks of the trial's own scripts
 ---------------------------------
@@ -523,7 +535,13 @@ takes no offset. What limits the clock at the top is the slot write decode
 into the register file's 144 slot gates through the shared carrier port,
 then the register file's reads across the spine and the scheduler's slot
 state behind the same port (+0.032 ns), the report link (+0.146 ns) and the
-FIFO read (+0.223 ns). The FIFO needs no skew. POWER_VERDICT
+FIFO read (+0.223 ns). The FIFO needs no skew.
+
+Power rather than timing is the tighter limit of the grade on this evidence.
+On the last trial's netlists the workload at 150 MHz takes 20.66 mW a
+partition and 96.85 mW for the block, over both goals by 0.16 and 0.85 mW,
+and the plan's premise that only the clock network's power rises does not
+hold for the workload test, which runs as fast as samples are taken.
 
 What went unchecked
 -------------------

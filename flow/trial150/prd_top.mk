@@ -87,7 +87,9 @@ trial-final-prd_top: $(TRIAL_BUILD)/prd_top/5_final.odb
 # build/prd_top hold the trial netlists and typical SPEFs after the clock tree
 # under the release names, and whose constraints are the grade's. Its own
 # recipes run the workload at 8.0 ns, so the two benches are run here at
-# 6.666 ns, and make then takes their activity as it stands.
+# 6.666 ns, and make then takes their activity as it stands. Held that way,
+# make would also keep an older scoped activity and timer result, so those
+# are removed first.
 TRIAL_POWER := $(TRIAL_BUILD)/power150
 TRIAL_POWER_SOURCES := Makefile flow tools scripts rtl designs model tb tests signoff design.json runs doc
 TRIAL_POWER_RUN = +test=workload +period_ns=6.666
@@ -113,6 +115,7 @@ trial-power: $(TRIAL_BUILD)/prd_ant/3_clock.v $(TRIAL_BUILD)/prd_ant/3_clock_typ
 	for level in prd_ant prd_top; do \
 	  grep -q '^BENCH PASS' $(TRIAL_POWER)/build/power/$$level/run.log || { tail -20 $(TRIAL_POWER)/build/power/$$level/run.log; exit 1; }; \
 	done
+	rm -rf $(foreach level,prd_ant prd_top,$(TRIAL_POWER)/build/power/$(level)/scoped.saif $(TRIAL_POWER)/build/power/$(level)/sta)
 	$(MAKE) -C $(TRIAL_POWER) $(foreach level,prd_ant prd_top,-o build/power/$(level)/activity.saif \
 	  -o build/power/$(level)/Vprd_power_dump build/power/$(level)/sta/instances.json)
 	for level in prd_ant prd_top; do \
