@@ -491,7 +491,7 @@ On the last trial both goals are missed, by 0.16 mW in the partition and
 0.85 mW in the block. The first trial met them by 0.33 and 1.33 mW. Against
 release 1.4 the partition's clock tree and gates rose by 42% (2.707 to
 3.837 mW) and its combinational power by 31% (5.530 to 7.265 mW), both more
-than the clock ratio of 1.2, while the top's own groups rose by 19 to 21%.
+than the clock ratio of 1.2, while the top's own groups rose by 11 to 21%.
 
 The plan expected only the clock network to rise by the full fifth, because
 the workload would be paced in real time. The workload test does not do
@@ -503,11 +503,16 @@ the clock as well. Scaled by group on the plan's assumption (clock network by
 A miss is recovered at its cause: in the partition the bank clock buffers
 and the tree's growth, and the gates that synthesis sized up for 6.666 ns,
 which the partition trial's record measures. Neither level is routed, so the
-routed figures will differ, most likely upward with the route stage's hold
-buffers.
+routed figures will differ, and the route stage's hold buffers come on top.
 
 Checks of the trial's own scripts
 ---------------------------------
+
+The first version of ``make trial-power`` held the benches' activity as it
+stood, so that make also kept the scoped activity and the timer's results of
+the run before. Its second run, on the last trial's netlists, gave the first
+trial's figures to the last digit, which showed the fault. The target now
+removes both before timing, and the last figures come from that.
 
 The class table reads endpoint lists that end with their count. A list cut
 before its count line failed (``prd_top_paths: ... lists 1 endpoints against
