@@ -262,13 +262,13 @@ top at sign-off. Flat adds no path between the levels in functional mode.
        ``access``. A slot write performs only while the port is free, but
        the timer follows every select. On the first partition the class
        passed at +0.114 ns, so it moves by about 0.16 ns with the layout.
-     - Placement first: the slot registers, their gates and the port
-       multiplexer in a region between the scheduler and the combiner. The
-       RTL fix registers the refusal and the write select after the port
-       read: a slot write then takes one ``clk`` cycle more, still inside
-       the fourth ``pclk`` edge at 6.666 ns, which the bench must show at
-       both periods.
-     - 0 (region); RTL about 3 flops and 10 gates, about 300 um2
+     - In the RTL, the slot registers take their write in the cycle after
+       the perform from one register (``slot_write``), so that the refusal
+       ends there. The acknowledge and the APB timing do not change, and
+       whether the scheduler then sees an enable one cycle later in any
+       case the bench or the model checks is still to be shown. Measured
+       below.
+     - 1 flop; synthesis -1,834 um2
    * - resets in shift mode (``rst_n`` through the bypass to every
        register)
      - not in the flow's report
@@ -344,6 +344,49 @@ top at sign-off. Flat adds no path between the levels in functional mode.
 Hold at fast on the routed top is +0.140 ns at sign-off, and +0.044 ns flat,
 where the partitions' trial stops before the route stage's hold repair.
 
+The slot write registered
+-------------------------
+
+The fix was measured on a patched copy of the RTL in a workspace of its own
+(``make TRIAL=build/trial150_slot
+TRIAL_RTL_PATCH=flow/trial150/prd_top_slot_write.patch
+trial-final-prd_top``), on the same trial partition, and timed by sign-off
+with a scratch configuration that names that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - last trial
+     - with the slot write registered
+   * - cells, registers, area at synthesis
+     - 30,126, 8,129, 713,852 um2
+     - 30,037, 8,130, 712,018 um2
+   * - utilization at the floorplan
+     - 63.7%
+     - 63.6% (738,395 um2)
+   * - final stage, flow's mode
+     - +0.06 / +0.15 ns
+     - +0.19 / +0.16 ns
+   * - sign-off's slack, func setup / hold
+     - -0.050 / +0.140 ns
+     - -0.030 / +0.138 ns
+   * - sign-off's slack, shift setup
+     - +1.888 ns
+     - +0.491 ns
+   * - slot gate enables under 0.3 ns
+     - 117, 11 failing
+     - none (``slot_write`` itself +0.172 ns)
+
+The slot gates leave the list, and the write decode needs fewer gates than
+before. One endpoint still fails, by 0.030 ns: the register file's read of a
+slot register through the carrier port into ``access_read_data``, r19's
+path, here started by the scheduler's ``request_q``. It has the same cause,
+and its fix is the same kind: place the read multiplexer between the port's
+owners, or take the slot read a cycle after the port read, which moves the
+acknowledge by one ``clk`` cycle and stays on the fourth ``pclk`` edge at
+6.666 ns while the two synchronized paths take under 10 ns.
+
 Report FIFO and its skew
 ------------------------
 
@@ -410,10 +453,10 @@ Area
      - 68.9%
 
 By unit at the floorplan (``scripts/area_table.py``), the combiner grew by
-3,304 um2, the register file by 902 and the scheduler by 417. The planned
-fix at the top, the slot write decode registered, takes about 300 um2, so
-the top needs no offset and keeps its spare islands. With the report link's
-RTL fallback as well the fixes would take about 2,700 of the 2,927 um2 left.
+3,304 um2, the register file by 902 and the scheduler by 417. The registered
+slot write takes one flop and makes the synthesis 1,834 um2 smaller, so the
+top needs no offset and keeps its spare islands. The report link's RTL
+fallback, about 2,400 um2, would still fit in the 4,747 um2 left with it.
 
 Early sign-off
 --------------
@@ -531,16 +574,19 @@ and +0.144 ns hold, and flat timing read +0.114 and +0.074 ns. On the last
 one it misses by 0.050 ns at 11 slot gate enables in functional mode, and
 passes shift mode with the reset bound re-derived from the shift period.
 
-The one miss has a fix at cause that keeps every port's cycle. The 1.5 RTL
-of the top should register the slot write's select and refusal after the
-carrier port read (about 300 um2, one more ``clk`` cycle inside an APB slot
-write at 6.666 ns), since that class moved by 0.16 ns between two layouts of
-the same RTL. The top's synthesis at 6.666 ns leaves 2,927 um2 of room, so it
-takes no offset. What limits the clock at the top is the slot write decode
-into the register file's 144 slot gates through the shared carrier port,
-then the register file's reads across the spine and the scheduler's slot
-state behind the same port (+0.032 ns), the report link (+0.146 ns) and the
-FIFO read (+0.223 ns). The FIFO needs no skew.
+The 1.5 RTL of the top should take the slot registers' write one cycle after
+the perform from one register, since the slot gate class moved by 0.16 ns
+between two layouts of the same RTL. Measured on a patched copy, that
+clears the slot gates, saves 1,834 um2 at synthesis and leaves the top
+0.030 ns short at one endpoint of the register file's read through the same
+carrier port, whose fix is of the same kind. The bench has not run on it.
+The top's synthesis at 6.666 ns leaves 2,927 um2 of room without the patch
+and 4,747 um2 with it, so the top takes no offset. What limits the clock at
+the top is the shared carrier port of the register file: the slot write
+decode into the 144 slot gates, then the reads across the spine and the
+scheduler's slot state behind it (+0.032 ns before the patch). The report
+link (+0.146 ns) and the FIFO read (+0.223 ns) follow, and the FIFO needs no
+skew.
 
 Power rather than timing is the tighter limit of the grade on this evidence.
 On the last trial's netlists the workload at 150 MHz takes 20.66 mW a
@@ -564,8 +610,9 @@ What went unchecked
   passing on the other two modes.
 * Power rests on netlists after the clock tree with placement-estimated
   parasitics, before routing, the route stage's repair and fill.
-* The RTL fixes were not written or simulated, and the slot write's extra
-  cycle has not met the bench. The slot register region was not tried.
+* The registered slot write was measured for timing and area only. No bench,
+  mutant draw or equivalence ran on it, and the read's fix and the slot
+  register region were not tried.
 * The layout of the last column was made before the shift-mode reset bound
   changed. The flow's own mode keeps 8.0 ns, so the layout is the same, and
   only sign-off's timing and flat timing ran again.
