@@ -49,4 +49,4 @@ r45,2026-12-24,both,power,,,,,,,power of release 1.4 beside 1.3 on the workload:
 r46,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,release 1.4 --record: first round top FAIL on TM1Fil.b (fill fixed; drc alone then passed); second round on pinned layouts SIGNOFF PASS prd_ant (29) 16.231 mW and prd_top (30) 76.765 mW
 r47,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,make signoff SIGNOFF_FLAGS=--release from a clean clone of 44956da: SIGNOFF PASS prd_ant (29) and prd_top (30) with the power goals; bench 35.3 and 35.9 s; own checks trace pin-check activ and checksums pass; mutant patches rewritten and mask-r128 check fixed then the remaining steps pass at the fixed commits; CI dry run 31.5 min under load
 r49,2026-12-24,prd_ant,global_route,0.19,0.000,0.05,0,,1095526,150 MHz trial of the release 1.4 partition at 6.666 ns with a 1.3 ns bank clock lead built on the tree: +0.31 placed / +0.01 and +0.10 after the tree / +0.19 and +0.05 at global route (estimates); 454 lane endpoints at -1.198 ns before placement repair; floorplan 62.6% (5245 um2 over 62.0%); lane one-hot read select +0.25 ns after the tree and 62.5%; budgets re-derived; early sign-off PARTIAL with sdc passing
-r50,2026-12-24,prd_top,final,-0.050,-0.259,0.140,0,0,740215,150 MHz trial of the top on the release 1.4 RTL at 6.666 ns: synthesis 30126 cells +4564 um2; floorplan 63.7% (2927 um2 left under 64.0%); routed top at sign-off +0.114/+0.144 on the first trial partition and -0.050/+0.140 on the second (11 slot gate enables behind the carrier port); shift mode +1.888 with the reset bound re-derived from the shift period (-0.040 and -1.157 flat at 8.0 ns); flat func -0.050/+0.044; FIFO read +0.223 with no skew; power 20.663 mW partition and 96.85 mW block at 150 MHz on the netlists after the tree (goals 20.5 and 96 missed; first trial 20.167 and 94.67); test_mode cut in the flow's mode; crossings and resets re-derived
+r50,2026-12-24,prd_top,final,-0.050,-0.259,0.140,0,0,740215,150 MHz trial of the top on the release 1.4 RTL at 6.666 ns: synthesis 30126 cells +4564 um2; floorplan 63.7% (2927 um2 left under 64.0%); routed top at sign-off +0.114/+0.144 on the first trial partition and -0.050/+0.140 on the second (11 slot gate enables behind the carrier port); shift mode +1.888 with the reset bound re-derived from the shift period (-0.040 and -1.157 flat at 8.0 ns); flat func -0.050/+0.044; FIFO read +0.223 with no skew; power 20.663 mW partition and 96.85 mW block at 150 MHz on the netlists after the tree (goals 20.5 and 96 missed; first trial 20.167 and 94.67); slot write registered on a patched copy clears the slot gates (-1834 um2) and leaves -0.030 at one register file read; test_mode cut in the flow's mode; crossings and resets re-derived
