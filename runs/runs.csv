@@ -51,3 +51,4 @@ r47,2026-12-24,all,signoff,0.512,0.000,0.143,0,0,6900691,make signoff SIGNOFF_FL
 r48,2026-12-24,both,function,,,,,,,testbench at any core period: ANTENNA_MASK window 4P-4T to 4P-3T from the period and the bench's own pclk edges; pacing ksps and hop tolerance from period_ns; every run passes at 8.0 and 6.666 ns in sign-off (all four configurations) the simulator and with the bound checks; rtl_simulation_s of the top 33.9 s (8.0) and 33.8 s (6.666) at low load and 40.0 to 48.5 s under load; 0.7% more cycles at 6.666 with equal instructions per cycle; mask one cycle early and late fail at both periods; 16 power faults caught at both; prd_ant_150 draw 29/30 16/20
 r49,2026-12-24,prd_ant,global_route,0.19,0.000,0.05,0,,1095526,150 MHz trial of the release 1.4 partition at 6.666 ns with a 1.3 ns bank clock lead built on the tree: +0.31 placed / +0.01 and +0.10 after the tree / +0.19 and +0.05 at global route (estimates); 454 lane endpoints at -1.198 ns before placement repair; floorplan 62.6% (5245 um2 over 62.0%); lane one-hot read select +0.25 ns after the tree and 62.5%; budgets re-derived; early sign-off PARTIAL with sdc passing
 r49b,2026-12-24,prd_ant,global_route,0.30,0.000,0.05,0,,1081636,150 MHz partition trial second round: synthesis targets 6.666 to 8.5 ns laid out at 6.666 ns with the 1.3 ns bank lead; 8.0 ns synthesis meets (+0.13 after the tree) at 61.93% floorplan but 612561 um2 of cells after the tree against 602662 for release 1.4 at the limit; lane fix with 6.666 ns synthesis (this row) +0.25 after the tree and 603317 um2 after the tree but 62.53% floorplan; no combination fits under both measures (estimates)
+r50,2026-12-24,prd_top,final,-0.050,-0.259,0.140,0,0,740215,150 MHz trial of the top on the release 1.4 RTL at 6.666 ns: synthesis 30126 cells +4564 um2; floorplan 63.7% (2927 um2 left under 64.0%); routed top at sign-off +0.114/+0.144 on the first trial partition and -0.050/+0.140 on the second (11 slot gate enables behind the carrier port); shift mode +1.888 with the reset bound re-derived from the shift period (-0.040 and -1.157 flat at 8.0 ns); flat func -0.050/+0.044; FIFO read +0.223 with no skew; power 20.663 mW partition and 96.85 mW block at 150 MHz on the netlists after the tree (goals 20.5 and 96 missed; first trial 20.167 and 94.67); slot write registered on a patched copy clears the slot gates (-1834 um2) and leaves -0.030 at one register file read; test_mode cut in the flow's mode; crossings and resets re-derived
