@@ -53,8 +53,35 @@ function: function-prd_top function-prd_ant
 early: early-prd_ant early-prd_top
 
 # the checks that run on every landing
-.PHONY: test
-test: model-test unit-power unit-power-faults function mutant-equivalence mutant-proofs mutant-proof-selftest flow check-floorplan early layout-check equivalence
+# They run as four groups side by side, each group in order. The mutant
+# copies of the equivalence checks and of the proofs' self-test share a build
+# folder, so they stay in one group.
+TEST_GROUPS := test-function-top test-layout test-function-ant test-units
+.PHONY: test $(TEST_GROUPS)
+test:
+	$(MAKE) --no-print-directory -j 4 $(TEST_GROUPS)
+
+# The top's mutants take the most time, so its run gets more cores.
+TEST_TOP_CORES ?= 7
+TEST_ANT_CORES ?= 4
+
+test-function-top:
+	$(MAKE) --no-print-directory -j 1 function-prd_top bench-150 SIGNOFF_CORES=$(TEST_TOP_CORES)
+
+test-layout:
+	$(MAKE) --no-print-directory -j 1 flow check-floorplan early layout-check equivalence
+
+test-function-ant:
+	$(MAKE) --no-print-directory -j 1 function-prd_ant mutant-equivalence mutant-proofs mutant-proof-selftest \
+	  SIGNOFF_CORES=$(TEST_ANT_CORES)
+
+test-units:
+	$(MAKE) --no-print-directory -j 1 model-test unit-power unit-power-faults-periods mask-faults
+
+# the whole bench at the 150 MHz grade's period, on the top's configuration of the grade
+.PHONY: bench-150
+bench-150:
+	$(SIGNOFF) run signoff/prd_top_150.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/prd_top_150-bench
 
 # router results of the last flow, against the pending list
 build/%/reports/summary.txt: build/%/5_final.odb flow/lib/summary.tcl
