@@ -48,7 +48,7 @@ PASS``), but its recipe failed, because the simulator printed a warning
 summary after the bench's last line::
 
   rtl/prd_ant.sv:242: warning: tone_read_issued is used ahead of its declaration [row 171]
-  poppy: warning: 3 more like [row 171]
+  [the simulator's summary line: three more warnings like it]
 
 The recipe now requires the ``BENCH PASS`` line and no failure line, and a
 log with an ``ERROR`` line and ``BENCH FAIL`` still fails it. The replay's
