@@ -517,6 +517,88 @@ was checked against those files, and the plan carries the fix.
      - the release sign-off in ``make signoff``; the record gives the top's
        figure as its own cells plus four partitions
 
+Review of the 150 MHz grade plan
+--------------------------------
+
+Release 1.5 is a faster speed grade of the same block, with ``clk`` at
+6.666 ns at the slow corner. Its plan was reviewed by reading, by one
+reviewer, against the requirements, the plan, the release 1.4 RTL,
+constraints, specification, interface description and run records, the
+limits and the IHP SRAM Liberty and LEF files. The first step of the grade
+makes the testbench run at any core period and lays out a trial of both
+levels at 6.666 ns on the release 1.4 RTL, and the rows name its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 28 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A clock lead of the banks sized from the fastest Liberty entry (about
+       0.45 ns) leaves the accumulator read at about -0.32 ns. The slowest
+       entry with OCV is 7.02 ns, and the read at 8.0 ns is 7.44 ns long.
+       The write data is not registered: the read register drives the
+       macro's data input through the saturating add and the fresh select,
+       and the enables need up to 0.97 ns of setup.
+     - blocks sign-off
+     - The lead is sized from the measured paths, with the write data and
+       the enables as its upper bound and hold at fast on both sides.
+     - partition trial (r49): the banks' clock pins hang on an earlier tree
+       net, 1.3 ns built, reads need 1.0 to 1.1 ns after the tree, write
+       data allows 1.66 to 1.80 ns, hold +0.12 ns into the banks; top trial
+       (r50): the report FIFO needs no lead
+   * - H2
+     - The ``ANTENNA_MASK`` window of the interface description holds at
+       125 MHz only. The perform cycle ends 4P - 4T to 4P - 3T before
+       ``apb_pready`` (68 to 76 ns at 8.0 ns, 73.3 to 80 ns at 6.666 ns), so
+       fixed distances let correct RTL fail and a mask one cycle late pass
+       at 6.666 ns.
+     - blocks the bench and its lock
+     - The interface description gives the window in both clocks' periods,
+       and the bench places its samples against the window of the period it
+       runs at.
+     - ``make mask-faults``: the errors run passes on the release 1.4 RTL
+       and fails on the copies with the mask one cycle early and late, at
+       8.0 and 6.666 ns, in Verilator and the simulator (r48); every run
+       at both periods in ``make test`` (r48, r51)
+   * - H3
+     - No area is set aside for the timing fixes. The partition has about
+       260 um2 of room under 62.0% and the top about 7,000 um2 under 64.0%.
+       Synthesis at 6.666 ns sizes gates up, and a retimed term in each
+       lane alone would put the partition at 62.33%.
+     - blocks CI and sign-off
+     - Each fix's cells and the synthesis at 6.666 ns are counted against
+       the room, and each level names its offset before the 1.5 RTL freeze.
+       The outline comes back to the plan with the figures if the room can
+       not be found at cause.
+     - trial area tables (r49, r50): the partition is 4,600 to 5,300 um2
+       over at the floorplan, no synthesis target or measure that was tried
+       fits both at the floorplan and after the clock tree, and no offset at
+       cause was found, so this row stays open; the top keeps about
+       2,900 um2 of room
+   * - H4
+     - Power goals raised to release 1.3's figures would let a layout at
+       21.9 mW a partition and 105 mW for the block pass. The workload is
+       paced in real time, so mainly the clock network rises with the
+       clock.
+     - relaxes a target
+     - The goals stay at most 20.5 mW a partition and 50 to 96 mW for the
+       block. A miss is recovered at its cause or, after three attempts,
+       listed with its figure.
+     - power of the trial netlists after the clock tree on the workload at
+       6.666 ns (r50): 20.66 mW a partition and 96.85 mW for the block,
+       both over, since the workload takes most samples as fast as they
+       come and data activity rises with the clock as well; sign-off's
+       ``power_mw`` of release 1.5, not yet run
+
+The bench's time at 6.666 ns is budgeted too, since APB accesses take 30
+``clk`` cycles instead of 25. The runs take 0.7% more cycles there, all in
+the ``apb`` run, and the same instructions per cycle (r48).
+
 Found during design
 -------------------
 
