@@ -26,11 +26,27 @@ set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # clk and pclk crossings
-# The two clocks are asynchronous, and only the APB request and acknowledge
-# handshake, the status snapshot and the resets cross. Each crossing is
-# bounded to one core period so that the handshake latency stays as specified.
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks pclk] -to [get_clocks clk]
+# The two clocks are asynchronous. Only the APB request and acknowledge, the
+# address and data held while they run, and the resets cross. The bounds
+# come from the bridge's synchronizers at the functional periods, in every
+# mode.
+
+# The request and the acknowledge each pass a two-stage synchronizer. The
+# register file performs an access in the third clk cycle after the request
+# is captured and raises the acknowledge two cycles later, so apb_pready
+# comes on the fourth pclk edge after the request only while the two paths
+# together take at most 2 x 25.0 - 5 x 8.0 = 10.0 ns. Each path gets 3.3 ns,
+# which leaves 3.4 ns for clock-to-output and setup.
+set_max_delay -ignore_clock_latency 3.3 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 3.3 -from [get_clocks pclk] -to [get_clocks clk]
+
+# The held address, direction and write data leave on the pclk edge that
+# raises the request, and no clk register takes them before the perform
+# cycle, three clk cycles after the synchronizer's first stage has captured
+# the request. Two core periods keep a whole period of that for the spread
+# of the clk tree.
+set_max_delay -ignore_clock_latency 16.0 \
+  -from [get_cells {u_apb.access_address* u_apb.access_write*}] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Hold between asynchronous clocks has no meaning.
