@@ -116,6 +116,13 @@ set scan_share 0.25
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max [expr {$scan_share * $clk_period}] $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
+
+# Without a mode, scan_en and test_mode also reach the pclk registers as
+# inputs timed on clk, where the crossing bound would hold them to 3.3 ns.
+# Both modes hold them constant, so the flow gives them one core period.
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency $clk_period -from $test_inputs -to [get_clocks pclk]
+}
 for {set chain 0} {$chain < 20} {incr chain} {
   if {$chain == 3} {
     set launch $apb
