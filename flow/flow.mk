@@ -205,3 +205,16 @@ check-floorplan: build/prd_ant/2_place.odb build/prd_top/2_place.odb
 	python3 scripts/check_floorplan.py --selftest prd_top build/prd_top/2_place.def
 
 flow: gds-prd_ant gds-prd_top
+
+# routed delays of the clk and pclk crossings
+build/prd_top/reports/crossings.txt: build/prd_top/5_final.odb build/prd_top/5_final_slow.spef flow/lib/crossings.tcl \
+  constraints/prd_top.sdc
+	$(LAYOUT) -log build/prd_top/logs/crossings.log flow/lib/crossings.tcl > /dev/null || \
+	  (tail -20 build/prd_top/logs/crossings.log; false)
+	grep '^crossings:' build/prd_top/logs/crossings.log > $@.new
+	test $$(grep -c 'worst_delay_ns' $@.new) -eq 4
+	mv $@.new $@
+
+.PHONY: crossing-report
+crossing-report: build/prd_top/reports/crossings.txt
+	cat $<
