@@ -319,7 +319,11 @@ boundary, which is registered on both sides.
 
 At the top, the scan ports have a quarter of their chain's clock period on the
 tester side, and ``rst_n`` and ``presetn`` are asynchronous, bounded to one
-core period by ``set_max_delay``. The APB crossings are bounded the same way.
+core period by ``set_max_delay``. The APB request and acknowledge are bounded
+to 3.3 ns each way, which keeps the two together under the 10.0 ns that an
+eight-cycle access leaves (two ``pclk`` periods less five ``clk`` periods),
+and the held address and data to two core periods. ``make crossing-report``
+gives the routed delays.
 
 The partition's Liberty views are written from a copy of its constraints
 without ``set_driving_cell``, one corner a session, because the driving cell

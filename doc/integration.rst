@@ -150,6 +150,8 @@ Clocks and resets
      - asynchronous assertion, release synchronized to ``pclk``
      - passed straight to the registers
 
+``pclk`` may stop while no APB access is in flight.
+
 Each clock has its own tree inside the block. A root buffer at the mouth of
 the south channel drives one buffer beside each partition's clock pin and a
 second root at the spine centre for the top's own registers. At the slow
@@ -204,12 +206,15 @@ follows.
    * - ``rst_n`` alone
      - ``smp0_ready`` to ``smp3_ready`` and ``rpt_valid`` are low and the
        report FIFO is emptied. APB accesses complete with ``apb_pslverr``,
-       and a write is not performed. Every register returns to its reset
-       value.
+       and a write is not performed, except an access that ends on the
+       first two ``pclk`` edges after ``rst_n`` falls (the interface
+       description, Where requests meet). Every register returns to its
+       reset value.
      - A sample offered in the first cycle is taken, but each link discards
        samples up to the first frame marker after the first ``frame_strobe``.
        The hop table is recomputed, and enabling a slot is refused while
-       ``STATUS.HOP_BUSY`` is set (about 3,000 cycles).
+       ``STATUS.HOP_BUSY`` is set. It clears at most 3,000 cycles after the
+       reset ends.
    * - ``presetn`` alone
      - ``apb_pready`` stays low. An access in flight is performed at most
        once and its result is lost. No core state is lost, and samples and

@@ -2,7 +2,7 @@ Greigite-PRD interface
 ======================
 
 This page gives what is seen at the ports and registers of ``prd_top`` in
-release 1.3, and what happens wherever two requests can meet on one address or
+release 1.4, and what happens wherever two requests can meet on one address or
 resource. The arithmetic and the timing rules behind it are in the
 specification.
 
@@ -182,9 +182,12 @@ between the first and the second ``pclk`` edge after the request, so
 it, and the counts above hold. An access to a global register then takes
 200 ns, which is 25 ``clk`` cycles at 8.0 ns and 30 at 6.666 ns. The times
 take each synchronizer to capture a level on the first edge after it
-changes. A slot register access can take a ``clk`` cycle more while the
-scheduler or the combiner holds the carrier port, and an access made while
-the core is in reset takes four ``pclk`` cycles.
+changes. A slot register access waits while the scheduler reads the carrier
+port (one ``clk`` cycle) and while the combiner fetches a batch's
+configuration (two cycles in a row), and these can follow each other, so it
+takes up to three ``clk`` cycles more. That can bring the acknowledge past the
+second ``pclk`` edge, so a slot register access takes nine ``pclk`` cycles at
+most. An access made while the core is in reset takes four ``pclk`` cycles.
 ``apb_pslverr`` reports a refused access. A refused write changes nothing,
 and a refused read returns 0.
 
@@ -214,7 +217,8 @@ read 0 and are ignored on write. Any address not listed completes with
      - 0
      - [3:0] ``TAG_ERROR`` per antenna (sticky), [7:4] ``MARKER_ERROR`` per
        antenna (sticky), [8] ``REPORT_DROP`` (sticky), [9] ``HOP_BUSY``, [13:10]
-       ``SYNCED`` per antenna
+       ``SYNCED`` per antenna (bit k reads 1 from the ``clk`` cycle in which
+       link k takes the frame marker that it locks to, until ``rst_n``)
    * - 0x008
      - ``STATUS_CLEAR``
      - WO, reads 0
@@ -260,8 +264,8 @@ read 0 and are ignored on write. Any address not listed completes with
    * - 0x028
      - ``REVISION``
      - RO
-     - 0x00000103
-     - [15:8] major and [7:0] minor release of the layout (1.3)
+     - 0x00000104
+     - [15:8] major and [7:0] minor release of the layout (1.4)
    * - 0x02C
      - ``ANTENNA_MASK``
      - RW
@@ -294,7 +298,7 @@ Slot ``s`` is 0 to 2 and carrier ``c`` 0 to 15, so the slot registers fill
 0x100 to 0x3FF without gaps. Addresses 0x030 to 0x0FC and 0x400 to 0xFFF are
 unmapped.
 
-``REVISION`` reads 0x00000103 in release 1.3. Each of its low 16 bits is the
+``REVISION`` reads 0x00000104 in release 1.4. Each of its low 16 bits is the
 output of a tie cell in the layout, so a release that changes only metal layers
 also changes this value. A write to it completes with ``apb_pslverr``, as for
 ``ID``.
@@ -353,6 +357,13 @@ Where requests meet
      - The occurrence is abandoned and gives no report. If its last burst's
        action has already been issued, the report is still made from the
        configuration, which stays locked until the batch is written.
+   * - enabling or disabling a slot against the action of its start burst or
+       last burst
+     - The scheduler reads a slot's registers for a burst in the second
+       ``clk`` cycle after the burst's first sample is first offered on the
+       leading link (the link that asks for the action). A write performed in
+       the register file before that cycle applies to that burst. A later one
+       applies from the next burst.
    * - writing ``CELL_ID``, ``GAIN`` or ``CARRIER_FORMAT`` while a slot is
        enabled or has a report pending
      - ``apb_pslverr``, nothing changes.
@@ -365,7 +376,8 @@ Where requests meet
        until that build ends.
    * - ``FRAME_LOAD`` written twice before a strobe
      - The second value is loaded.
-   * - ``FRAME_LOAD`` written in the cycle of a strobe
+   * - ``FRAME_LOAD`` performed in the register file in the ``clk`` cycle in
+       which ``frame_strobe`` is high at the port
      - The strobe counts on as usual, and the value loads at the following
        strobe.
    * - writing 1 to an enabled slot's ``SLOT_ENABLE``, or 0 to any
@@ -379,7 +391,14 @@ Where requests meet
    * - a sample offered while the core is in reset
      - Not taken (``smpK_ready`` low).
    * - an APB access while the core is in reset, or in flight when it starts
-     - Completes with ``apb_pslverr``. A write is not performed.
+     - Completes with ``apb_pslverr``, and a read returns 0. A write is not
+       performed. The bridge sees ``rst_n`` through a two-stage synchronizer
+       on ``pclk``, so an access whose ``apb_pready`` rises on the first or
+       second ``pclk`` edge after ``rst_n`` falls (or the third, when
+       ``rst_n`` falls just before an edge) completes normally. A read
+       then returns the register's value, and a write was performed before
+       the reset cleared the register file. The bridge sees the reset end on
+       the second ``pclk`` edge after ``rst_n`` rises.
    * - an APB access when ``presetn`` is asserted
      - ``apb_pready`` stays low while ``presetn`` is low. An access in flight
        is performed at most once, and its result is lost.

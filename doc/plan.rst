@@ -206,8 +206,10 @@ and ``c(n)`` the length-31 Gold sequence of 3GPP TS 36.211, section 7.2, with
 a table of 128 entries whenever ``CELL_ID`` is written (and after reset, for
 ``CELL_ID = 0``). The balance table of the timing advance (see Residual
 frequency offset) is built in the same pass, from each ``h(t)`` as it is
-computed. Both tables take about 3,000 cycles together, during which
-``STATUS.HOP_BUSY`` is set and a slot cannot be enabled.
+computed. Both tables take 2,886 cycles together, during which
+``STATUS.HOP_BUSY`` is set and a slot cannot be enabled. ``HOP_BUSY`` clears
+at most 3,000 cycles after the ``CELL_ID`` write is performed or the core
+reset ends.
 
 Differencing and accumulation
 -----------------------------
@@ -648,7 +650,9 @@ earlier ones have gone. A batch whose header would be written while fewer than
 52 words of the FIFO are free is dropped whole (the words already taken into
 the output stage count as queued), ``STATUS.REPORT_DROP`` is set
 and ``DROP_COUNT`` increments. The occurrence is then lost, and the slot's
-later occurrences report as usual.
+later occurrences report as usual. That decision may fall in any cycle from
+the stamp to the stamp plus ``L`` (the trace test at four lanes writes the
+header 185 cycles after the stamp).
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -695,7 +699,9 @@ appear on any link. It counts each carrier's bursts since the frame marker
 at every ``frame_strobe`` or loads ``FRAME_LOAD`` at the first strobe after that
 register was written. The DFE raises the strobe after the last burst of a frame
 on the leading link and before that link's next frame marker, so the number at
-a strobe is that of the frame that follows.
+a strobe is that of the frame that follows. When the DFE raises
+``frame_strobe``, every link must have passed the previous frame marker. A
+link a whole frame behind would lock to an older marker.
 
 Each carrier has three slots (coverage levels 0 to 2). A slot has a period of
 ``P`` frames (``PERIOD`` code 0 to 7 for 4, 8, 16, 24, 32, 64, 128 and 256
@@ -710,7 +716,8 @@ are thus a start frame of ``floor(ms / 10)`` and a start burst of ``60 (ms mod
 An occurrence is ``4R`` groups of the carrier's bursts. With ``R = 128`` a gap
 of 2,400 bursts (40 ms) follows the 256th group. It counts the carrier's bursts
 and does not depend on frame boundaries. When it ends, the slot waits for its
-next period start. An enable is refused when the occurrence (``4R`` groups and
+next period start. A period start that comes while the slot's occurrence runs
+(after a ``FRAME_LOAD``, or at the wrap of the frame number) is ignored. An enable is refused when the occurrence (``4R`` groups and
 the gap) is longer than the period.
 
 Burst action
@@ -899,7 +906,8 @@ their port straight through.
        register returns to its reset value (``ANTENNA_MASK`` to 0, so every
        link passes its samples on again), and the hop and balance tables are
        built again for ``CELL_ID = 0``.
-       APB accesses complete with ``apb_pslverr`` until the reset has ended.
+       APB accesses complete with ``apb_pslverr`` until the bridge sees the
+       reset end (see the interface description, Where requests meet).
        After the reset, links discard samples up to the first marker after the
        first strobe.
    * - ``presetn`` alone

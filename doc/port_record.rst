@@ -213,8 +213,11 @@ build. The sky130 reference is synthesized with the IHP top constraints in
 functional mode. Clock periods, uncertainty, port budgets, output loads,
 derates and the exceptions of the clock crossings and resets are therefore
 the same lines in both builds. The table lists where the two builds differ.
-Release 1.4 changes no constraint. Its new clock gates are timed by the
-clock-gating checks that both kits' gate cells carry.
+The request and acknowledge crossings are bounded to 3.3 ns each way and the
+held APB address and data to two core periods, so that an access to a global
+register keeps its eight ``pclk`` cycles at 8.0 ns. The clock gates of
+release 1.4 are timed by the clock-gating checks that both kits' gate cells
+carry.
 
 .. list-table::
    :header-rows: 1
