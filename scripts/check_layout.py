@@ -45,8 +45,6 @@ def check_setup_faults(log):
     except ValueError:
         raise ValueError(f"{log}: no check_setup section")
     inputs = {line.split(None, 2)[2] for line in text if line.startswith("summary: input ")}
-    # data pins that sample an asynchronous reset, timed by its set_max_delay
-    inputs |= {line.split(None, 2)[2] for line in text if line.startswith("summary: reset_endpoint ")}
     faults = []
     kind = None
     for line in text[begin + 1:end]:
@@ -120,9 +118,8 @@ def selftest():
         (build / "bad" / "reports" / "4_route_drc.rpt").write_text("violation type: Short\n")
         (build / "bad" / "logs" / "summary.log").write_text(
             "[WARNING STA-0366] port 'rpt_valid_x' not found.\n"
-            "summary: check_setup begin\nWarning: There are 3 unconstrained endpoints.\n"
-            "  u_core/q_reg/D\n  spare_input\n  u_seen/stage1/D\nsummary: check_setup end\nsummary: input spare_input\n"
-            "summary: reset_endpoint u_seen/stage1/D\n")
+            "summary: check_setup begin\nWarning: There are 2 unconstrained endpoints.\n"
+            "  u_core/q_reg/D\n  spare_input\nsummary: check_setup end\nsummary: input spare_input\n")
         failed = judge("bad", build, set())
         expected = {f"layout_bad_{item}" for item in ("constraints", "supplies", "routing", "router_drc", "setup")}
         if set(failed) != expected:

@@ -19,23 +19,6 @@ foreach port [all_inputs] {
   puts "summary: input [get_full_name $port]"
 }
 
-# The asynchronous resets have no input delay, so a data pin that samples one
-# is timed only by their set_max_delay and counts as unconstrained here.
-set resets [get_ports -quiet {rst_n presetn}]
-set reset_endpoints {}
-if {[llength $resets] > 0} {
-  if {[info exists ::env(FLOW_HOOKS)]} {
-    source $::env(FLOW_HOOKS)/reset_endpoints.tcl
-  } else {
-    set reset_endpoints [all_fanout -from $resets -endpoints_only]
-  }
-}
-foreach pin $reset_endpoints {
-  if {[string match */D [get_full_name $pin]]} {
-    puts "summary: reset_endpoint [get_full_name $pin]"
-  }
-}
-
 # timing, each corner alone
 foreach corner $corners {
   puts $summary "setup_slack_$corner [format %.3f [worst_slack -corner $corner -max]]"
