@@ -38,6 +38,7 @@
       "rtl/prd_link.sv",
       "rtl/prd_regs.sv",
       "rtl/prd_report.sv",
+      "rtl/prd_reset_seen.sv",
       "rtl/prd_reset_sync.sv",
       "rtl/prd_sched.sv",
       "rtl/prd_sync.sv",
