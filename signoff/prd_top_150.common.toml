@@ -125,15 +125,9 @@ reason = "APB reset, asynchronous assertion and release synchronized to pclk"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.u_sync.data_out", "u_core_reset.u_sync.stage1"]
+to = ["u_apb.u_core_seen.released", "u_apb.u_core_seen.running", "u_core_reset.u_sync.data_out", "u_core_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "core reset, asynchronous assertion and release synchronized to clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_apb.u_core_seen.stage1"]
-reason = "core reset level sampled on pclk, so that every register of the APB bridge sees the core in reset in the same cycle"
+reason = "core reset, synchronized to clk for the core and to pclk so that the bridge sees the core in reset"
 
 [[crossing]]
 scheme = "qualified"
