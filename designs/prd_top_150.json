@@ -74,6 +74,7 @@
       "+test=reset_core",
       "+test=reset_frame",
       "+test=reset_apb",
+      "+test=reset_read",
       "+test=apb +revision=00000104",
       "+test=errors",
       "+test=r3",

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 usage="usage: tests/run_bench.sh [--period NS] sim|verilator|both [RUN...]"
-all_runs="workload trace reset_core reset_frame reset_apb apb errors r3 r4 r8 r10"
+all_runs="workload trace reset_core reset_frame reset_apb reset_read apb errors r3 r4 r8 r10"
 
 # core clock period, as the sign-off command passes it last
 period=8
