@@ -13,6 +13,7 @@ include flow/flow.mk
 include tools/tools.mk
 include tests/unit/unit.mk
 include tests/unit/power.mk
+include tests/unit/apb.mk
 include tests/period.mk
 include model/model.mk
 include tests/formal/formal.mk
@@ -76,7 +77,7 @@ test-function-ant:
 	  SIGNOFF_CORES=$(TEST_ANT_CORES)
 
 test-units:
-	$(MAKE) --no-print-directory -j 1 model-test unit-power unit-power-faults-periods mask-faults
+	$(MAKE) --no-print-directory -j 1 model-test unit-power unit-power-faults-periods mask-faults unit-apb
 
 # the whole bench at the 150 MHz grade's period, on the top's configuration of the grade
 .PHONY: bench-150
