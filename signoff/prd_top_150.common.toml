@@ -125,7 +125,7 @@ reason = "APB reset, asynchronous assertion and release synchronized to pclk"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_apb.u_core_seen.released", "u_apb.u_core_seen.running", "u_core_reset.u_sync.data_out", "u_core_reset.u_sync.stage1"]
+to = ["u_apb.u_core_seen.released", "u_core_reset.u_sync.data_out", "u_core_reset.u_sync.stage1"]
 modes = ["func"]
 reason = "core reset, synchronized to clk for the core and to pclk so that the bridge sees the core in reset"
 
