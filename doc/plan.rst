@@ -324,11 +324,43 @@ the slot take the fine estimate, with its lower noise and its bias from the
 offset. It suits coverage levels that run at low SNR. It is 0 after reset,
 which gives the rule above.
 
+The datapath's own rounding adds to that bias, and it depends on the input
+level. At the reset ``GAIN`` the range that serves lies from -30 to -22.5
+dBFS per antenna (1,040 to 2,460 of 32,767), with the preamble at one level on
+every antenna. From about -21 dBFS up the differential products saturate, and
+a preamble can report a timing advance more than 1,000 units off. Below the
+range the flush's floor, which moves each tone sum by about half an LSB a
+burst on each part, costs more than the bias. Each step of ``FLUSH_SHIFT``
+moves the whole range up by about 6 dB, and each step of ``PRODUCT_SHIFT``
+moves its upper end up by about 3 dB.
+
 For verification, a preamble of a slot with ``FINE_ALWAYS`` = 0 at the
-supported offset with an SNR of 12 dB or more per sample on each antenna must
-report a timing advance within 45 units (0.49 us) of its true delay. That is
-the bias rounded up to 39 units plus one coarse step for rounding in the
-datapath.
+supported offset, in that range and without noise, reports a timing advance
+within these bounds of its true delay. They come from the reference model's
+arithmetic, which the RTL matches word for word, and they are measured
+(r55), not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``R``
+     - bound
+     - largest error seen
+   * - 1
+     - 115 units (1.25 us)
+     - 111 units in 1,500 trials
+   * - 2
+     - 75 units (0.81 us)
+     - 73 units in 1,500 trials
+   * - 4 and more
+     - 45 units (0.49 us)
+     - 30 units in 600 trials
+
+At ``R`` = 1 the coarse estimate multiplies the inner phase of only two
+products by six, so the rounding counts most there, and most in format 1,
+whose groups take more bursts. With noise no bound holds for every
+detection. At 12 dB SNR per sample on each antenna, 92% of 300 detections at
+``R`` = 1 and all 300 at ``R`` = 4 were within 45 units.
 
 The bank wheel
 --------------

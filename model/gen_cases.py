@@ -19,7 +19,8 @@ CYCLES_PER_SAMPLE = 12
 TA_UNIT = 1.0 / (24576 * 3750.0)
 OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
-# largest timing advance error at the supported offset, in ta units
+# timing advance bound of the offset case, in ta units, which its preambles
+# meet with room (the specification gives the bounds by R)
 OFFSET_TA_BOUND = 45
 
 # An ANTENNA_MASK write against the rise of apb_pready: a sample taken on a
