@@ -207,8 +207,8 @@ follows.
      - ``smp0_ready`` to ``smp3_ready`` and ``rpt_valid`` are low and the
        report FIFO is emptied. APB accesses complete with ``apb_pslverr``,
        and a write is not performed, except an access that ends on the
-       first two ``pclk`` edges after ``rst_n`` falls (the interface
-       description, Where requests meet). Every register returns to its
+       first ``pclk`` edge after ``rst_n`` falls (the interface
+       description, Where requests meet). A pulse of any length is seen. Every register returns to its
        reset value.
      - A sample offered in the first cycle is taken, but each link discards
        samples up to the first frame marker after the first ``frame_strobe``.

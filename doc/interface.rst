@@ -392,10 +392,11 @@ Where requests meet
      - Not taken (``smpK_ready`` low).
    * - an APB access while the core is in reset, or in flight when it starts
      - Completes with ``apb_pslverr``, and a read returns 0. A write is not
-       performed. The bridge sees ``rst_n`` through a two-stage synchronizer
-       on ``pclk``, so an access whose ``apb_pready`` rises on the first or
-       second ``pclk`` edge after ``rst_n`` falls (or the third, when
-       ``rst_n`` falls just before an edge) completes normally. A read
+       performed. The bridge takes the reset into its state machine one
+       ``pclk`` edge after ``rst_n`` falls, so an access whose
+       ``apb_pready`` rises on the first ``pclk`` edge after the fall (or
+       the second, when ``rst_n`` falls just before an edge) completes
+       normally. A read
        then returns the register's value, and a write was performed before
        the reset cleared the register file. The bridge sees the reset end on
        the second ``pclk`` edge after ``rst_n`` rises.
