@@ -14,6 +14,7 @@ include tools/tools.mk
 include tests/unit/unit.mk
 include tests/unit/power.mk
 include tests/unit/apb.mk
+include tests/link/link.mk
 include tests/period.mk
 include model/model.mk
 include tests/formal/formal.mk
@@ -77,7 +78,7 @@ test-function-ant:
 	  SIGNOFF_CORES=$(TEST_ANT_CORES)
 
 test-units:
-	$(MAKE) --no-print-directory -j 1 model-test unit-power unit-power-faults-periods mask-faults unit-apb
+	$(MAKE) --no-print-directory -j 1 model-test unit-power unit-power-faults-periods mask-faults unit-apb link-reset-lanes1
 
 # the whole bench at the 150 MHz grade's period, on the top's configuration of the grade
 .PHONY: bench-150
