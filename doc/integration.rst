@@ -155,9 +155,9 @@ Clocks and resets
 Each clock has its own tree inside the block. A root buffer at the mouth of
 the south channel drives one buffer beside each partition's clock pin and a
 second root at the spine centre for the top's own registers. At the slow
-corner ``clk`` reaches the registers and SRAMs 1.999 to 2.434 ns after the
-pin, a spread of 0.435 ns (0.795 to 0.978 ns, 0.183 ns, at the fast corner),
-and ``pclk`` spreads 0.029 ns (r32, flat timing). The
+corner ``clk`` reaches the registers and SRAMs 2.046 to 2.473 ns after the
+pin, a spread of 0.427 ns (0.822 to 0.982 ns, 0.160 ns, at the fast corner),
+and ``pclk`` spreads 0.047 ns (r54, flat timing). The
 port budgets count from the mean clock arrival at the registers, not from the
 ``clk`` pin, and the Liberty views carry the insertion delay in their arcs, so
 a chip that times the block with those views balances its own clock to the
