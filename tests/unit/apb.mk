@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 
 APB_UNIT_BUILD ?= build/unit/apb
 APB_UNIT_PERIODS ?= 8.0 6.666
-APB_UNIT_RTL ?= rtl/prd_sync.sv rtl/prd_reset_sync.sv rtl/prd_apb.sv
+APB_UNIT_RTL ?= rtl/prd_sync.sv rtl/prd_reset_sync.sv rtl/prd_reset_seen.sv rtl/prd_apb.sv
 APB_UNIT_SOURCES = $(APB_UNIT_RTL) tests/unit/prd_apb_split_tb.sv
 APB_UNIT_OPTIONS := --timescale 1ns/1ps --top-module prd_apb_split_tb
 

@@ -8,7 +8,6 @@ module prd_apb_split_tb;
   localparam int EDGES = 8;
   localparam int MAX_SPLIT_BITS = 10;
   localparam int TIMEOUT_CYCLES = 100;
-  localparam int FREE_PERIODS = 2;
 
   // Side OLD has rst_n fall just after the split edge, so its registers take
   // the old level there, and side NEW just before it.
@@ -25,14 +24,14 @@ module prd_apb_split_tb;
   // pclk-side registers of the bridge, most significant first
   localparam int FIELDS = 18;
   localparam string FIELD_NAME [FIELDS] = '{
-    "u_core_seen.stage1", "u_core_seen.data_out", "u_acknowledge_sync.stage1", "u_acknowledge_sync.data_out",
+    "u_core_seen.released", "u_core_seen.running", "u_acknowledge_sync.stage1", "u_acknowledge_sync.data_out",
     "psel_q", "penable_q", "pwrite_q", "paddr_q", "pwdata_q", "fresh", "request", "apb_state",
     "apb_pready", "apb_pslverr", "apb_prdata", "access_write", "access_address", "access_write_data"};
   localparam int FIELD_WIDTH [FIELDS] = '{1, 1, 1, 1, 1, 1, 1, 10, 26, 1, 1, 2, 1, 1, 32, 1, 10, 26};
   localparam int STATE_BITS = 118;
 
 `define PCLK_STATE(S) { \
-    g_side[S].u_apb.u_core_seen.stage1, g_side[S].u_apb.u_core_seen.data_out, \
+    g_side[S].u_apb.u_core_seen.released, g_side[S].u_apb.u_core_seen.running, \
     g_side[S].u_apb.u_acknowledge_sync.stage1, g_side[S].u_apb.u_acknowledge_sync.data_out, \
     g_side[S].u_apb.psel_q, g_side[S].u_apb.penable_q, g_side[S].u_apb.pwrite_q, g_side[S].u_apb.paddr_q, \
     g_side[S].u_apb.pwdata_q, g_side[S].u_apb.fresh, g_side[S].u_apb.request, g_side[S].u_apb.apb_state, \
@@ -327,8 +326,10 @@ module prd_apb_split_tb;
   // split_edge after its setup edge. On side NEW the units of the split that
   // subset picks take side OLD's values. rises is the pclk edge of apb_pready
   // after the setup edge in an access without reset, or -1 to measure it.
-  task automatic run_trial(int split_edge, bit write, int subset, int rises, inout logic [STATE_BITS-1:0] split,
-                           input logic [STATE_BITS-1:0] units [$], output int measured);
+  // With short_reset, rst_n rises again before the next pclk edge.
+  task automatic run_trial(int split_edge, bit write, bit short_reset, int subset, int rises,
+                           inout logic [STATE_BITS-1:0] split, input logic [STATE_BITS-1:0] units [$],
+                           output int measured);
     logic [STATE_BITS-1:0] old_state;
     logic [STATE_BITS-1:0] new_state;
     logic [STATE_BITS-1:0] seen;
@@ -338,6 +339,7 @@ module prd_apb_split_tb;
     logic error;
     bit timed_out;
     bit refused;
+    bit after_edge;
     int completed;
     string operation;
     real setup_ns;
@@ -346,6 +348,8 @@ module prd_apb_split_tb;
     operation = "read";
     if (write)
       operation = "write";
+    if (short_reset)
+      operation = {operation, " with a short reset"};
     if (rises < 0)
       trial_name = "access without reset";
     else
@@ -388,6 +392,14 @@ module prd_apb_split_tb;
         #0;
         if (`PCLK_STATE(NEW) !== mixed)
           fail("the deposit on side NEW did not take");
+
+        if (short_reset) begin
+          @(negedge clk);
+          @(posedge clk);
+          #1;
+          rst_n[OLD] = 1'b1;
+          rst_n[NEW] = 1'b1;
+        end
       end
       begin
         setup(write, write ? REG_SCRATCH : REG_ID, TRIAL_VALUE);
@@ -403,17 +415,24 @@ module prd_apb_split_tb;
     end
 
     // the access that the reset met
+    // The bridge acts on the first pclk edge after the fall, or on the second
+    // when rst_n falls just before an edge. The trial whose split bits all
+    // come from side OLD is a fall just after the split edge.
     refused = error === 1'b1 && (write || read_data === 32'h0);
+    if (subset == 0)
+      after_edge = split == '0;
+    else
+      after_edge = subset == (1 << units.size()) - 1;
     if (timed_out) begin
       fail("the access met by the reset ends without apb_pready");
       return;
     end
     if (!refused && (error !== 1'b0 || (!write && read_data !== ID_VALUE)))
       fail($sformatf("the access met by the reset ends with %08h and apb_pslverr %0b", read_data, error));
-    else if (refused && split_edge > rises)
-      fail("refused, although apb_pready rose before the reset");
-    else if (!refused && split_edge < rises - FREE_PERIODS)
-      fail($sformatf("completed without apb_pslverr, allowed only from edge %0d", rises - FREE_PERIODS));
+    else if (refused && (split_edge >= rises || (split_edge == rises - 1 && after_edge)))
+      fail("refused, although apb_pready rose on the first pclk edge after the fall");
+    else if (!refused && split_edge < rises - 1)
+      fail($sformatf("completed without apb_pslverr, allowed only from edge %0d", rises - 1));
     if (write && !refused && g_side[NEW].trial_writes == 0)
       fail("write completed without apb_pslverr but was not performed");
     if (write && g_side[NEW].trial_writes > 0 && g_side[NEW].trial_write_ns > split_ns - SPLIT_NS)
@@ -422,18 +441,22 @@ module prd_apb_split_tb;
       fail($sformatf("write performed %0d times", g_side[NEW].trial_writes));
 
     // later accesses, without presetn
-    expect_access(1'b0, REG_ID, 32'h0, 1'b1, 32'h0, "read of ID while the core is in reset");
-    @(posedge clk);
-    #1;
-    rst_n[OLD] = 1'b1;
-    rst_n[NEW] = 1'b1;
-    setup(1'b0, REG_SCRATCH, 32'h0);
-    complete(read_data, error, timed_out, completed);
-    if (timed_out)
-      fail("read of the scratch register in the first cycle after the reset: no apb_pready");
-    else if (error !== 1'b0 || read_data !== 32'h0)
-      fail($sformatf("read of the scratch register in the first cycle after the reset: %08h, apb_pslverr %0b",
-                     read_data, error));
+    if (short_reset) begin
+      expect_access(1'b0, REG_SCRATCH, 32'h0, 1'b0, 32'h0, "read of the scratch register after the reset");
+    end else begin
+      expect_access(1'b0, REG_ID, 32'h0, 1'b1, 32'h0, "read of ID while the core is in reset");
+      @(posedge clk);
+      #1;
+      rst_n[OLD] = 1'b1;
+      rst_n[NEW] = 1'b1;
+      setup(1'b0, REG_SCRATCH, 32'h0);
+      complete(read_data, error, timed_out, completed);
+      if (timed_out)
+        fail("read of the scratch register in the first cycle after the reset: no apb_pready");
+      else if (error !== 1'b0 || read_data !== 32'h0)
+        fail($sformatf("read of the scratch register in the first cycle after the reset: %08h, apb_pslverr %0b",
+                       read_data, error));
+    end
     expect_access(1'b1, REG_SCRATCH, LATER_VALUE, 1'b0, 32'h0, "write after the reset");
     expect_access(1'b0, REG_SCRATCH, 32'h0, 1'b0, LATER_VALUE, "read back after the reset");
     expect_access(1'b0, REG_ID, 32'h0, 1'b0, ID_VALUE, "read of ID after the reset");
@@ -451,6 +474,8 @@ module prd_apb_split_tb;
     int measured;
     int trials;
     int widest;
+    bit write;
+    bit short_reset;
     string operation;
 
     if ($bits(`PCLK_STATE(NEW)) != STATE_BITS || FIELD_WIDTH.sum() != STATE_BITS)
@@ -458,20 +483,24 @@ module prd_apb_split_tb;
 
     rises = -1;
     split = '0;
-    run_trial(0, 1'b0, 0, -1, split, units, rises);
-    if (rises < FREE_PERIODS || rises >= EDGES)
+    run_trial(0, 1'b0, 1'b0, 0, -1, split, units, rises);
+    if (rises < 2 || rises >= EDGES)
       fail($sformatf("apb_pready on edge %0d after the setup edge", rises));
     $display("apb_pready rises on pclk edge %0d after the setup edge", rises);
 
     trials = 0;
     widest = 0;
     for (int split_edge = 0; split_edge < EDGES; split_edge++)
-      for (int write = 0; write < 2; write++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        write = kind[0];
+        short_reset = kind[1];
         operation = "read";
         if (write)
           operation = "write";
+        if (short_reset)
+          operation = {operation, " with a short reset"};
         units.delete();
-        run_trial(split_edge, write[0], 0, rises, split, units, measured);
+        run_trial(split_edge, write, short_reset, 0, rises, split, units, measured);
         split_units(split, units);
         $display("edge %0d %s: %0d split bits (%s) in %0d units", split_edge, operation, $countones(split),
                  field_names(split), units.size());
@@ -480,14 +509,14 @@ module prd_apb_split_tb;
           units.delete();
         end
         for (int subset = 1; subset < (1 << units.size()); subset++)
-          run_trial(split_edge, write[0], subset, rises, split, units, measured);
+          run_trial(split_edge, write, short_reset, subset, rises, split, units, measured);
         trials += 1 << units.size();
         if (units.size() > widest)
           widest = units.size();
       end
 
     if (errors == 0)
-      $display("PASS prd_apb split at %.3f ns: %0d edges, reads and writes, %0d trials, at most %0d units",
+      $display("PASS prd_apb split at %.3f ns: %0d edges, reads and writes, long and short resets, %0d trials, at most %0d units",
                period_ns, EDGES, trials, widest);
     else
       $display("FAIL prd_apb split at %.3f ns: %0d errors", period_ns, errors);
