@@ -53,3 +53,6 @@ r49,2026-12-24,prd_ant,global_route,0.19,0.000,0.05,0,,1095526,150 MHz trial of 
 r49b,2026-12-24,prd_ant,global_route,0.30,0.000,0.05,0,,1081636,150 MHz partition trial second round: synthesis targets 6.666 to 8.5 ns laid out at 6.666 ns with the 1.3 ns bank lead; 8.0 ns synthesis meets (+0.13 after the tree) at 61.93% floorplan but 612561 um2 of cells after the tree against 602662 for release 1.4 at the limit; lane fix with 6.666 ns synthesis (this row) +0.25 after the tree and 603317 um2 after the tree but 62.53% floorplan; no combination fits under both measures (estimates)
 r50,2026-12-24,prd_top,final,-0.050,-0.259,0.140,0,0,740215,150 MHz trial of the top on the release 1.4 RTL at 6.666 ns: synthesis 30126 cells +4564 um2; floorplan 63.7% (2927 um2 left under 64.0%); routed top at sign-off +0.114/+0.144 on the first trial partition and -0.050/+0.140 on the second (11 slot gate enables behind the carrier port); shift mode +1.888 with the reset bound re-derived from the shift period (-0.040 and -1.157 flat at 8.0 ns); flat func -0.050/+0.044; FIFO read +0.223 with no skew; power 20.663 mW partition and 96.85 mW block at 150 MHz on the netlists after the tree (goals 20.5 and 96 missed; first trial 20.167 and 94.67); slot write registered on a patched copy clears the slot gates (-1834 um2) and leaves -0.030 at one register file read; test_mode cut in the flow's mode; crossings and resets re-derived
 r51,2026-12-24,both,function,,,,,,,mutant draws with the bench of any period at sign-off's draw and seeds 1-3: prd_ant 29/16 29/18 28/16 27/19 and prd_top 27/17 29/17 26/19 25/17 at both 8.0 and 6.666 ns (same survivors at both periods; top seed 3 misses the bar over all modules on a power-only survivor of the accumulator read flag); rtl_simulation_s 43.0 to 62.8 s for the top on an idle machine; CI dry run 1401 s with make test in four groups
+r52,2026-12-25,prd_top,function,,,,,,,APB bridge against a core reset: bench run reset_read (84 falls 2.5 ns apart across a read of ID with resets of 1 2 3 and 5 clk cycles) and make unit-apb (two lockstep bridges with every split of the differing pclk registers at the eight edges of a read and a write); both pass at 8.0 and 6.666 ns in both simulators and fail on the bridge of 9e45390 (10 reads returning 0 without apb_pslverr; 764 unit errors) and on the first change with a plain rst_n synchronizer (reads without apb_pready after short resets); sign-off bench 16 of 16 at rtl_simulation_s 35.3 to 46.1 s
+r53,2026-12-25,prd_top,function,,,,,,,link pace check after a core reset at one lane: bench run reset_pace (248 resets of 1 to 8 cycles 1 to 31 cycles after a correlated sample) fails in every reset on the old look-back (1984 errors) and passes on the count since the reset; planted look-back and pacing copies caught; make link-reset-lanes1 25 s in the simulator
+r55,2026-12-25,model,study,,,,,,,timing advance bounds of the arithmetic in the reference model: level range -30 to -22.5 dBFS at the reset GAIN (saturation from -21 dBFS; FLUSH_SHIFT +1 moves it 6 dB and PRODUCT_SHIFT +1 the upper end 3 dB); without noise largest errors 110.7 units at R=1 73.1 at R=2 and 30.2 from R=4 on; at 12 dB SNR 92% of R=1 detections and all R=4 within 45 units
