@@ -25,17 +25,17 @@ prd_top,bench_report_latency_min,384
 prd_top,bench_ta_error_slot0_preamble24,-4
 prd_top,bench_ta_error_slot1_preamble14,-1
 prd_top,bench_ta_error_slot1_preamble4,-4
-prd_top,cell_area_um2,879271
+prd_top,cell_area_um2,884190
 prd_top,core_area_um2,6.85568e+06
 prd_top,die_area_um2,6.90069e+06
-prd_top,excepted_endpoints,23774
-prd_top,exceptions,10
-prd_top,hold_slack_ns,0.14323
-prd_top,max_delays_ns,8
+prd_top,excepted_endpoints,30686
+prd_top,exceptions,11
+prd_top,hold_slack_ns,0.144687
+prd_top,max_delays_ns,27.3
 prd_top,period_ns,8
-prd_top,power_mw,76.7645
+prd_top,power_mw,76.6135
 prd_top,report_latency_spread,0
-prd_top,setup_slack_ns,0.511582
-prd_top,synth_cells,29716
-prd_top,timed_endpoints,43697
-prd_top,wire_length_um,2.94051e+06
+prd_top,setup_slack_ns,0.290198
+prd_top,synth_cells,29653
+prd_top,timed_endpoints,43628
+prd_top,wire_length_um,2.77967e+06
