@@ -116,3 +116,17 @@ the bound does:
      - +5.783
 
 Request and acknowledge together take 0.89 ns of the 10.0 ns.
+
+Other timing
+------------
+
+Flat timing of the top with its four partitions (``make flat-timing``)
+gives +0.322 / +0.102 ns in functional mode and +0.929 / +0.102 ns in shift
+mode, slow setup and fast hold. ``clk`` reaches the registers and SRAMs
+2.046 to 2.473 ns after the pin at the slow corner and ``pclk`` spreads
+0.047 ns. With every metal fill piece grounded (``make fill-timing``), an
+upper bound, the top keeps +0.168 ns of setup in functional mode, against
++0.322 ns without fill.
+
+Not done: the top's power by group and unit (r45's breakdown) was not run
+again, and the 150 MHz trial was not repeated on the new bridge.
