@@ -115,7 +115,10 @@ the bound does:
      - 9.784
      - +5.783
 
-Request and acknowledge together take 0.89 ns of the 10.0 ns.
+Request and acknowledge together take 0.89 ns of the 10.0 ns. ``make
+handoff`` writes both bounds into the hand-off constraints of each mode
+(``prd_top_func.sdc``: 3.3 ns from ``clk`` to ``pclk`` and back, 16.0 ns
+from the held access registers).
 
 Other timing
 ------------
