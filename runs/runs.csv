@@ -56,3 +56,5 @@ r51,2026-12-24,both,function,,,,,,,mutant draws with the bench of any period at 
 r52,2026-12-25,prd_top,function,,,,,,,APB bridge against a core reset: bench run reset_read (84 falls 2.5 ns apart across a read of ID with resets of 1 2 3 and 5 clk cycles) and make unit-apb (two lockstep bridges with every split of the differing pclk registers at the eight edges of a read and a write); both pass at 8.0 and 6.666 ns in both simulators and fail on the bridge of 9e45390 (10 reads returning 0 without apb_pslverr; 764 unit errors) and on the first change with a plain rst_n synchronizer (reads without apb_pready after short resets); sign-off bench 16 of 16 at rtl_simulation_s 35.3 to 46.1 s
 r53,2026-12-25,prd_top,function,,,,,,,link pace check after a core reset at one lane: bench run reset_pace (248 resets of 1 to 8 cycles 1 to 31 cycles after a correlated sample) fails in every reset on the old look-back (1984 errors) and passes on the count since the reset; planted look-back and pacing copies caught; make link-reset-lanes1 25 s in the simulator
 r55,2026-12-25,model,study,,,,,,,timing advance bounds of the arithmetic in the reference model: level range -30 to -22.5 dBFS at the reset GAIN (saturation from -21 dBFS; FLUSH_SHIFT +1 moves it 6 dB and PRODUCT_SHIFT +1 the upper end 3 dB); without noise largest errors 110.7 units at R=1 73.1 at R=2 and 30.2 from R=4 on; at 12 dB SNR 92% of R=1 detections and all R=4 within 45 units
+r54,2026-12-25,prd_top,final,0.41,0.000,0.15,0,0,708414,top laid out again for the bridge through prd_reset_seen the link check and the 3.3 ns crossing bound: partition rebuilt with release 1.4's checksums; top 29658 cells at synthesis and 63.3% floorplan; +0.13 after the tree +0.23 at global route +0.41 final (router); scan_en and test_mode given one core period to pclk registers in the flow's view after -2.42 ns at a first layout; routed crossings request 0.485 ns acknowledge 0.402 ns read data 0.686 ns (bound 3.3) held 9.784 ns (bound 16.0); flat +0.322/+0.102; grounded fill +0.168
+r56,2026-12-25,all,signoff,0.290,0.000,0.145,0,0,6900691,release 1.4 with the new top: --record SIGNOFF PASS prd_ant (figures unchanged) and prd_top (76.613 mW; mutants 27/30 17/20); top draws at seeds 1-3 29/17 26/19 26/17; make signoff --release from a clean clone of 5fce1b8 SIGNOFF PASS at both levels with every own script trace pin Activ and checksum check in 51 min; rtl_simulation_s 40.2 s record and 38.2 s release
