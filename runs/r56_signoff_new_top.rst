@@ -77,6 +77,14 @@ keeps the partition's survivor (bit 0 of the accumulator read flag). A new
 survivor is ``test_mode`` stuck at 1 in the APB reset's synchronizer, which
 only a scan test would reach.
 
+CI
+--
+
+A dry run of ``.ci/run`` in a clean clone of commit afa7bc4, with an empty
+HOME, passed in 1,352 s (22.5 minutes) with nothing else on the machine. It
+includes the new ``make unit-apb`` and ``make link-reset-lanes1``, and its
+rebuilt layouts repeat ``runs/checksums_1_4.txt``.
+
 What was not run or is open
 ---------------------------
 
