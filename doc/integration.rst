@@ -205,11 +205,11 @@ follows.
      - after its release
    * - ``rst_n`` alone
      - ``smp0_ready`` to ``smp3_ready`` and ``rpt_valid`` are low and the
-       report FIFO is emptied. APB accesses complete with ``apb_pslverr``,
-       and a write is not performed, except an access that ends on the
-       first ``pclk`` edge after ``rst_n`` falls (the interface
-       description, Where requests meet). A pulse of any length is seen. Every register returns to its
-       reset value.
+       report FIFO is emptied. APB accesses taken or in flight while the
+       bridge acts on the reset complete with ``apb_pslverr``, by the rule
+       and the ``pclk`` edges that the interface description gives (Where
+       requests meet). A pulse of any length is seen. Every register
+       returns to its reset value.
      - A sample offered in the first cycle is taken, but each link discards
        samples up to the first frame marker after the first ``frame_strobe``.
        The hop table is recomputed, and enabling a slot is refused while

@@ -185,11 +185,14 @@ take each synchronizer to capture a level on the first edge after it
 changes. A slot register access waits while the scheduler reads the carrier
 port (one ``clk`` cycle) and while the combiner fetches a batch's
 configuration (two cycles in a row), and these can follow each other, so it
-takes up to three ``clk`` cycles more. That can bring the acknowledge past the
-second ``pclk`` edge, so a slot register access takes nine ``pclk`` cycles at
-most. An access made while the core is in reset takes four ``pclk`` cycles.
-``apb_pslverr`` reports a refused access. A refused write changes nothing,
-and a refused read returns 0.
+takes up to three ``clk`` cycles more. The acknowledge then rises 7T to 8T
+after the ``pclk`` edge that raised the request, which can bring it past the
+second ``pclk`` edge after the request, and past the third once 8T exceeds 3P.
+A slot register access therefore takes nine ``pclk`` cycles at most while T is
+below 3P/8 (9.375 ns with ``pclk`` at 25.0 ns), and ten above. An access
+made while the core is in reset takes four ``pclk`` cycles. ``apb_pslverr``
+reports a refused access. A refused write changes nothing, and a refused read
+returns 0.
 
 Registers
 ---------
@@ -361,9 +364,13 @@ Where requests meet
        last burst
      - The scheduler reads a slot's registers for a burst in the second
        ``clk`` cycle after the burst's first sample is first offered on the
-       leading link (the link that asks for the action). A write performed in
-       the register file before that cycle applies to that burst. A later one
-       applies from the next burst.
+       leading link (the link that asks for the action). While that link
+       waits eight bursts ahead of the slowest link (the skew limit), the
+       read comes instead in the fourth ``clk`` cycle after the last link
+       that is eight bursts behind takes the first sample of its burst
+       (``smpK_valid`` and ``smpK_ready`` high), if that is later. A write
+       performed in the register file before the read's cycle applies to
+       that burst. A later one applies from the next burst.
    * - writing ``CELL_ID``, ``GAIN`` or ``CARRIER_FORMAT`` while a slot is
        enabled or has a report pending
      - ``apb_pslverr``, nothing changes.
@@ -391,15 +398,24 @@ Where requests meet
    * - a sample offered while the core is in reset
      - Not taken (``smpK_ready`` low).
    * - an APB access while the core is in reset, or in flight when it starts
-     - Completes with ``apb_pslverr``, and a read returns 0. A write is not
-       performed. The bridge takes the reset into its state machine one
-       ``pclk`` edge after ``rst_n`` falls, so an access whose
-       ``apb_pready`` rises on the first ``pclk`` edge after the fall (or
-       the second, when ``rst_n`` falls just before an edge) completes
-       normally. A read
-       then returns the register's value, and a write was performed before
-       the reset cleared the register file. The bridge sees the reset end on
-       the second ``pclk`` edge after ``rst_n`` rises.
+     - The bridge acts on the core reset on every ``pclk`` edge from the
+       second after ``rst_n`` falls through the second after ``rst_n``
+       rises, each one edge later when ``rst_n`` changes just before an
+       edge, so a pulse of any length is seen. It takes an access on the
+       second ``pclk`` edge after the access phase starts, and the access is
+       in flight from that edge until ``apb_pready`` rises. An access taken
+       on an edge on which the bridge acts on the reset ends at once: the
+       bridge raises ``apb_pready`` with ``apb_pslverr`` on that edge, a read
+       returns 0 and a write is not performed. An access in flight on the
+       first edge on which the bridge acts on the reset ends the same way on
+       that edge, except that a write is either not performed or cleared by
+       the reset. So an access whose ``apb_pready`` rises on the first
+       ``pclk`` edge after ``rst_n`` falls or earlier (the second, when
+       ``rst_n`` falls just before an edge) completes normally: a read
+       returns the register's value, and a write was performed before the
+       reset cleared the register file. An access taken from the third ``pclk`` edge after
+       ``rst_n`` rises (the fourth, when ``rst_n`` rises just before an
+       edge) is served normally.
    * - an APB access when ``presetn`` is asserted
      - ``apb_pready`` stays low while ``presetn`` is low. An access in flight
        is performed at most once, and its result is lost.

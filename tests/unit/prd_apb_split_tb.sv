@@ -415,9 +415,10 @@ module prd_apb_split_tb;
     end
 
     // the access that the reset met
-    // The bridge acts on the first pclk edge after the fall, or on the second
-    // when rst_n falls just before an edge. The trial whose split bits all
-    // come from side OLD is a fall just after the split edge.
+    // The bridge takes the fall on the first pclk edge after it, or on the
+    // second when rst_n falls just before an edge, and acts on it from the
+    // next edge. The trial whose split bits all come from side OLD is a fall
+    // just after the split edge.
     refused = error === 1'b1 && (write || read_data === 32'h0);
     if (subset == 0)
       after_edge = split == '0;
